@@ -18,6 +18,8 @@ module sram_2048x64 (
   logic bist_sel;
   logic bist_sel_last;
   logic mode_change;
+  logic func_enable;
+  logic bist_enable;
 
   // port select, with one idle cycle on each side of a change
   always_ff @(posedge clk or negedge rst_n) begin
@@ -31,10 +33,20 @@ module sram_2048x64 (
   end
 
   assign mode_change = (bist_en != bist_sel) || (bist_sel != bist_sel_last);
+  assign func_enable = men & ~bist_sel & ~mode_change;
+  assign bist_enable = bist_men & bist_sel & ~mode_change;
+
+  // the datasheet forbids either enable in the cycle on each side of a BIST_EN change
+  property enables_idle_around_change;
+    @(posedge clk) disable iff (!rst_n)
+      (bist_sel != bist_sel_last) |-> !func_enable && !bist_enable && !$past(func_enable) && !$past(bist_enable);
+  endproperty
+
+  enable_sequence : assert property (enables_idle_around_change);
 
   RM_IHPSG13_1P_2048x64_c2_bm_bist macro (
     .A_CLK       (clk),
-    .A_MEN       (men & ~bist_sel & ~mode_change),
+    .A_MEN       (func_enable),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
@@ -44,7 +56,7 @@ module sram_2048x64 (
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_sel),
-    .A_BIST_MEN  (bist_men & bist_sel & ~mode_change),
+    .A_BIST_MEN  (bist_enable),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),
