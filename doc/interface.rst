@@ -26,7 +26,7 @@ Pins
    * - ``clk``
      - in
      - --
-     - Core clock, 87.5 MHz; 25 MHz in scan shift
+     - Core clock, 87.5 MHz (25 MHz in scan shift)
    * - ``rst_n``
      - in
      - async
@@ -90,7 +90,7 @@ Pins
    * - ``test_mode``, ``scan_en``
      - in
      - static
-     - Test mode and scan shift enable; 0 in functional use
+     - Test mode and scan shift enable, low in functional use
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - ``clk``
@@ -98,11 +98,11 @@ Pins
    * - ``mon[1:0]``
      - analog
      - --
-     - Reserved for the process monitor; not connected in the core
+     - Reserved for the process monitor, not connected in the core
 
-While ``rst_n`` is low, every output except ``pnl_clk`` is low.
-``pnl_clk`` is low while ``rst_n`` is low and toggles on every falling edge
-of ``clk`` from the first falling edge after the core reset is released.
+Every output is low while ``rst_n`` is low. ``pnl_clk`` toggles on every
+falling edge of ``clk`` from the first falling edge after the core reset is
+released.
 
 Video input
 ===========
@@ -116,7 +116,7 @@ before the first ``vid_vs`` after a reset, are ignored.
 A rising edge of ``vid_hs`` marks the start of a line. A ``vid_hs`` rising
 edge while a frame is in progress and x of the next pixel is not 0 ends the
 frame early. ``vid_vs`` and ``vid_hs`` edges are sampled on the same
-``vid_pclk`` edges as the pixels; when they coincide with a pixel, the
+``vid_pclk`` edges as the pixels. When they coincide with a pixel, the
 ``vid_vs`` edge acts first, then the ``vid_hs`` edge, then the pixel.
 
 A frame in progress (from its first pixel to its last) also ends early at a
@@ -137,7 +137,7 @@ Frame buffers
 =============
 
 There are two frame buffers, 0 and 1. Each holds one frame as 16
-bit-planes; plane p holds bit p of each pixel's RGB565 value. A buffer is in
+bit-planes, and plane p holds bit p of each pixel's RGB565 value. A buffer is in
 one of four states.
 
 .. list-table::
@@ -157,18 +157,22 @@ one of four states.
      - Being displayed
 
 At the first pixel of a frame, the frame is accepted when a buffer is empty
-(buffer 0 first when both are) and no BIST run is active. That buffer becomes
-filling. Otherwise the frame is dropped and counted in ``DROP_COUNT``. An
+(buffer 0 first when both are), the other buffer is not complete, and no BIST
+run is active. That buffer becomes filling. Otherwise the frame is dropped and
+counted in ``DROP_COUNT``. Because a complete frame blocks the next one until
+it is shown, the shadow vector table only ever holds the vectors of one
+frame. This matters only while ``CTRL.DISP_EN`` is clear, since otherwise a
+complete buffer is shown as soon as the display frame ends. An
 accepted frame's buffer becomes complete when its last plane word is written
-and the motion estimator has signalled that all its vectors are written; the
-order of these two events is free. ``FRAME_COUNT`` then counts it and the
+and the motion estimator has signalled that all its vectors are written, in
+either order. ``FRAME_COUNT`` then counts it and the
 interrupt status bit ``FRAME`` is set. ``vec_done`` comes at most 4,096
 cycles after the frame's last pixel enters the core.
 
 A dropped frame is still processed by the motion estimator, so that its
 projections serve as the previous frame of the next one, unless it ended
 early. A frame that has not yet arrived in full never disturbs the vectors
-or the vector-done signal of an earlier accepted frame; in particular a new
+or the vector-done signal of an earlier accepted frame. In particular a new
 frame that starts before the previous accepted frame's vectors are done
 (a short vertical blanking) lets that frame complete.
 
@@ -187,7 +191,7 @@ and a buffer is complete, with ``CTRL.DISP_EN`` set and no BIST run active.
 At that start, the shown buffer (if any) becomes empty, the complete buffer
 becomes shown, and the shadow vector table becomes the active vector table.
 If the previous display frame has ended and no buffer is complete, the
-sequencer waits up to ``REPEAT_WAIT`` x 256 cycles for one; at the end of the
+sequencer waits up to ``REPEAT_WAIT`` x 256 cycles for one. At the end of the
 wait it starts a display frame of the shown buffer again (a repeat), with
 the same active vectors. With no shown buffer it waits without limit.
 
@@ -196,7 +200,7 @@ in the cycle after its last word, ``led_en`` takes the colour of plane 0 in
 that same cycle, and the load of plane 1 starts. Each later plane j is shown
 (``pnl_show`` pulse, ``led_en`` change) exactly D(j-1) cycles after plane
 j-1 was shown, provided that its last word was sent at least two cycles
-earlier; otherwise it is shown at most four cycles after its last word. The
+earlier, and otherwise it is shown at most four cycles after its last word. The
 display frame ends D(31) cycles after plane 31 was shown, and ``led_en``
 falls to 0 then. ``led_en`` is 0 while no plane is shown (during the wait
 and the load of plane 0). ``led_en`` is one-hot while a plane is shown.
@@ -319,7 +323,7 @@ high for at least 100 ns between transfers.
      - RW
      - 0x000D
      - 0 ``DISP_EN``, 1 ``VID_RST`` (video reset while set), 2 ``MC_EN``,
-       3 ``MED_EN`` (median filter; when 0 the raw vectors are stored)
+       3 ``MED_EN`` (median filter, the raw vectors are stored when 0)
    * - 0x02
      - ``STATUS``
      - R
@@ -342,7 +346,7 @@ high for at least 100 ns between transfers.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - as ``IRQ_STATUS``; ``irq`` = OR of status and enable bits
+     - as ``IRQ_STATUS``, and ``irq`` is the OR of status and enable bits
    * - 0x06
      - ``UNIT_R``
      - RW
@@ -377,7 +381,7 @@ high for at least 100 ns between transfers.
      - ``BIST_CTRL``
      - W
      - --
-     - writing 1 to bit 0 starts a BIST run; reads 0
+     - writing 1 to bit 0 starts a BIST run, reads 0
    * - 0x0D
      - ``BIST_FAIL``
      - R
@@ -389,7 +393,7 @@ high for at least 100 ns between transfers.
      - 0
      - frames that became complete, wrapping
 
-Unmapped addresses read 0; writes to them and to read-only registers are
+Unmapped addresses read 0. Writes to them and to read-only registers are
 ignored. A unit time or ``REPEAT_WAIT`` written while the display runs takes
 effect at the next plane or wait.
 
@@ -407,20 +411,20 @@ Where requests meet
    * - Case
      - Outcome
    * - Gather read and queued write on one macro in one cycle
-     - The read goes first; the write waits in the queue and is never lost.
+     - The read goes first, and the write waits in the queue without being lost.
    * - Two half-spans on one macro, same row
      - One read serves both.
    * - Two half-spans in one band, different rows
      - Two cycles for that span.
    * - BIST start during a plane load or video input
      - The load stops, the panel sends no more words, ``led_en`` falls, the
-       frame in progress is dropped; both buffers become empty. The macro
+       frame in progress is dropped, and both buffers become empty. The macro
        enables stay low for a cycle on each side of the change to BIST.
    * - SPI write to a register that the core updates in the same cycle
      - ``IRQ_STATUS``: a bit set by an event stays set. ``DROP_COUNT``: the
        clear happens and the event counts, giving 1.
    * - Display frame start against a ``vec_done`` in the same cycle
-     - The frame is complete from the next cycle; the start takes it if the
+     - The frame is complete from the next cycle. The start takes it if the
        sequencer is still waiting then, else the next display frame does.
    * - A ``vid_vs`` edge in mid-frame
      - The frame in progress ends early, and the edge starts a new frame.
@@ -452,7 +456,7 @@ Resets
        effect.
      - 100 ns
 
-No port accepts a transfer while the logic behind it is in reset: pixels are
+No port accepts a transfer while the logic behind it is in reset. Pixels are
 ignored during the video reset and for 4 ``vid_pclk`` cycles after it, and an
 SPI transfer is ignored until ``spi_cs_n`` has been high after ``rst_n``.
 

@@ -49,11 +49,11 @@ package joplin_pkg;
   localparam logic [15:0] CHIP_ID = 16'h4A46;
 
   // reset values
-  localparam logic [15:0] UNIT_R_RESET = 16'd7838;
-  localparam logic [15:0] UNIT_G_RESET = 16'd3857;
-  localparam logic [15:0] UNIT_B_RESET = 16'd7838;
-  localparam logic [15:0] TICK_LEN_RESET = 16'd22779;
+  localparam logic [15:0] UNIT_R_RESET = 16'd7112;
+  localparam logic [15:0] UNIT_G_RESET = 16'd3500;
+  localparam logic [15:0] UNIT_B_RESET = 16'd7112;
+  localparam logic [15:0] TICK_LEN_RESET = 16'd20670;
   localparam logic [15:0] VID_TIMEOUT_RESET = 16'd64;
-  localparam logic [15:0] REPEAT_WAIT_RESET = 16'd16;
+  localparam logic [15:0] REPEAT_WAIT_RESET = 16'd1024;
 
 endpackage

@@ -1,0 +1,130 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed twice before design work by reviewers who
+had only the requirements and the plan. They worked concrete cases through it
+step by step and reported only faults that they could show with a failing
+case. Nothing was run by them. Rows R1 to R8 come from the design review of
+the architecture plan and rows S1 to S6 from the second review of the plan.
+Every fault is fixed in the plan, and each is covered by a testbench run or a
+check named below. Later work that changes the architecture is reviewed the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 30 26
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - A frame dropped at its first pixel still wrote its vectors over the
+       shadow vectors of the frame waiting to be shown, with a 75 Hz source
+       and a 16.4 ms display frame.
+     - The accept decision travels with ``pix_first``, and the estimator
+       gates ``vec_we`` and ``vec_done`` with it for the whole frame.
+     - r1_fast_source
+   * - R2
+     - high
+     - The SPI reset was released by a synchronizer on ``spi_sclk``, which
+       runs only during transfers, so the first access after ``rst_n`` lost
+       two bits and wrote the wrong register.
+     - The SPI shift logic is cleared asynchronously while ``rst_n`` is low
+       or ``spi_cs_n`` is high, and its release is a recovery check against
+       the first ``spi_sclk`` edge.
+     - spi, resets
+   * - R3
+     - high
+     - With ``vid_pclk`` stopped in mid-frame, ``vec_done`` never came and
+       every later frame was dropped. After reset or BIST the panel showed
+       stale content with the LEDs lit. The last block row's median waited
+       for a search that does not exist.
+     - Buffers are empty, filling, complete or shown, and a short frame,
+       ``rst_n`` and BIST leave a buffer empty. The last two medians run
+       after the last search. ``led_en`` stays low until a frame is complete.
+     - r3_video_stop, resets, bist, workload
+   * - R4
+     - high
+     - The ``pnl_clk`` divider on the falling edge of ``clk`` was 0.56 ns
+       late through the clock pad, which with the pads' rise and fall
+       difference put the data-to-clock skew at 0.8 to 0.9 ns.
+     - A fixed delay cell in the clock branch of the panel output registers,
+       listed as clocked apart, and the ``clk`` duty cycle and edge rate in
+       the pad list.
+     - Panel skew script at the slow and fast corners on the signed-off
+       database
+   * - R5
+     - high
+     - The 0.9 x 0.9 mm partition was 76% utilized, and the top core ignored
+       its footprint, so a 3.2 mm core came out at 57%.
+     - The partition is sized at 52% (about 1.18 mm2) and counts as macro
+       area at the top, giving a 3.36 mm core and a 4.0 mm die.
+     - Floorplan check script (utilization) at both levels
+   * - R6
+     - medium
+     - The panel setup budget left out the 0.35 ns uncertainty and the OCV on
+       the two pad paths, so 0.7 ns of skew gave -0.32 ns of slack.
+     - The budget counts uncertainty and OCV. The skew target is 0.3 ns at
+       the slow corner and the flex gets about 0.1 ns.
+     - Sign-off timing of the ``pnl_*`` ports in func and bist at both
+       corners
+   * - R7
+     - medium
+     - A BIST start during a plane load left ``A_MEN`` high in the cycle
+       before ``A_BIST_EN`` rose, and a queued write could follow its fall.
+     - A BIST start first stops the sequencer, the write queue and the
+       estimator's writes. Each wrapper holds both enables low for a cycle
+       around a change of ``A_BIST_EN``.
+     - bist
+   * - R8
+     - low
+     - After a reset the previous projections held power-up contents, so
+       the first frame was shown with random vectors.
+     - A previous-projections-valid flag gives zero vectors until one
+       complete frame has been processed.
+     - r8_first_frame
+   * - S1
+     - high
+     - The next row's strobe left at the row's first read, while seven words
+       of the current row were still to be sent.
+     - ``pnl_row`` travels down the pipeline with the row's first word.
+     - latency, workload (row checks)
+   * - S2
+     - high
+     - A new frame that started before ``vec_done`` of the previous one took
+       over its accept flag, so that frame never became complete and the
+       display froze.
+     - The accept flag and the macro selection are kept for each frame and
+       held with its search and median work.
+     - short_blanking
+   * - S3
+     - high
+     - The direction of a vector was not defined, so the estimator and the
+       gather could shift blocks in opposite directions.
+     - (dx, dy) is the motion from the previous to the current frame, and the
+       gather reads source pixel (x - s dx, y - s dy).
+     - motion_direction
+   * - S4
+     - high
+     - ``spi_cs_n`` rising just after a write's last bit cleared the write
+       before the core had taken it.
+     - The write request, address and data are held in registers that only
+       ``rst_n`` clears, until the core acknowledges them.
+     - spi
+   * - S5
+     - medium
+     - A reset that ended during an SPI transfer made the remaining bits of
+       that transfer a new command.
+     - The SPI logic stays cleared after ``rst_n`` until ``spi_cs_n`` has been
+       high.
+     - spi
+   * - S6
+     - high
+     - North and east had 54 pads for the 50 leads on those sides.
+     - The core supply pads moved to the west (24 pads) and south (21 pads)
+       sides, leaving 50 on north and east.
+     - Floorplan check script (pad sides)
