@@ -15,4 +15,56 @@ module panel_port (
   output logic        pnl_clk,
   output logic [2:0]  led_en
 );
+
+  // output clocks
+  // The output registers run on a delayed clock that tracks the late falling
+  // edge of the clock pad, which drives the panel clock divider.
+  logic clk_out;
+  logic clk_fall;
+
+  clock_delay output_delay (
+    .clk         (clk),
+    .clk_delayed (clk_out)
+  );
+
+  clock_inv divider_clock (
+    .clk   (clk),
+    .clk_n (clk_fall)
+  );
+
+  // E6: output registers
+  // Data holds between words, so the pads toggle only with real transfers.
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      pnl_valid <= 1'b0;
+      pnl_row <= 1'b0;
+      pnl_plane <= 1'b0;
+      pnl_show <= 1'b0;
+      led_en <= '0;
+    end else begin
+      pnl_valid <= in_valid;
+      pnl_row <= in_row;
+      pnl_plane <= in_plane;
+      pnl_show <= show;
+      led_en <= led;
+    end
+  end
+
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      pnl_data <= '0;
+    end else if (in_valid) begin
+      pnl_data <= in_data;
+    end
+  end
+
+  // forwarded clock, divided on the falling edge of clk
+  always_ff @(posedge clk_fall or negedge rst_n) begin
+    if (!rst_n) begin
+      pnl_clk <= 1'b0;
+    end else begin
+      pnl_clk <= ~pnl_clk;
+    end
+  end
+
 endmodule

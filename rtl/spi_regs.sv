@@ -12,6 +12,7 @@ module spi_regs
   output logic        cfg_disp_en,
   output logic        cfg_vid_rst,
   output logic        cfg_mc_en,
+  output logic        cfg_med_en,
   output logic [15:0] cfg_unit_r,
   output logic [15:0] cfg_unit_g,
   output logic [15:0] cfg_unit_b,
@@ -31,4 +32,235 @@ module spi_regs
   input  logic        ev_bist,
   output logic        irq
 );
+
+  // reset values of the interface specification, section "SPI and registers"
+  localparam logic [3:0]  CTRL_DEFAULT = 4'b1101;
+  localparam logic [15:0] UNIT_R_DEFAULT = 16'd7112;
+  localparam logic [15:0] UNIT_G_DEFAULT = 16'd3500;
+  localparam logic [15:0] UNIT_B_DEFAULT = 16'd7112;
+  localparam logic [15:0] TICK_LEN_DEFAULT = 16'd20670;
+  localparam logic [15:0] VID_TIMEOUT_DEFAULT = 16'd64;
+  localparam logic [15:0] REPEAT_WAIT_DEFAULT = 16'd1024;
+
+  // spi reset
+  // The shift logic is armed by the falling edge of spi_cs_n, so a transfer
+  // that was under way when rst_n rose stays ignored to its end. The release
+  // itself follows spi_cs_n, with no synchronizer, because spi_sclk only
+  // runs during transfers.
+  logic spi_ready;
+  logic spi_rst_n;
+
+  always_ff @(negedge spi_cs_n or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      spi_ready <= 1'b0;
+    end else begin
+      spi_ready <= 1'b1;
+    end
+  end
+
+  assign spi_rst_n = rst_async_n & (test_mode | (spi_ready & ~spi_cs_n));
+
+  // spi shift logic
+  logic [4:0]  bit_count;
+  logic [14:0] shift_in;
+  logic        cmd_write;
+  logic [6:0]  cmd_addr;
+  logic [14:0] shift_out;
+
+  always_ff @(posedge clk_spi or negedge spi_rst_n) begin
+    if (!spi_rst_n) begin
+      bit_count <= '0;
+      shift_in <= '0;
+      cmd_write <= 1'b0;
+      cmd_addr <= '0;
+    end else begin
+      if (bit_count != 5'd31) begin
+        bit_count <= bit_count + 1'b1;
+      end
+      shift_in <= {shift_in[13:0], spi_mosi};
+      if (bit_count == 5'd7) begin
+        cmd_write <= shift_in[6];
+        cmd_addr <= {shift_in[5:0], spi_mosi};
+      end
+    end
+  end
+
+  // request to the core, held through the end of the transfer
+  logic        request;
+  logic        held_write;
+  logic [6:0]  held_addr;
+  logic [15:0] held_data;
+  logic        ack;
+  logic        ack_spi;
+  logic        channel_free;
+  logic        read_request;
+  logic        write_request;
+
+  assign channel_free = (ack_spi == request);
+  assign read_request = (bit_count == 5'd7) & ~shift_in[6] & channel_free;
+  assign write_request = (bit_count == 5'd23) & cmd_write & channel_free;
+
+  always_ff @(posedge clk_spi or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      request <= 1'b0;
+      held_write <= 1'b0;
+      held_addr <= '0;
+      held_data <= '0;
+    end else if (read_request) begin
+      request <= ~request;
+      held_write <= 1'b0;
+      held_addr <= {shift_in[5:0], spi_mosi};
+    end else if (write_request) begin
+      request <= ~request;
+      held_write <= 1'b1;
+      held_addr <= cmd_addr;
+      held_data <= {shift_in, spi_mosi};
+    end
+  end
+
+  sync_cell u_ack_sync (
+    .clk   (clk_spi),
+    .rst_n (rst_async_n),
+    .d     (ack),
+    .q     (ack_spi)
+  );
+
+  // read data out, launched on rising edges
+  logic [15:0] read_data;
+  logic [15:0] read_word;
+
+  assign read_word = (channel_free & ~cmd_write) ? read_data : 16'd0;
+
+  always_ff @(posedge clk_spi or negedge spi_rst_n) begin
+    if (!spi_rst_n) begin
+      spi_miso <= 1'b0;
+      shift_out <= '0;
+    end else if (bit_count == 5'd15) begin
+      spi_miso <= read_word[15];
+      shift_out <= read_word[14:0];
+    end else begin
+      spi_miso <= shift_out[14];
+      shift_out <= {shift_out[13:0], 1'b0};
+    end
+  end
+
+  // request in the core clock
+  logic request_core;
+  logic access;
+  logic reg_write;
+
+  sync_cell u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_core)
+  );
+
+  assign access = (request_core != ack);
+  assign reg_write = access & held_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= request_core;
+    end
+  end
+
+  // register file
+  logic [3:0]  ctrl;
+  logic [15:0] drop_count;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_enable;
+  logic [15:0] frame_count;
+  logic [3:0]  irq_events;
+  logic [3:0]  irq_clear;
+
+  assign irq_events = {ev_display, ev_bist, ev_drop, ev_frame};
+  assign irq_clear = (reg_write & (held_addr == REG_IRQ_STATUS)) ? held_data[3:0] : 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl <= CTRL_DEFAULT;
+      irq_enable <= '0;
+      cfg_unit_r <= UNIT_R_DEFAULT;
+      cfg_unit_g <= UNIT_G_DEFAULT;
+      cfg_unit_b <= UNIT_B_DEFAULT;
+      cfg_tick_len <= TICK_LEN_DEFAULT;
+      cfg_vid_timeout <= VID_TIMEOUT_DEFAULT;
+      cfg_repeat_wait <= REPEAT_WAIT_DEFAULT;
+    end else if (reg_write) begin
+      case (held_addr)
+        REG_CTRL:        ctrl <= held_data[3:0];
+        REG_IRQ_ENABLE:  irq_enable <= held_data[3:0];
+        REG_UNIT_R:      cfg_unit_r <= held_data;
+        REG_UNIT_G:      cfg_unit_g <= held_data;
+        REG_UNIT_B:      cfg_unit_b <= held_data;
+        REG_TICK_LEN:    cfg_tick_len <= held_data;
+        REG_VID_TIMEOUT: cfg_vid_timeout <= held_data;
+        REG_REPEAT_WAIT: cfg_repeat_wait <= held_data;
+        default:         ;
+      endcase
+    end
+  end
+
+  assign cfg_disp_en = ctrl[0];
+  assign cfg_vid_rst = ctrl[1];
+  assign cfg_mc_en = ctrl[2];
+  assign cfg_med_en = ctrl[3];
+
+  // counters and interrupt status
+  // A clear and an event in one cycle: the event wins in IRQ_STATUS, and
+  // DROP_COUNT restarts at 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+      frame_count <= '0;
+      irq_status <= '0;
+      irq <= 1'b0;
+      bist_start <= 1'b0;
+    end else begin
+      if (reg_write & (held_addr == REG_DROP_COUNT)) begin
+        drop_count <= {15'd0, ev_drop};
+      end else if (ev_drop & (drop_count != 16'hFFFF)) begin
+        drop_count <= drop_count + 1'b1;
+      end
+      if (ev_frame) begin
+        frame_count <= frame_count + 1'b1;
+      end
+      irq_status <= (irq_status & ~irq_clear) | irq_events;
+      irq <= |(irq_status & irq_enable);
+      bist_start <= reg_write & (held_addr == REG_BIST_CTRL) & held_data[0] & ~bist_busy;
+    end
+  end
+
+  // register read, captured once per read request
+  logic [15:0] read_mux;
+
+  always_comb begin
+    case (held_addr)
+      REG_ID:          read_mux = CHIP_ID;
+      REG_CTRL:        read_mux = {12'd0, ctrl};
+      REG_STATUS:      read_mux = {8'd0, |bist_fail, bist_done, bist_busy, prev_valid, buf1_state, buf0_state};
+      REG_DROP_COUNT:  read_mux = drop_count;
+      REG_IRQ_STATUS:  read_mux = {12'd0, irq_status};
+      REG_IRQ_ENABLE:  read_mux = {12'd0, irq_enable};
+      REG_UNIT_R:      read_mux = cfg_unit_r;
+      REG_UNIT_G:      read_mux = cfg_unit_g;
+      REG_UNIT_B:      read_mux = cfg_unit_b;
+      REG_TICK_LEN:    read_mux = cfg_tick_len;
+      REG_VID_TIMEOUT: read_mux = cfg_vid_timeout;
+      REG_REPEAT_WAIT: read_mux = cfg_repeat_wait;
+      REG_BIST_FAIL:   read_mux = {6'd0, bist_fail};
+      REG_FRAME_COUNT: read_mux = frame_count;
+      default:         read_mux = 16'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (access & ~held_write) begin
+      read_data <= read_mux;
+    end
+  end
+
 endmodule

@@ -1,0 +1,5 @@
+module pad_iovss;
+
+  sg13g2_IOPadIOVss pad_cell ();
+
+endmodule

@@ -1,0 +1,11 @@
+module pad_out (
+  output wire  pad,
+  input  logic c2p
+);
+
+  sg13g2_IOPadOut16mA pad_cell (
+    .pad   (pad),
+    .c2p   (c2p)
+  );
+
+endmodule

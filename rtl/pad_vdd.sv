@@ -1,0 +1,5 @@
+module pad_vdd;
+
+  sg13g2_IOPadVdd pad_cell ();
+
+endmodule

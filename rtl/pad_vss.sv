@@ -1,0 +1,5 @@
+module pad_vss;
+
+  sg13g2_IOPadVss pad_cell ();
+
+endmodule

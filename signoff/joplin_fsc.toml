@@ -1,0 +1,53 @@
+include = "signoff/joplin_fsc.limits.toml"
+design = "designs/joplin_fsc.json"
+patience = 4
+
+[files]
+synth = "build/joplin_fsc/synth.v"
+odb = "build/joplin_fsc/final.odb"
+gds = "build/joplin_fsc/final.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "motion_est"
+lef = "build/motion_est/views/motion_est.lef"
+gds = "build/motion_est/final.gds"
+lib = { slow = "build/motion_est/views/motion_est_slow.lib", typical = "build/motion_est/views/motion_est_typ.lib", fast = "build/motion_est/views/motion_est_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/joplin_fsc.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/joplin_fsc.sdc"]
+vars = { SIGNOFF_MODE = "bist" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/joplin_fsc.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
