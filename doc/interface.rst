@@ -303,7 +303,8 @@ reads register A.
   byte. ``spi_miso`` is 0 at other times.
 
 A transfer that ends before its last bit writes nothing. ``spi_cs_n`` must be
-high for at least 100 ns between transfers.
+high for at least 100 ns between transfers, and for at least 100 ns after
+``rst_n`` rises before the first transfer.
 
 .. list-table:: Registers (16 bits)
    :header-rows: 1
@@ -401,6 +402,20 @@ The defaults give a display frame of 1,322,888 cycles (15.12 ms) plus the
 load of plane 0, shorter than a 60 Hz input frame, and a wait of 3.0 ms that
 covers the difference, so the display locks to a 60 Hz source and drops no
 frames.
+
+Register details
+----------------
+
+``TICK_LEN`` is read once at the start of each display frame and serves all
+32 offsets of that frame. ``CTRL.MC_EN`` is read at the start of each plane's
+load. A unit time of 0 gives a plane that is shown for one cycle.
+``REPEAT_WAIT`` = 0 repeats the shown frame as soon as a display frame ends,
+and a repeat sets the ``DISPLAY`` interrupt bit like any display frame start.
+``VID_TIMEOUT`` = 0 turns the pixel timeout off. A ``vid_vs`` edge before the
+first pixel of a frame only restarts that frame and counts nothing.
+``pnl_data`` holds its last word while ``pnl_valid`` is low. A BIST run counts
+one drop for an accepted frame whose words were not all written, and empties
+without a drop a frame whose words were written but whose vectors were not.
 
 Where requests meet
 ===================

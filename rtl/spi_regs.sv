@@ -43,17 +43,26 @@ module spi_regs
   localparam logic [15:0] REPEAT_WAIT_DEFAULT = 16'd1024;
 
   // spi reset
-  // The shift logic is armed by the falling edge of spi_cs_n, so a transfer
-  // that was under way when rst_n rose stays ignored to its end. The release
-  // itself follows spi_cs_n, with no synchronizer, because spi_sclk only
-  // runs during transfers.
+  // After rst_n the shift logic stays cleared until the core has seen
+  // spi_cs_n high, so a transfer that was under way when rst_n rose is
+  // ignored to its end. The release itself follows spi_cs_n with no
+  // synchronizer, because spi_sclk only runs during transfers. spi_ready
+  // only changes while spi_cs_n or rst_async_n holds the clear.
+  logic cs_high;
   logic spi_ready;
   logic spi_rst_n;
 
-  always_ff @(negedge spi_cs_n or negedge rst_async_n) begin
-    if (!rst_async_n) begin
+  sync_cell cs_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (spi_cs_n),
+    .q     (cs_high)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       spi_ready <= 1'b0;
-    end else begin
+    end else if (cs_high) begin
       spi_ready <= 1'b1;
     end
   end

@@ -1,0 +1,160 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+if {$mode ni {func bist shift}} {
+  error "unknown mode $mode"
+}
+
+# core side of a port's pad
+proc pad_core_pin {port name} {
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
+  return [get_pins [get_full_name $pad]/$name]
+}
+
+# core clock
+if {$mode eq "shift"} {
+  create_clock -name clk -period 40.0 [get_ports clk]
+} else {
+  create_clock -name clk -period 11.428 [get_ports clk]
+}
+
+# pixel and spi clocks
+# In shift the clock muxes put both domains on clk, so neither clock exists.
+if {$mode ne "shift"} {
+  create_clock -name vid_pclk -period 40.0 [get_ports vid_pclk]
+  create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
+}
+
+# forwarded panel clock
+# The divider register toggles on each falling edge of clk. Its clock is
+# defined at the input of the pnl_clk pad rather than on the register output,
+# where it stops the clock tree builder.
+if {$mode ne "shift"} {
+  set divider_out [pad_core_pin pnl_clk c2p]
+  create_generated_clock -name pnl_clk_divided -source [get_ports clk] -edges {2 4 6} $divider_out
+  create_generated_clock -name pnl_clk -source $divider_out -master_clock pnl_clk_divided -divide_by 1 [get_ports pnl_clk]
+}
+
+set_clock_uncertainty -setup 0.35 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the analog pad has one abstract view for every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
+
+# mode constants
+# OpenSTA passes no constant through an input pad, so each one is set on the
+# pad's core pin as well as on the port. The BIST enable is a register, so BIST
+# paths are timed in every mode and bist takes the functional constants.
+if {$mode eq "shift"} {
+  set test_value 1
+} else {
+  set test_value 0
+}
+set_case_analysis $test_value [get_ports test_mode]
+set_case_analysis $test_value [pad_core_pin test_mode p2c]
+set_case_analysis $test_value [get_ports scan_en]
+set_case_analysis $test_value [pad_core_pin scan_en p2c]
+if {$mode eq "shift"} {
+  # chains shift with the reset released, as the tester holds rst_n high
+  set_case_analysis 1 [get_ports rst_n]
+  set_case_analysis 1 [pad_core_pin rst_n p2c]
+} else {
+  # scan flops ignore their scan data while scan_en is low
+  foreach port [get_ports scan_in*] {
+    set_case_analysis 0 $port
+    set_case_analysis 0 [pad_core_pin [get_name $port] p2c]
+  }
+}
+
+# board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+if {$mode eq "shift"} {
+  # scan shift
+  # The tester drives every input 2 to 16 ns after clk and strobes every
+  # output 16 ns before the next edge.
+  set outside [at_mean_arrival clk]
+  set tester_inputs [get_ports {vid_pclk vid_vs vid_hs vid_de vid_rgb* spi_sclk spi_cs_n spi_mosi scan_en scan_in*}]
+  set tester_outputs [get_ports {pnl_* led_en* spi_miso irq scan_out*}]
+  set_input_delay {*}$outside -max 16.0 $tester_inputs
+  set_input_delay {*}$outside -min 2.0 $tester_inputs
+  set_output_delay {*}$outside -max 16.0 $tester_outputs
+  set_output_delay {*}$outside -min 0.0 $tester_outputs
+} else {
+  # video input
+  set outside [at_mean_arrival vid_pclk]
+  set video_ports [get_ports {vid_vs vid_hs vid_de vid_rgb*}]
+  set_input_delay {*}$outside -max 18.0 $video_ports
+  set_input_delay {*}$outside -min 2.0 $video_ports
+
+  # panel output
+  # The clock edges fall in the middle of each transfer, so the default
+  # half-period relation to the next pnl_clk edge is the intended check and
+  # no multicycle path is set.
+  set panel_ports [get_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show}]
+  set_output_delay -clock pnl_clk -max 4.5 $panel_ports
+  set_output_delay -clock pnl_clk -max 4.5 -clock_fall -add_delay $panel_ports
+  set_output_delay -clock pnl_clk -min -1.0 -add_delay $panel_ports
+  set_output_delay -clock pnl_clk -min -1.0 -clock_fall -add_delay $panel_ports
+
+  # static outputs
+  # Nothing outside samples these with clk, so they only have to settle at
+  # the pin within one core cycle.
+  set outside [at_mean_arrival clk]
+  set static_ports [get_ports {led_en* irq scan_out*}]
+  set_output_delay {*}$outside -max 0.0 $static_ports
+  set_output_delay {*}$outside -min 0.0 $static_ports
+
+  # spi
+  # The host launches spi_mosi and spi_cs_n on the falling edge of spi_sclk
+  # (mode 0), so they are timed from that edge.
+  set outside [at_mean_arrival spi_sclk]
+  set_input_delay {*}$outside -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+  set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+  set_output_delay {*}$outside -max 45.0 [get_ports spi_miso]
+  set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+
+  # clock crossings
+  # Each bound is one core period, which keeps the bits of a synchronized
+  # group within one sample and the words they qualify settled before use.
+
+  # pixel FIFO write pointer in Gray code, and the words it qualifies
+  set_max_delay -ignore_clock_latency 11.428 -from [get_clocks vid_pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks vid_pclk] -to [get_clocks clk]
+
+  # video reset bit into the pixel domain's reset synchronizer
+  set_max_delay -ignore_clock_latency 11.428 -from [get_clocks clk] -to [get_clocks vid_pclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks vid_pclk]
+
+  # spi request toggle through a synchronizer, with address and data held
+  set_max_delay -ignore_clock_latency 11.428 -from [get_clocks spi_sclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+
+  # spi acknowledge toggle through a synchronizer, with read data held
+  set_max_delay -ignore_clock_latency 11.428 -from [get_clocks clk] -to [get_clocks spi_sclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+  # chip reset
+  # rst_n is asynchronous and released through synchronizers, so it gets one
+  # core period to every reset pin and no hold check.
+  set_max_delay -ignore_clock_latency 11.428 -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}
