@@ -36,7 +36,7 @@ module motion_est_search (
   logic               block_wait;
   logic signed [8:0]  source_line;
   logic [6:0]         clamped_line;
-  logic signed [5:0]  source_word;
+  logic [4:0]         source_word;
   logic [4:0]         clamped_word;
 
   // read tags, aligned with the capture registers in stage 3
@@ -92,7 +92,9 @@ module motion_est_search (
   logic               column_better;
 
   function automatic logic [7:0] absolute_difference(input logic [7:0] a, input logic [7:0] b);
-    absolute_difference = (a >= b) ? a - b : b - a;
+    logic [8:0] signed_difference;
+    signed_difference = {1'b0, a} - {1'b0, b};
+    absolute_difference = signed_difference[8] ? 8'(-signed_difference[7:0]) : signed_difference[7:0];
   endfunction
 
   // read sequence
@@ -100,8 +102,10 @@ module motion_est_search (
 
   assign source_line = 9'(signed'({2'b00, row, line})) - 9'(shift);
   assign clamped_line = source_line[8] ? 7'd0 : (source_line[7] ? 7'd127 : source_line[6:0]);
-  assign source_word = 6'(signed'({1'b0, block, 1'b0})) + 6'(signed'({1'b0, slot})) - 6'sd1;
-  assign clamped_word = source_word[5] ? 5'd0 : source_word[4:0];
+  assign source_word = {block, 1'b0} + 5'(slot) - 5'd1;
+  assign clamped_word = (block == 4'd0 && slot == 2'd0) ? 5'd0
+                      : (block == 4'd15 && slot == 2'd3) ? 5'd31
+                      : source_word;
 
   always_comb begin
     if (state == ROWS) begin
