@@ -11,7 +11,7 @@ if {$mode ni {func bist shift}} {
 
 # core side of a port's pad
 proc pad_core_pin {port name} {
-  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]] -filter "ref_name =~ sg13g2_IOPad*"]
   return [get_pins [get_full_name $pad]/$name]
 }
 
@@ -151,6 +151,12 @@ if {$mode eq "shift"} {
   # spi acknowledge toggle through a synchronizer, with read data held
   set_max_delay -ignore_clock_latency 11.428 -from [get_clocks clk] -to [get_clocks spi_sclk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+  # spi_cs_n seen by the core to arm the SPI logic after a reset
+  # Its input delay already holds the 40 ns board budget, so the bound is that
+  # budget plus one core period into the synchronizer.
+  set_max_delay -ignore_clock_latency 51.428 -from [get_ports spi_cs_n] -to [get_clocks clk]
+  set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
 
   # chip reset
   # rst_n is asynchronous and released through synchronizers, so it gets one

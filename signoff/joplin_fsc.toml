@@ -51,3 +51,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
+
+[[timing.clock]]
+name = "pnl_clk_divided"
+modes = ["func", "bist"]
+period_ns = 22.856
+uncertainty_ns = [0.05, 0.35]
+
+[[timing.analog_port]]
+name = ["mon*"]
+reason = "process monitor pads, reserved for the next revision and unconnected in the core"
+
+[[timing.port]]
+name = ["led_en*", "irq", "scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["vid_pclk", "vid_vs", "vid_hs", "vid_de", "vid_rgb*", "spi_sclk", "spi_cs_n", "spi_mosi"]
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+
+[[timing.port]]
+name = ["pnl_*", "led_en*", "spi_miso", "irq", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, asynchronous at the pin, released through reset_sync"

@@ -1,0 +1,1 @@
+# engineering changes on the routed database of this block

@@ -1,0 +1,81 @@
+set top joplin_fsc
+set partitions {motion_est}
+set macro_masters {RM_IHPSG13_1P_2048x64_c2_bm_bist}
+set pad_ring 1
+
+# the partition's macros, for reading its rtl with the partition as a black box
+set partition_macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# synthesis
+set clock_port clk
+set clock_period_ns 11.428
+set sdc_file constraints/joplin_fsc.sdc
+set scan_out_ports {scan_out*}
+set analog_ports {mon[0] mon[1]}
+
+# floorplan: the core stays at 3360 um until RTL freeze, then an empty
+# core_side sizes it from the utilization target
+set core_side 3360.0
+set utilization_target 0.52
+set utilization_ceiling 0.60
+set seal_ring 70.0
+set bond_pad 70.0
+set pad_depth 180.0
+set core_margin 35.0
+set keepout_size 350.0
+
+# frame store: two columns and four rows in the west half, two channels
+set macro_halo 20.0
+set macro_edge 20.0
+set macro_column_gap 40.0
+set channel_height 200.0
+set back_gap 20.0
+
+# Frame macro m = {band, bank} is found by its wrapper's generate index in the
+# hierarchical instance name. Adjust this pattern if the frame store renames it.
+set frame_macro_pattern {g_macro\\?\[(\d+)\\?\]}
+
+# motion estimator partition in the south of the east region
+set partition_gap_west 200.0
+set partition_gap_south 150.0
+
+# pads, named by their port or by supply (VDD, VSS, IOVDD, IOVSS)
+set pad_pitch 82.0
+set south_pad_pitch 81.0
+set video_pads {
+  vid_rgb[0] vid_rgb[1] vid_rgb[2] vid_rgb[3] vid_rgb[4] vid_rgb[5] vid_rgb[6] vid_rgb[7]
+  vid_hs vid_pclk vid_vs vid_de
+  vid_rgb[8] vid_rgb[9] vid_rgb[10] vid_rgb[11] vid_rgb[12] vid_rgb[13] vid_rgb[14] vid_rgb[15]
+}
+set west_supply_pads {VDD VSS}
+set west_supply_fractions {0.03 0.85}
+set panel_pads {
+  led_en[2] led_en[1] led_en[0] pnl_show pnl_plane IOVDD IOVSS pnl_row pnl_valid
+  pnl_data[31] pnl_data[30] pnl_data[29] pnl_data[28] pnl_data[27] pnl_data[26] pnl_data[25] pnl_data[24]
+  IOVDD IOVSS
+  pnl_data[23] pnl_data[22] pnl_data[21] pnl_data[20] pnl_data[19] pnl_data[18] pnl_data[17] pnl_data[16]
+  pnl_clk
+  pnl_data[15] pnl_data[14] IOVDD IOVSS
+  pnl_data[13] pnl_data[12] pnl_data[11] pnl_data[10] pnl_data[9] pnl_data[8]
+  pnl_data[7] pnl_data[6] pnl_data[5] pnl_data[4] IOVDD IOVSS
+  pnl_data[3] pnl_data[2] pnl_data[1] pnl_data[0]
+}
+set north_panel_pads 16
+set monitor_pads {mon[1] mon[0]}
+set south_pads {
+  scan_out[3] scan_out[2] scan_out[1] scan_out[0] scan_in[3] scan_in[2] scan_in[1] scan_in[0]
+  scan_en test_mode VDD VSS rst_n clk VSS VDD irq spi_miso spi_mosi spi_cs_n spi_sclk
+}
+set io_fillers {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+# routing layers
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# placement
+set place_density 0.60
+set setup_uncertainty_ns 0.35
+set derate_early 0.95
+set derate_late 1.05

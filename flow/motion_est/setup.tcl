@@ -1,0 +1,33 @@
+set top motion_est
+set partitions {}
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set pad_ring 0
+set partition_macro_masters {}
+
+# synthesis
+set clock_port clk
+set clock_period_ns 11.428
+set sdc_file constraints/motion_est.sdc
+set scan_out_ports {scan_out*}
+set analog_ports {}
+
+# floorplan
+set utilization_target 0.52
+set utilization_ceiling 0.60
+set core_aspect 1.2
+set core_margin 10.0
+set macro_halo 20.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_sides {north west}
+set supply_pin_layer TopMetal1
+
+# routing layers
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# placement
+set place_density 0.60
+set setup_uncertainty_ns 0.35
+set derate_early 0.95
+set derate_late 1.05

@@ -1,0 +1,128 @@
+source flow/scripts/load.tcl
+read_db $out/4_pdn.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+
+# constraints, with the plan's derates and setup uncertainty
+read_constraints [constraints_file]
+set_timing_derate -early $derate_early -cell_delay
+set_timing_derate -late $derate_late -cell_delay
+set_timing_derate -early $derate_early -net_delay
+set_timing_derate -late $derate_late -net_delay
+set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
+
+# every endpoint has a constraint; the scan pins stay open until stitching,
+# and forwarded clocks and analog ports carry no data
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+set log [utl::teeStringEnd]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set unconstrained {}
+set scan_pins 0
+foreach line [split $log \n] {
+  if {[regexp {^  (\S+)$} $line -> pin]} {
+    if {[regexp {/SC[DE]$} $pin] || [string match $scan_out_ports $pin]} {
+      incr scan_pins
+    } elseif {$pin in $clock_ports || $pin in $analog_ports} {
+      continue
+    } else {
+      lappend unconstrained $pin
+    }
+  } elseif {[regexp {^Warning: .*(clock|loop)} $line]} {
+    lappend unconstrained $line
+  }
+}
+puts "unconstrained scan pins before stitching: $scan_pins"
+if {[llength $unconstrained]} {
+  puts [join [lrange $unconstrained 0 19] \n]
+  utl::error FLW 40 "[llength $unconstrained] unconstrained endpoints or clock faults"
+}
+
+# macros and partitions are fixed inside the core and apart from each other
+set core [[ord::get_db_block] getCoreArea]
+set blocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks $inst
+  }
+}
+set illegal 0
+foreach inst $blocks {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "macro [$inst getName] is [$inst getPlacementStatus]"
+    incr illegal
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "macro [$inst getName] lies outside the core"
+    incr illegal
+  }
+  foreach other $blocks {
+    if {$other ne $inst && [string compare [$inst getName] [$other getName]] < 0} {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts "macros [$inst getName] and [$other getName] overlap"
+        incr illegal
+      }
+    }
+  }
+}
+if {$illegal} {
+  utl::error FLW 41 "$illegal illegal macro placements"
+}
+
+# global placement
+set start [clock seconds]
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+puts "global placement [expr {[clock seconds] - $start}] s"
+write_db $out/5_1_global_place.odb
+if {[info exists ::env(STOP_AFTER_GLOBAL_PLACE)]} {
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  exit
+}
+
+# electrical repair and legalization
+estimate_parasitics -placement
+set start [clock seconds]
+repair_design
+connect_supplies
+puts "repair_design [expr {[clock seconds] - $start}] s"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+if {[count_open_supply_pins]} {
+  utl::error FLW 42 "cells added in placement have open supply pins"
+}
+
+# timing at the slow corner
+estimate_parasitics -placement
+set report $out/reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set summary [open $out/reports/place_summary.txt w]
+puts $summary [format "wns %.3f ns" [expr {min(0.0, $worst)}]]
+puts $summary [format "tns %.3f ns" $total]
+close $summary
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_area $out/reports/place_area.txt
+report_design_area
+
+write_db $out/5_place.odb
+write_def $out/5_place.def
