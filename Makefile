@@ -9,7 +9,7 @@ CORNERS := slow typ fast
 
 export THREADS FLOW_HOME PDK_ROOT
 
-.PHONY: all ci-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: all ci ci-flow check-floorplan check-floorplan-selftest FORCE
 .PHONY: $(foreach b,$(BLOCKS),$(b).synth $(b).floorplan $(b).scan $(b).pdn $(b).place $(b).global_place $(b).picture clean-$(b))
 
 all: joplin_fsc.place
@@ -129,3 +129,7 @@ ci-flow: build/joplin_fsc/5_place.odb
 	BLOCK=joplin_fsc BUILD_DIR=build/joplin_fsc $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 FORCE:
+
+# the CI steps, each reported on its own
+ci:
+	bash scripts/ci.sh

@@ -27,9 +27,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "motion_est"
-lef = "build/motion_est/views/motion_est.lef"
+lef = "build/motion_est/motion_est.lef"
 gds = "build/motion_est/final.gds"
-lib = { slow = "build/motion_est/views/motion_est_slow.lib", typical = "build/motion_est/views/motion_est_typ.lib", fast = "build/motion_est/views/motion_est_fast.lib" }
+lib = { slow = "build/motion_est/motion_est_slow.lib", typical = "build/motion_est/motion_est_typ.lib", fast = "build/motion_est/motion_est_fast.lib" }
 
 [[mode]]
 name = "func"

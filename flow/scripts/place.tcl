@@ -118,6 +118,12 @@ set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set summary [open $out/reports/place_summary.txt w]
 puts $summary [format "wns %.3f ns" [expr {min(0.0, $worst)}]]
 puts $summary [format "tns %.3f ns" $total]
+# worst slack by capturing clock; with ideal clocks the forwarded panel
+# clock lacks its pad delay, so its figure only means something after the tree
+foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+  puts $summary [format "worst %s %.3f ns at %s" [get_name [get_property $path endpoint_clock]] \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
 close $summary
 report_worst_slack -max -digits 3
 report_tns -digits 3

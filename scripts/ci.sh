@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# CI steps: each runs to the end, and the summary line counts them
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$(date +%s)
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($(( $(date +%s) - start )) s), last lines:"
+    tail -25 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+  grep -E "^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF" "build/ci/$name.log" | sed 's/^/   /' || true
+}
+
+step signoff_chip signoff run signoff/joplin_fsc.toml --only ${CI_CHIP_CHECKS:-lock,design,bench,mutants} --out build/ci/signoff_joplin_fsc
+step signoff_partition signoff run signoff/motion_est.toml --only lock,design --out build/ci/signoff_motion_est
+step flow make ci-flow THREADS=${THREADS:-8}
+step early_partition signoff run signoff/motion_est.toml --early build/motion_est/5_place.odb --out build/ci/early_motion_est
+step early_chip signoff run signoff/joplin_fsc.toml --early build/joplin_fsc/5_place.odb --out build/ci/early_joplin_fsc
+step floorplan make check-floorplan
+step floorplan_selftest make check-floorplan-selftest
+
+[ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
