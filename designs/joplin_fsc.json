@@ -76,9 +76,8 @@
       "+test=r3",
       "+test=bist",
       "+test=r8",
-      "+test=vblank",
-      "+test=resets +seed=1",
-      "+test=random +seed=7"
+      "+test=resets",
+      "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -323,7 +323,7 @@ module joplin_core
     .pix_valid     (pix_valid),
     .pix_first     (pix_first),
     .pix_luma      (pix_luma),
-    .pix_abort     (frame_abort),
+    .pix_abort     (frame_abort | cfg_vid_rst),
     .frame_accept  (frame_accept),
     .vec_we        (vec_we),
     .vec_addr      (vec_addr),

@@ -81,6 +81,11 @@ if {$illegal} {
   utl::error FLW 41 "$illegal illegal macro placements"
 }
 
+# one tie cell for each load, beside it; synthesis leaves one tie cell for
+# the whole block, which drives every macro mask pin
+repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+
 # global placement
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density \
