@@ -45,3 +45,25 @@ measured before routing.
      - --
      - 639,552
      - `Trial placement of both levels <p1_trial_placement.rst>`_
+   * - p2
+     - 7e34e8c
+     - motion_est
+     - placement
+     - 0.000
+     - 0.000
+     - --
+     - --
+     - --
+     - 425,235
+     - `Tie cells split per load <p2_tie_fanout.rst>`_
+   * - p2
+     - 7e34e8c
+     - joplin_fsc
+     - placement
+     - -4.252 (``pnl_*`` ideal clock), +1.263 internal
+     - -150.4 (``pnl_*`` only)
+     - --
+     - --
+     - --
+     - 691,473
+     - `Tie cells split per load <p2_tie_fanout.rst>`_
