@@ -27,7 +27,7 @@ same way.
        and a 16.4 ms display frame.
      - The accept decision travels with ``pix_first``, and the estimator
        gates ``vec_we`` and ``vec_done`` with it for the whole frame.
-     - r1_fast_source
+     - r1 (bench run ``+test=r1``)
    * - R2
      - high
      - The SPI reset was released by a synchronizer on ``spi_sclk``, which
@@ -46,7 +46,7 @@ same way.
      - Buffers are empty, filling, complete or shown, and a short frame,
        ``rst_n`` and BIST leave a buffer empty. The last two medians run
        after the last search. ``led_en`` stays low until a frame is complete.
-     - r3_video_stop, resets, bist, workload
+     - r3, resets, bist, workload
    * - R4
      - high
      - The ``pnl_clk`` divider on the falling edge of ``clk`` was 0.56 ns
@@ -86,7 +86,7 @@ same way.
        the first frame was shown with random vectors.
      - A previous-projections-valid flag gives zero vectors until one
        complete frame has been processed.
-     - r8_first_frame
+     - r8
    * - S1
      - high
      - The next row's strobe left at the row's first read, while seven words
@@ -100,14 +100,14 @@ same way.
        display froze.
      - The accept flag and the macro selection are kept for each frame and
        held with its search and median work.
-     - short_blanking
+     - r1 (its frames follow each other after 10 us of blanking)
    * - S3
      - high
      - The direction of a vector was not defined, so the estimator and the
        gather could shift blocks in opposite directions.
      - (dx, dy) is the motion from the previous to the current frame, and the
        gather reads source pixel (x - s dx, y - s dy).
-     - motion_direction
+     - workload (moving blocks must give sdx > 0)
    * - S4
      - high
      - ``spi_cs_n`` rising just after a write's last bit cleared the write
@@ -128,3 +128,9 @@ same way.
      - The core supply pads moved to the west (24 pads) and south (21 pads)
        sides, leaving 50 on north and east.
      - Floorplan check script (pad sides)
+
+On the current design the nine testbench runs pass (sign-off bench check,
+all runs), and the floorplan check passes on the placed databases of run p2.
+The coverage of R4 and R6 has not run yet, because it needs the built clock
+tree and extracted parasitics. The R7 enable sequence is also held by an
+assertion in each SRAM wrapper, which the bench runs evaluate.
