@@ -125,7 +125,7 @@ check-floorplan-selftest: build/joplin_fsc/5_place.odb
 	fi
 
 # the chip through placement, with its partition
-ci-flow: build/joplin_fsc/5_place.odb
+ci-flow: build/joplin_fsc/5_place.odb motion_est.abstract
 	BLOCK=joplin_fsc BUILD_DIR=build/joplin_fsc $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 FORCE:
