@@ -104,12 +104,17 @@ module motion_est_project (
   assign stage_y = stage_position[14:8];
 
   // rounded bytes
+  // The byte lane is decoded per lane with constant part-selects. A variable
+  // part-select here reaches the Yosys netlist as a select with a negative base,
+  // which Verilator evaluates as if the base were zero.
   always_ff @(posedge clk) begin
-    if (stage_valid && stage_x[3:0] == 4'd15) begin
-      row_bytes[8 * stage_x[6:4] +: 8] <= rounded(row_sum);
-    end
-    if (stage_valid && stage_y[3:0] == 4'd15) begin
-      column_bytes[8 * stage_x[2:0] +: 8] <= rounded(column_sum[255]);
+    for (int k = 0; k < 8; k++) begin
+      if (stage_valid && stage_x[3:0] == 4'd15 && stage_x[6:4] == 3'(k)) begin
+        row_bytes[8 * k +: 8] <= rounded(row_sum);
+      end
+      if (stage_valid && stage_y[3:0] == 4'd15 && stage_x[2:0] == 3'(k)) begin
+        column_bytes[8 * k +: 8] <= rounded(column_sum[255]);
+      end
     end
   end
 
