@@ -9,7 +9,7 @@ CORNERS := slow typ fast
 
 export THREADS FLOW_HOME PDK_ROOT
 
-.PHONY: all ci ci-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: all ci ci-flow four-state four-state-selftest check-floorplan check-floorplan-selftest FORCE
 .PHONY: $(foreach b,$(BLOCKS),$(b).synth $(b).floorplan $(b).scan $(b).pdn $(b).place $(b).global_place $(b).picture clean-$(b))
 
 all: joplin_fsc.place
@@ -133,3 +133,16 @@ FORCE:
 # the CI steps, each reported on its own
 ci:
 	bash scripts/ci.sh
+
+# four-state simulation of the synthesized netlists after reset, and its self-test
+four-state: build/joplin_fsc/1_synth.v build/motion_est/1_synth.v
+	bash tests/four_state/run.sh
+
+four-state-selftest:
+	@mkdir -p build
+	@if OUT=build/four_state_bad TOP_NETLIST=tests/cases/four_state_bad_top.v PARTITION_NETLIST=tests/cases/four_state_stub_partition.v \
+	    bash tests/four_state/run.sh > build/four_state_bad.log 2>&1; then \
+	  echo "four-state check passed a netlist with an unknown pnl_valid"; exit 1; \
+	else \
+	  grep "FOUR-STATE" build/four_state_bad.log; echo "four-state check failed the broken netlist, as it must"; \
+	fi

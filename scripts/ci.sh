@@ -32,6 +32,8 @@ step early_partition signoff run signoff/motion_est.toml --early build/motion_es
 step early_chip signoff run signoff/joplin_fsc.toml --early build/joplin_fsc/5_place.odb --out build/ci/early_joplin_fsc
 step floorplan make check-floorplan
 step floorplan_selftest make check-floorplan-selftest
+step four_state make four-state
+step four_state_selftest make four-state-selftest
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
