@@ -21,6 +21,10 @@ for the process monitor in the north-east corner, and the pad ring.
 The design is **not signed off**. It has been taken through placement at both
 levels on its designed floorplan. The clock tree, routing, GDS and the full
 `signoff run` at both levels have not run yet, and the RTL is not frozen.
+Every open item is listed in `signoff/pending` with its figure: the mutation
+bar, the panel timing and skew (which need the clock tree), flat timing, the
+scan shift simulation, the cell count against the plan and the partition's
+utilization.
 
 ## Targets and results
 
@@ -39,6 +43,10 @@ levels on its designed floorplan. The clock tree, routing, GDS and the full
 | Static IR drop | 2.0% top, 1.0% partition | not measured | -- |
 | DRC, LVS, antennas, seal ring, fill | clean | not run | -- |
 | Scan: four chains balanced within 10% | met | flops replaced by scan flops; chains not stitched | p1 |
+| Bench on the RTL (nine runs) | pass | pass | v1 |
+| Coverage, lines and branches | 90% | 99.7% and 98.7% | v1 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 24 of 30 (open), 15 of 20 | v1 |
+| No control output unknown after reset (Icarus, synthesized netlists) | pass | pass | `make four-state` |
 
 The runs, with their records, are in `runs/index.rst`.
 
@@ -58,7 +66,9 @@ This runs, and counts, the CI steps of `scripts/ci.sh`: `signoff run
 --only lock,design,bench,mutants` on the chip and `--only lock,design` on the
 partition, the flow through placement of both levels (`make ci-flow`),
 `signoff run --early` on each placed level, and the floorplan and scan
-check (`make check-floorplan`) with its self-test on a broken database.
+check (`make check-floorplan`) and the four-state check (`make four-state`),
+each with its self-test on a broken input. It ends with a line
+`ci: N passed, N failed`.
 
 ## Layout of the repository
 
