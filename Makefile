@@ -130,6 +130,8 @@ ci-flow: build/joplin_fsc/5_place.odb motion_est.abstract
 
 FORCE:
 
+include flow/cts.mk
+
 # the CI steps, each reported on its own
 ci:
 	bash scripts/ci.sh

@@ -67,3 +67,14 @@ measured before routing.
      - --
      - 691,473
      - `Tie cells split per load <p2_tie_fanout.rst>`_
+   * - c1
+     - (this commit)
+     - joplin_fsc
+     - clock tree
+     - -1.513 (``pnl_*``), +0.367 ``clk``
+     - -48.80
+     - +0.030
+     - --
+     - --
+     - --
+     - `First clock tree trial <c1_clock_tree.rst>`_

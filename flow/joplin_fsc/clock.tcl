@@ -5,3 +5,17 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+
+# macros lie far apart, so each gets its own leaf buffer
+set cts_macro_cluster_diameter 100
+
+# every clock net from the constraints
+set cts_clock_nets {}
+
+# The divider output is the forwarded clock's data up to its pad, so it gets
+# no tree of its own.
+set cts_skip_nets {pad_e05_pnl_clk.c2p}
+set cts_hold_margin 0.03
+
+# forwarded panel clock
+set panel_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show}
