@@ -68,7 +68,7 @@ measured before routing.
      - 691,473
      - `Tie cells split per load <p2_tie_fanout.rst>`_
    * - c1
-     - (this commit)
+     - 20ca865
      - joplin_fsc
      - clock tree
      - -1.513 (``pnl_*``), +0.367 ``clk``
