@@ -19,7 +19,8 @@ for the process monitor in the north-east corner, and the pad ring.
 ## Status
 
 The design is **not signed off**. It has been taken through placement at both
-levels on its designed floorplan. The clock tree, routing, GDS and the full
+levels on its designed floorplan, and a first clock tree has been tried
+(run c1). Routing, GDS and the full
 `signoff run` at both levels have not run yet, and the RTL is not frozen.
 Every open item is listed in `signoff/pending` with its figure: the mutation
 bar, the panel timing and skew (which need the clock tree), flat timing, the
@@ -30,11 +31,11 @@ utilization.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV and 0.35 ns uncertainty | 11.428 ns | +1.266 ns worst core-clock slack at placement, ideal clocks | p1, cde151d |
+| Core clock, slow corner with 5% OCV and 0.35 ns uncertainty | 11.428 ns | +1.266 ns at placement (ideal clocks), +0.367 ns after the first clock tree | p1, c1 |
 | Partition core clock at placement | 11.428 ns | +1.76 ns worst slack | p1, cde151d |
-| Panel outputs 4.5 ns setup / 1.0 ns hold against `pnl_clk` | met | not measured: needs the built clock tree (ideal-clock figure -4.268 ns is not a result) | p1 |
-| Panel data-to-clock skew at the pads | 0.8 ns (design target 0.3 ns) | not measured | -- |
-| Hold at the fast corner | 0 ns | not measured | -- |
+| Panel outputs 4.5 ns setup / 1.0 ns hold against `pnl_clk` | met | -1.513 ns setup (missed), +3.826 ns hold, after the first clock tree | c1 |
+| Panel data-to-clock skew at the pads | 0.8 ns (design target 0.3 ns) | 1.387 ns slow, 1.200 ns fast (missed) | c1 |
+| Hold | 0 ns | +0.030 ns slow corner after repair; fast corner not measured | c1 |
 | Core utilization (cells + macros over core less keep-out) | 52% | 53.2% chip, 52.4% partition | p1, cde151d |
 | Keep-out 350 x 350 um, no cells, no Metal1 to Metal5 | met | met at placement (floorplan check) | p1, cde151d |
 | Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | signoff bench, see runs |
