@@ -77,7 +77,8 @@
       "+test=bist",
       "+test=r8",
       "+test=resets",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=vectors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -63,3 +63,18 @@ and the gather already stop, so no output shows either), the end of the
 right half-line's row projection moved to x = 251, and a slot bit of the
 median's raw vector table. The last two are behaviour that the specification
 defines and that the bench did not exercise; they are answered with a new run.
+
+A tenth bench run, ``+test=vectors``, gives every block its own motion
+(neighbouring block rows never alike), checks that the model's median changes
+at least a quarter of the stored vectors, stores raw vectors with
+``CTRL.MED_EN`` = 0, and cuts a frame at line 127, x = 253, after which the
+next frame must be shown with zero vectors. It caught both behavioural
+survivors. The row-projection mutant turned out to end the block row 4 pixels
+early, which only shows when a frame is cut in those 4 pixels: the search of
+the last block row is then already posted and the cut frame raised a stray
+``vec_done``. The RTL handles that cut correctly. The mutation check then read
+26 of 30 over all modules (bar 26) and 15 of 20 in control logic (bar 14), in
+608 s. The four survivors left over all modules are the ``DROP_COUNT``
+saturation, the partition's term in ``bist_busy``, the write block during
+BIST and the read stop on ``load_abort``, which no output of a short run
+shows.

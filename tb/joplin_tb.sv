@@ -172,6 +172,7 @@ module joplin_tb;
   localparam int SCENE_WORK = 0;
   localparam int SCENE_STILL = 1;
   localparam int SCENE_PAN = 2;
+  localparam int SCENE_BLOCKS = 3;
 
   // pan steps per frame, each the motion from the frame before
   int pan_dx [8] = '{3, -2, 5, -4, 2, -3, 6, 1};
@@ -191,6 +192,33 @@ module joplin_tb;
     return s;
   endfunction
 
+  // every block moves on its own; block column 15 is flat apart from a strip in x = 252..255 that moves vertically
+  localparam int STRIP_X = 252;
+  localparam bit [15:0] STRIP_FLAT = 16'h8410;
+  int strip_dy [4] = '{0, 3, -2, 4};
+
+  function automatic int block_step(int b, int i, bit vertical);
+    if (b % BLOCKS_X == BLOCKS_X - 1) return vertical ? strip_dy[i % 4] : 0;
+    return int'(texture(b, i, vertical ? 8 : 7) % 16'd7) - 3;
+  endfunction
+
+  function automatic int block_shift(int b, int k, bit vertical);
+    int s;
+    s = 0;
+    for (int i = 1; i <= k; i++) s += block_step(b, i, vertical);
+    return s;
+  endfunction
+
+  function automatic bit [15:0] block_pixel(int x, int y, int k);
+    int b;
+    b = BLOCKS_X * (y / BLOCK) + x / BLOCK;
+    if (x / BLOCK == BLOCKS_X - 1) begin
+      if (x < STRIP_X) return STRIP_FLAT;
+      return texture(x, y - block_shift(b, k, 1'b1), 6);
+    end
+    return texture(x - block_shift(b, k, 1'b0), y - block_shift(b, k, 1'b1), 20 + b);
+  endfunction
+
   function automatic bit [15:0] scene_pixel(int kind, int x, int y, int k);
     case (kind)
       SCENE_WORK: begin
@@ -202,6 +230,7 @@ module joplin_tb;
         if (y == 0 && x < 8) return 16'(k * 16'h1357 + x);
         return texture(x, y, 4);
       end
+      SCENE_BLOCKS: return block_pixel(x, y, k);
       default: return texture(x - pan_x(k), y - pan_y(k), 5);
     endcase
   endfunction
@@ -1149,6 +1178,72 @@ module joplin_tb;
     end
   endtask
 
+  // model vectors of a block-motion frame: raw vectors as moved, median or raw stored, strip motion in block column 15
+  task automatic expect_block_vectors(int index, bit median, string what);
+    video_frame f;
+    int b;
+    int moved;
+    int filtered;
+    f = framer.frames[index];
+    moved = 0;
+    filtered = 0;
+    for (b = 0; b < vectors; b++) begin
+      if (f.raw_dx[b] == block_step(b, index, 1'b0) && f.raw_dy[b] == block_step(b, index, 1'b1)) moved++;
+      if (f.dx[b] != f.raw_dx[b] || f.dy[b] != f.raw_dy[b]) filtered++;
+      if (b % BLOCKS_X == BLOCKS_X - 1 && f.dy[b] != strip_dy[index % 4])
+        fail($sformatf("%s: model gives block %0d dy %0d, the strip moves by %0d", what, b, f.dy[b], strip_dy[index % 4]));
+    end
+    if (moved < VECTORS * 9 / 10) fail($sformatf("%s: model finds the block motion in %0d blocks only", what, moved));
+    if (median && filtered < VECTORS / 4) fail($sformatf("%s: median changes %0d blocks only", what, filtered));
+    if (!median && filtered != 0) fail($sformatf("%s: model filters %0d blocks with MED_EN = 0", what, filtered));
+    for (int by = 0; by < BLOCKS_Y - 1; by++) begin
+      int same;
+      same = 0;
+      for (int bx = 0; bx < BLOCKS_X - 1; bx++) begin
+        b = BLOCKS_X * by + bx;
+        if (f.raw_dx[b] == f.raw_dx[b + BLOCKS_X] && f.raw_dy[b] == f.raw_dy[b + BLOCKS_X]) same++;
+      end
+      if (same > BLOCKS_X / 2) fail($sformatf("%s: block rows %0d and %0d move alike", what, by, by + 1));
+    end
+    note($sformatf("%s: frame %0d moved as driven in %0d blocks, %0d stored vectors differ from raw", what, index, moved, filtered));
+  endtask
+
+  // per-block motion with the median filter on, then off; a long repeat wait starts each display with its frame
+  task automatic run_vectors();
+    setup_display(100, 50, 100, 2000, 4);
+    send_frame(SCENE_BLOCKS, 0, 200);
+    send_frame(SCENE_BLOCKS, 1, 200);
+    expect_block_vectors(1, 1'b1, "median on");
+
+    // the next frame goes in once frame 1 is on display, so that no buffer is filling or complete
+    begin
+      bit [15:0] status;
+      longint start;
+      start = cyc;
+      do begin
+        wait_cycles(2000);
+        reg_read(A_STATUS, status);
+        if (cyc - start > 200000) fail("vectors: frame 1 not on display");
+      end while (status[1:0] inside {2'd1, 2'd2} || status[3:2] inside {2'd1, 2'd2});
+    end
+    reg_write(A_CTRL, CTRL_RESET & ~(16'h0001 << CTRL_MED_EN));
+    send_frame(SCENE_BLOCKS, 2, 200);
+    expect_block_vectors(2, 1'b0, "median off");
+    wait_shown(2, 300000, "block motion without median");
+
+    // a frame that ends three pixels short gives no vectors and no vector-done, so the next one is shown unmoved
+    send_frame(SCENE_BLOCKS, 3, 0, 2, IMG_H - 1, IMG_W - 3, STOP_HS);
+    if (!framer.frames[3].ended_early) fail("bench: frame cut in its last line not ended");
+    send_frame(SCENE_BLOCKS, 4, 200);
+    wait_shown(4, 300000, "frame after one cut in its last line");
+    expect_zero_vectors(4, "frame after one cut in its last line");
+    expect_would_move(3, 2, "frame cut in its last line");
+    expect_reg(A_DROP_COUNT, 1, "DROP_COUNT after a frame cut in its last line");
+    wait_display_idle(200000);
+    for (int k = 0; k < 5; k++)
+      if (k != 3 && framer.frames[k].shown_count == 0) fail($sformatf("vectors: frame %0d never shown", k));
+  endtask
+
   // short vertical blanking: next frame 10 us after the last pixel
   task automatic run_vblank();
     setup_display(100, 50, 100, 16, 4);
@@ -1382,6 +1477,7 @@ module joplin_tb;
       "vblank": run_vblank();
       "resets": run_resets();
       "random": run_random();
+      "vectors": run_vectors();
       "model": model_selftest();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -22,8 +22,7 @@ The design is **not signed off**. It has been taken through placement at both
 levels on its designed floorplan, and a first clock tree has been tried
 (run c1). Routing, GDS and the full
 `signoff run` at both levels have not run yet, and the RTL is not frozen.
-Every open item is listed in `signoff/pending` with its figure: the mutation
-bar, the panel timing and skew (which need the clock tree), flat timing, the
+Every open item is listed in `signoff/pending` with its figure: the panel timing and skew (which need the clock tree), flat timing, the
 scan shift simulation, the cell count against the plan and the partition's
 utilization.
 
@@ -44,9 +43,9 @@ utilization.
 | Static IR drop | 2.0% top, 1.0% partition | not measured | -- |
 | DRC, LVS, antennas, seal ring, fill | clean | not run | -- |
 | Scan: four chains balanced within 10% | met | flops replaced by scan flops; chains not stitched | p1 |
-| Bench on the RTL (nine runs) | pass | pass | v1 |
+| Bench on the RTL (ten runs) | pass | pass | v1 |
 | Coverage, lines and branches | 90% | 99.7% and 98.7% | v1 |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 24 of 30 (open), 15 of 20 | v1 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | v1 |
 | No control output unknown after reset (Icarus, synthesized netlists) | pass | pass | `make four-state` |
 
 The runs, with their records, are in `runs/index.rst`.
