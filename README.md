@@ -68,7 +68,8 @@ partition, the flow through placement of both levels (`make ci-flow`),
 `signoff run --early` on each placed level, and the floorplan and scan
 check (`make check-floorplan`) and the four-state check (`make four-state`),
 each with its self-test on a broken input. It ends with a line
-`ci: N passed, N failed`.
+`ci: N passed, N failed`. From a clean clone it took 19 min 42 s, of which the
+mutation check was about 8 min and the flow 5.5 min.
 
 ## Layout of the repository
 
