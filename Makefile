@@ -61,7 +61,7 @@ build/$(1)/4_pdn.odb: build/$(1)/pdn.sha
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/pdn.tcl,pdn,4)
 
 build/$(1)/place.sha: build/$(1)/4_pdn.odb $$($(1)_views) FORCE
-	@$$(call hash,$$@,flow/scripts/place.tcl $$($(1)_load) build/$(1)/4_pdn.odb $$($(1)_sdc) $$($(1)_views))
+	@$$(call hash,$$@,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $$($(1)_load) build/$(1)/4_pdn.odb $$($(1)_sdc) $$($(1)_views))
 
 build/$(1)/5_place.odb: build/$(1)/place.sha
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/place.tcl,place,5)
@@ -99,8 +99,15 @@ joplin_fsc_views := build/motion_est/motion_est.lef build/motion_est/motion_est_
 $(foreach b,$(BLOCKS),$(eval $(call block_rules,$(b))))
 
 # partition views, one corner a session
-build/motion_est/abstract.sha: build/motion_est/5_place.odb FORCE
-	@$(call hash,$@,flow/scripts/abstract.tcl $(motion_est_load) build/motion_est/5_place.odb $(motion_est_sdc))
+# The top's views come from the routed partition; CI places the top on views
+# of the partition's clock tree (ABSTRACT_STAGE=cts) to save its routing.
+ABSTRACT_STAGE ?= final
+abstract_inputs_final := build/motion_est/final.odb $(foreach c,$(CORNERS),build/motion_est/final_$(c).spef)
+abstract_inputs_cts := build/motion_est/6_cts.odb
+export ABSTRACT_STAGE
+
+build/motion_est/abstract.sha: $(abstract_inputs_$(ABSTRACT_STAGE)) FORCE
+	@$(call hash,$@,flow/scripts/abstract.tcl $(motion_est_load) $(abstract_inputs_$(ABSTRACT_STAGE)) $(motion_est_sdc))
 
 build/motion_est/motion_est.lef build/motion_est/motion_est_slow.lib &: build/motion_est/abstract.sha
 	$(call run_stage,motion_est,CORNER=slow $(OPENROAD) -no_init -exit flow/scripts/abstract.tcl,abstract_slow,6)
@@ -131,6 +138,9 @@ ci-flow: build/joplin_fsc/5_place.odb motion_est.abstract
 FORCE:
 
 include flow/cts.mk
+include flow/route.mk
+-include flow/scan.mk flow/checks.mk flow/gds.mk
+include flow/signoff.mk
 
 # the CI steps, each reported on its own
 ci:

@@ -3,7 +3,7 @@ design = "designs/joplin_fsc.json"
 patience = 4
 
 [files]
-synth = "build/joplin_fsc/synth.v"
+synth = "build/joplin_fsc/1_synth.v"
 odb = "build/joplin_fsc/final.odb"
 gds = "build/joplin_fsc/final.gds"
 
@@ -82,3 +82,13 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "chip reset, asynchronous at the pin, released through reset_sync"
+
+# panel output registers, clocked apart for pin timing
+[[timing.offset]]
+name = ["u_core.u_panel_port.pnl_data*", "u_core.u_panel_port.pnl_valid*", "u_core.u_panel_port.pnl_row*", "u_core.u_panel_port.pnl_plane*", "u_core.u_panel_port.pnl_show*", "u_core.u_panel_port.led_en*"]
+reason = "the panel output registers run one delay cell after the core clock, so that they track the later falling edge through the clock pad that drives the pnl_clk divider"
+
+# board load on the output pads
+[[timing.macro_pin]]
+name = ["pad_*_pnl_*.pad_cell/pad", "pad_*_led_en*.pad_cell/pad", "pad_s04_spi_miso.pad_cell/pad", "pad_s05_irq.pad_cell/pad", "pad_s*_scan_out*.pad_cell/pad"]
+reason = "the outputs drive the board's 10 pF, above the pad's Liberty capacitance limit; the pad's delay tables reach 30 pF"

@@ -2,7 +2,7 @@ include = "signoff/motion_est.limits.toml"
 design = "designs/motion_est.json"
 
 [files]
-synth = "build/motion_est/synth.v"
+synth = "build/motion_est/1_synth.v"
 odb = "build/motion_est/final.odb"
 gds = "build/motion_est/final.gds"
 

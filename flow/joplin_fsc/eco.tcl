@@ -1,1 +1,2 @@
-# engineering changes on the routed database of this block
+# hold repair on the routed chip; empty to skip
+set eco_hold_margin 0.02

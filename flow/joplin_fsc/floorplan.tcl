@@ -1,7 +1,7 @@
 # die and core
 if {$core_side eq ""} {
   set keepout_area [expr {$keepout_size * $keepout_size}]
-  set core_side [expr {sqrt(($cell_area + $scan_area + $macro_area) / $utilization_target + $keepout_area)}]
+  set core_side [expr {sqrt(($placed_cell_area + $macro_area) / $utilization_target + $keepout_area)}]
 }
 set io_depth [expr {$seal_ring + $bond_pad + $pad_depth}]
 set die_side [expr {ceil($core_side + 2 * ($io_depth + $core_margin))}]

@@ -13,9 +13,11 @@ set sdc_file constraints/joplin_fsc.sdc
 set scan_out_ports {scan_out*}
 set analog_ports {mon[0] mon[1]}
 
-# floorplan: the core stays at 3360 um until RTL freeze, then an empty
-# core_side sizes it from the utilization target
-set core_side 3360.0
+# floorplan: sized at RTL freeze from the utilization target; tie cells, the
+# clock tree, test-enable buffers and repair add 24% to the cells after scan
+# (run r1, 23.7% measured)
+set core_side ""
+set physical_growth 1.24
 set utilization_target 0.52
 set utilization_ceiling 0.60
 set seal_ring 70.0
@@ -79,3 +81,7 @@ set place_density 0.60
 set setup_uncertainty_ns 0.35
 set derate_early 0.95
 set derate_late 1.05
+
+# routing
+set route_hold_margin 0.05
+set drt_end_iterations 64

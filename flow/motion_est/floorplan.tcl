@@ -1,5 +1,5 @@
 # core from utilization at the aspect ratio of the plan
-set core_area_um2 [expr {($cell_area + $scan_area + $macro_area) / $utilization_target}]
+set core_area_um2 [expr {($placed_cell_area + $macro_area) / $utilization_target}]
 set core_width [snap [expr {sqrt($core_area_um2 / $core_aspect)}] $site_width]
 set core_height [snap [expr {$core_width * $core_aspect}] $row_height]
 set margin_x [snap $core_margin $site_width]

@@ -13,6 +13,9 @@ set analog_ports {}
 
 # floorplan
 set utilization_target 0.52
+# tie cells, the clock tree, test-enable buffers and repair add 22% to the
+# cells after scan (run r1, 21.6% measured)
+set physical_growth 1.22
 set utilization_ceiling 0.60
 set core_aspect 1.2
 set core_margin 10.0
@@ -31,3 +34,7 @@ set place_density 0.60
 set setup_uncertainty_ns 0.35
 set derate_early 0.95
 set derate_late 1.05
+
+# routing
+set route_hold_margin 0.05
+set drt_end_iterations 64

@@ -1,5 +1,12 @@
 source flow/scripts/load.tcl
-read_db $out/5_place.odb
+
+# views of the routed block, or of its clock tree for a quick top placement
+set stage final
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+  set stage $::env(ABSTRACT_STAGE)
+}
+set database [dict get {final final.odb cts 6_cts.odb} $stage]
+read_db $out/$database
 source $platform/setRC.tcl
 
 # The driving cell would be counted into every arc of the model, so the
@@ -14,9 +21,16 @@ foreach line $lines {
   }
 }
 close $stream
-read_constraints $out/abstract.sdc
 
-estimate_parasitics -placement
+# the block with its tree, and extracted parasitics once routed
+set ::clock_tree_built 1
+read_constraints $out/abstract.sdc
+set_propagated_clock [all_clocks]
+if {$stage eq "final"} {
+  read_spef $out/final_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$top.lef

@@ -62,6 +62,10 @@ set scan_area [expr {$flops * $scan_width * $row_height}]
 puts [format "%d flops, %.0f um2 of cells, %.0f um2 more after scan, %.0f um2 of macros" \
   $flops $cell_area $scan_area $macro_area]
 
+# tie cells, the clock tree and repair add a share measured on the routed block
+set placed_cell_area [expr {($cell_area + $scan_area) * $physical_growth}]
+puts [format "%.0f um2 of cells expected after routing" $placed_cell_area]
+
 source flow/$block/floorplan.tcl
 
 write_db $out/2_floorplan.odb

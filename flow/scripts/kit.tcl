@@ -48,3 +48,11 @@ set synth_dont_use_cells [concat $dont_use_cells {
 
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+
+# routing: antenna diode, and plain fill cells, since the decap cells break M1.b
+set antenna_diode sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform/rcx_patterns.rules
+
+# RC of the slow and fast corners against the extraction rules' nominal
+array set rc_spread {slow 1.11 fast 0.89}

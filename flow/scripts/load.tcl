@@ -71,6 +71,8 @@ proc report_area {file} {
     if {[$master isBlock]} {
       incr macros
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] in $::filler_cells} {
+      continue
     } elseif {[$master isCore]} {
       incr cells
       set cell_area [expr {$cell_area + $area}]

@@ -91,6 +91,9 @@ set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 puts "global placement [expr {[clock seconds] - $start}] s"
+
+# scan chains, stitched by location
+source flow/scripts/scan_stitch.tcl
 write_db $out/5_1_global_place.odb
 if {[info exists ::env(STOP_AFTER_GLOBAL_PLACE)]} {
   estimate_parasitics -placement
@@ -100,9 +103,19 @@ if {[info exists ::env(STOP_AFTER_GLOBAL_PLACE)]} {
 }
 
 # electrical repair and legalization
+# The test enables are constant in every mode, so the timer would leave their
+# nets, which reach every scan flop and clock mux, unbuffered.
+foreach port {test_mode scan_en} {
+  unset_case_analysis [get_ports $port]
+  set pads [get_cells -quiet -of_objects [get_pins -of_objects [get_nets $port]] -filter "ref_name =~ sg13g2_IOPad*"]
+  if {[llength $pads]} {
+    unset_case_analysis [get_pins [get_full_name $pads]/p2c]
+  }
+}
 estimate_parasitics -placement
 set start [clock seconds]
 repair_design
+read_constraints [constraints_file]
 connect_supplies
 puts "repair_design [expr {[clock seconds] - $start}] s"
 set_placement_padding -global -left 1 -right 1
@@ -137,3 +150,4 @@ report_design_area
 
 write_db $out/5_place.odb
 write_def $out/5_place.def
+write_verilog $out/5_place.v

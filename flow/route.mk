@@ -1,0 +1,42 @@
+.PHONY: $(foreach b,$(BLOCKS),$(b).hold $(b).grt $(b).route $(b).eco $(b).final)
+
+define route_rules
+build/$(1)/hold.sha: build/$(1)/6_cts.odb $$($(1)_views) FORCE
+	@$$(call hash,$$@,flow/scripts/hold.tcl flow/scripts/reports.tcl flow/$(1)/clock.tcl $$($(1)_load) build/$(1)/6_cts.odb $$($(1)_sdc) $$($(1)_views))
+
+build/$(1)/6_2_hold.odb: build/$(1)/hold.sha
+	$$(call run_stage,$(1),CORNER=fast SIGNOFF_MODE=func HOLD_IN=6_cts.odb HOLD_OUT=6_1_hold.odb $$(OPENROAD) -no_init -exit flow/scripts/hold.tcl,hold_func,6_1)
+	$$(call run_stage,$(1),CORNER=fast SIGNOFF_MODE=shift HOLD_IN=6_1_hold.odb HOLD_OUT=6_2_hold.odb $$(OPENROAD) -no_init -exit flow/scripts/hold.tcl,hold_shift,6_2)
+
+build/$(1)/grt.sha: build/$(1)/6_2_hold.odb $$($(1)_views) FORCE
+	@$$(call hash,$$@,flow/scripts/grt.tcl flow/scripts/reports.tcl flow/$(1)/clock.tcl $$($(1)_load) build/$(1)/6_2_hold.odb $$($(1)_sdc) $$($(1)_views))
+
+build/$(1)/7_grt.odb: build/$(1)/grt.sha
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/grt.tcl,grt,7)
+
+build/$(1)/route.sha: build/$(1)/7_grt.odb FORCE
+	@$$(call hash,$$@,flow/scripts/route.tcl $$($(1)_load) build/$(1)/7_grt.odb)
+
+build/$(1)/8_route.odb: build/$(1)/route.sha
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/route.tcl,route,8)
+
+build/$(1)/eco.sha: build/$(1)/8_route.odb FORCE
+	@$$(call hash,$$@,flow/scripts/eco.tcl flow/$(1)/eco.tcl $$($(1)_load) build/$(1)/8_route.odb)
+
+build/$(1)/8_1_eco.odb: build/$(1)/eco.sha
+	$$(call run_stage,$(1),CORNER=fast $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco,8_1)
+
+build/$(1)/final.sha: build/$(1)/8_1_eco.odb FORCE
+	@$$(call hash,$$@,flow/scripts/final.tcl flow/scripts/reports.tcl $$($(1)_load) build/$(1)/8_1_eco.odb $$($(1)_sdc))
+
+build/$(1)/final.odb build/$(1)/final_slow.spef build/$(1)/final_typ.spef build/$(1)/final_fast.spef &: build/$(1)/final.sha
+	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/final.tcl,final,9)
+
+$(1).hold: build/$(1)/6_2_hold.odb
+$(1).grt: build/$(1)/7_grt.odb
+$(1).route: build/$(1)/8_route.odb
+$(1).eco: build/$(1)/8_1_eco.odb
+$(1).final: build/$(1)/final.odb
+endef
+
+$(foreach b,$(BLOCKS),$(eval $(call route_rules,$(b))))

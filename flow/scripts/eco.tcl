@@ -1,0 +1,99 @@
+source flow/scripts/load.tcl
+read_db $out/8_route.odb
+source $platform/setRC.tcl
+source flow/scripts/reports.tcl
+source flow/$block/clock.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# timing on the parasitics extracted after routing, at the loaded corner
+proc time_routed {} {
+  global out corner
+  read_spef $out/route_$corner.spef
+}
+
+read_constraints [constraints_file]
+set_timing_derate -early $derate_early -cell_delay
+set_timing_derate -late $derate_late -cell_delay
+set_timing_derate -early $derate_early -net_delay
+set_timing_derate -late $derate_late -net_delay
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints [constraints_file]
+set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
+time_routed
+write_slack_summary $out/reports/eco_before_$corner.txt
+
+# the block's own changes
+set eco_changed 0
+source flow/$block/eco.tcl
+
+# Repair moves and adds cells: their nets lose their wires and are routed
+# again, and everything else keeps its routing.
+proc eco_route {before} {
+  global out filler_cells
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set place [$inst getLocation]
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+  detailed_route -output_drc $out/reports/eco_drt_violations.rpt -verbose 1
+  filler_placement $filler_cells
+  connect_supplies
+  check_placement -verbose
+}
+
+proc eco_snapshot {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# hold left after routing, repaired on the extracted parasitics
+proc eco_repair_hold {margin} {
+  remove_fillers
+  set before [eco_snapshot]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  eco_route $before
+}
+
+if {$eco_hold_margin ne ""} {
+  set start [clock seconds]
+  eco_repair_hold $eco_hold_margin
+  puts "eco hold repair [expr {[clock seconds] - $start}] s"
+  set eco_changed 1
+}
+report_area $out/reports/eco_area.txt
+write_db $out/8_1_eco.odb
+
+# timing after the change, on fresh parasitics
+if {$eco_changed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $rcx_rules -lef_res
+  adjust_rc -res_factor $rc_spread($corner) -cc_factor $rc_spread($corner) -gndc_factor $rc_spread($corner)
+  write_spef $out/eco_$corner.spef
+  read_spef $out/eco_$corner.spef
+}
+write_slack_summary $out/reports/eco_after_$corner.txt

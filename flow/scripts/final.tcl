@@ -1,0 +1,41 @@
+source flow/scripts/load.tcl
+read_db $out/8_1_eco.odb
+source $platform/setRC.tcl
+source flow/scripts/reports.tcl
+source flow/$block/clock.tcl
+
+# the databases that sign-off and the views read, written before extraction,
+# which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells $filler_cells $out/final.v
+
+# parasitics from the kit's extraction rules, at nominal and scaled by the
+# sign-off corners' RC spread for the slow and fast corners
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules -lef_res
+write_spef $out/final_typ.spef
+adjust_rc -res_factor $rc_spread(slow) -cc_factor $rc_spread(slow) -gndc_factor $rc_spread(slow)
+write_spef $out/final_slow.spef
+adjust_rc -res_factor $rc_spread(fast) -cc_factor $rc_spread(fast) -gndc_factor $rc_spread(fast)
+write_spef $out/final_fast.spef
+
+# timing at the loaded corner with extracted parasitics
+read_constraints [constraints_file]
+set_timing_derate -early $derate_early -cell_delay
+set_timing_derate -late $derate_late -cell_delay
+set_timing_derate -early $derate_early -net_delay
+set_timing_derate -late $derate_late -net_delay
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints [constraints_file]
+set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
+read_spef $out/final_$corner.spef
+write_slack_summary $out/reports/final_summary_$corner.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $out/reports/final_timing_$corner.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/reports/final_timing_$corner.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_electrical_$corner.rpt
+report_area $out/reports/final_area.txt
+set stream [open $out/reports/final_summary_$corner.txt]
+puts [read $stream]
+close $stream

@@ -1,0 +1,59 @@
+source flow/scripts/load.tcl
+read_db $out/6_2_hold.odb
+source $platform/setRC.tcl
+source flow/scripts/reports.tcl
+source flow/$block/clock.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# Metal2 carries the cells' pin access, so it keeps most of its tracks free
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+
+# constraints against the built tree
+read_constraints [constraints_file]
+set_timing_derate -early $derate_early -cell_delay
+set_timing_derate -late $derate_late -cell_delay
+set_timing_derate -early $derate_early -net_delay
+set_timing_derate -late $derate_late -net_delay
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints [constraints_file]
+set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
+
+# global route
+set start [clock seconds]
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $out/reports/grt_congestion.rpt
+puts "global_route [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+write_slack_summary $out/reports/grt_before_repair.txt
+
+# repair on global-route parasitics
+set start [clock seconds]
+global_route_repair
+puts "repair at global route [expr {[clock seconds] - $start}] s"
+
+# antennas, by diodes beside the gates
+set start [clock seconds]
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+connect_supplies
+check_placement -verbose
+puts "repair_antennas [expr {[clock seconds] - $start}] s"
+if {[count_open_supply_pins]} {
+  utl::error FLW 60 "cells added at global route have open supply pins"
+}
+
+estimate_parasitics -global_routing
+write_slack_summary $out/reports/grt_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/grt_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $out/reports/grt_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/reports/grt_timing.rpt
+report_area $out/reports/grt_area.txt
+set stream [open $out/reports/grt_summary.txt]
+puts [read $stream]
+close $stream
+
+write_db $out/7_grt.odb
+write_guides $out/7_grt.guide

@@ -1,0 +1,48 @@
+source flow/scripts/load.tcl
+read_db $out/7_grt.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# plain fill in every gap, before the router, so that it sees the rails whole
+set_placement_padding -global -left 0 -right 0
+filler_placement $filler_cells
+connect_supplies
+check_placement -verbose
+
+# detailed route
+set start [clock seconds]
+detailed_route -output_drc $out/reports/drt_violations.rpt \
+  -droute_end_iter $drt_end_iterations -verbose 1
+puts "detailed_route [expr {[clock seconds] - $start}] s"
+write_db $out/8_0_drt.odb
+
+# antennas left after routing get diodes and a second route of the nets they touch
+utl::teeStringBegin
+check_antennas -report_file $out/reports/antenna_route.rpt
+set log [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $log -> nets]} {
+  utl::error FLW 70 "check_antennas printed no count"
+}
+if {$nets > 0} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+  filler_placement $filler_cells
+  connect_supplies
+  check_placement -verbose
+  set start [clock seconds]
+  detailed_route -output_drc $out/reports/drt_violations.rpt \
+    -droute_end_iter $drt_end_iterations -verbose 1
+  puts "detailed_route after antenna repair [expr {[clock seconds] - $start}] s"
+  check_antennas -report_file $out/reports/antenna_route.rpt
+}
+
+write_db $out/8_route.odb
+
+# parasitics for the hold check of the engineering-change stage; extraction
+# alters the wires, so it follows the write
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules -lef_res
+foreach spread {slow fast} {
+  adjust_rc -res_factor $rc_spread($spread) -cc_factor $rc_spread($spread) -gndc_factor $rc_spread($spread)
+  write_spef $out/route_$spread.spef
+}

@@ -1,0 +1,1 @@
+# chains are stitched here after global placement
