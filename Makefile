@@ -60,8 +60,8 @@ build/$(1)/pdn.sha: build/$(1)/3_scan.odb FORCE
 build/$(1)/4_pdn.odb: build/$(1)/pdn.sha
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/pdn.tcl,pdn,4)
 
-build/$(1)/place.sha: build/$(1)/4_pdn.odb $$($(1)_views) FORCE
-	@$$(call hash,$$@,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $$($(1)_load) build/$(1)/4_pdn.odb $$($(1)_sdc) $$($(1)_views))
+build/$(1)/place.sha: build/$(1)/4_pdn.odb $$($(1)_views) $$($(1)_chains) FORCE
+	@$$(call hash,$$@,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $$($(1)_load) build/$(1)/4_pdn.odb $$($(1)_sdc) $$($(1)_views) $$($(1)_chains))
 
 build/$(1)/5_place.odb: build/$(1)/place.sha
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/place.tcl,place,5)
@@ -94,7 +94,12 @@ joplin_fsc_lefs := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
 
 # the top reads the placed partition through its abstract
 motion_est_views :=
-joplin_fsc_views := build/motion_est/motion_est.lef build/motion_est/motion_est_slow.lib
+joplin_fsc_views := build/motion_est/motion_est.lef $(foreach c,$(CORNERS),build/motion_est/motion_est_$(c).lib)
+
+# the top's chains pass through the partition's
+motion_est_chains :=
+joplin_fsc_chains := build/motion_est/reports/scan_chains.tsv
+build/motion_est/reports/scan_chains.tsv: build/motion_est/5_place.odb
 
 $(foreach b,$(BLOCKS),$(eval $(call block_rules,$(b))))
 
@@ -128,7 +133,10 @@ check-floorplan-selftest: build/joplin_fsc/5_place.odb
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/joplin_fsc/logs/check_broken.log 2>&1; then \
 	  echo "check_floorplan passed a flipped macro"; exit 1; \
 	else \
-	  grep "FAIL" build/joplin_fsc/logs/check_broken.log; echo "check_floorplan failed the broken database, as it must"; \
+	  grep "FAIL" build/joplin_fsc/logs/check_broken.log; \
+	  grep -q "FAIL macro_orientation" build/joplin_fsc/logs/check_broken.log && \
+	  grep -q "FAIL scan_chains" build/joplin_fsc/logs/check_broken.log && \
+	  echo "check_floorplan failed the broken database on both faults, as it must"; \
 	fi
 
 # the chip through placement, with its partition

@@ -205,15 +205,76 @@ to the partition's pins, and the partition to 1.0% from its own pins.
 Scan chains
 ===========
 
-Four chains run through both levels, from ``scan_in[k]`` to ``scan_out[k]``
-on the south side. Each chain enters the partition's segment k first and then
-runs through the top's segment k. The four partition segments are balanced
-within 10% among themselves, and the top balances its segments so that the
-whole chains are within 10% of each other. The ``pnl_clk`` divider, clocked
-on the falling edge, stands at the head of chain 0, ahead of the partition.
-The panel output registers on the delayed clock form one contiguous part of a
-top segment. No chain ends on the first stage of a synchronizer. The project's
-scan shift simulation flushes every chain through both levels at 25 MHz.
+Every flop of both levels is an ``sg13g2_sdfrbpq_1`` scan flop, swapped in
+before the power grid is built. Four chains run through both levels. Chain k
+starts at the ``scan_in[k]`` pad, passes a first part of the top's flops, the
+partition's segment k from its ``scan_in[k]`` pin to its ``scan_out[k]`` pin,
+and the rest of the top's flops, and ends at the ``scan_out[k]`` pad. Either
+part of the top's flops may be empty. ``scan_en`` drives the scan enable of
+every flop at both levels.
+
+The chains are stitched right after global placement, by location, so they
+follow whatever floorplan the run has. The partition is stitched first. Its
+placement writes ``reports/scan_chains.txt`` (lengths, segments, lockup
+latches) and ``reports/scan_chains.tsv`` (every chain element in order). The
+top reads the partition's list and gives each chain as many of its own flops
+as make the whole chains equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Rule
+     - Implementation
+   * - Balance
+     - Whole chains, counted in flops over both levels, differ by at most
+       10%. The stitcher stops otherwise.
+   * - Order
+     - Flops are grouped by clock net, and each group forms one segment.
+       The chain's regions are vertical strips of equal flop count. A large
+       segment is ordered as a serpentine that leaves from the scan pads'
+       side and returns to it, a small one by nearest neighbour. The
+       smaller segments and the partition are inserted where they add the
+       least wire.
+   * - Lockup latches
+     - An ``sg13g2_dllrq_1`` with ``RESET_B`` tied high, clocked by the
+       clock of the flop before it and open while that clock is low. One
+       stands between rising-edge segments on different clock nets
+       (``clk``, the pixel and SPI clock muxes, the delayed panel branch and
+       the partition's gated column clock) and ahead of the partition's
+       segment, whose tree is its own.
+   * - Falling edge
+     - The ``pnl_clk`` divider, clocked by the inverted clock, needs no
+       latch because both of its scan paths are half cycles. It never stands
+       at a chain end, where the tester's input or output delay would take
+       that half cycle.
+   * - Synchronizers
+     - Each stage but the last is followed in its chain by its own next
+       stage, so the first stage feeds nothing else.
+   * - Long hops
+     - A hop longer than 100 um, a hop from a register that drives a port or
+       pad, and the last hop to ``scan_out`` leave their flop through an
+       ``sg13g2_buf_2`` placed beside it.
+
+The stitcher fails the placement stage if a scan input or enable is left
+open or tied to a constant, if a synchronizer stage is followed by anything
+but its next stage, or if the chains are out of balance.
+
+The functional constraints hold ``scan_in`` at 0, and the resizer does not
+repair a net under case analysis, so the stitcher releases the scan inputs
+until the constraints are read again after ``repair_design``. Their hops from
+the pads then get repeaters, as the scan enable gets its fanout tree.
+
+The scan shift simulation (``make scan-shift``) builds both netlists in
+Verilator with cell models read from the kit's Liberty, holds ``test_mode``
+and ``scan_en`` high, and shifts a pseudo-random sequence 100 bits longer
+than the longest chain into all four ``scan_in`` pads at 25 MHz. Each bit
+must leave ``scan_out`` exactly the chain's shift length later, and every
+chain must deliver all its bits. Registers without a reset start from random
+values, because the simulation has two states. ``make scan-shift-selftest``
+swaps the scan inputs of two flops in different chains and shows that the
+check fails. ``SCAN_STAGE`` selects the netlists (``5_place`` by default,
+``final`` for sign-off).
 
 Hand-off views
 ==============

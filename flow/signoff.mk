@@ -16,4 +16,4 @@ checks: panel-skew clock-report flat-timing utilization four-state scan-shift
 signoff:
 	-$(MAKE) signoff-partition
 	-$(MAKE) signoff-chip
-	$(MAKE) -k checks
+	$(MAKE) -k checks SCAN_STAGE=final

@@ -299,7 +299,100 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {![llength $plain] && $scan > 0}] scan_flops "$scan scan flops, [llength $plain] others [lrange $plain 0 4]"
-puts "NOTE scan_chains: not stitched yet, so chain count and balance are not checked"
+
+# scan chains: traced back from each scan_out through the scan inputs, with
+# the partition's segments counted from its own chain list
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pad_core_net {port pin} {
+  foreach iterm [[$port getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm $pin] getNet]
+    }
+  }
+  return [$port getNet]
+}
+
+set partition_lengths {}
+foreach partition $partitions {
+  set list build/$partition/reports/scan_chains.tsv
+  if {[info exists ::env(PARTITION_CHAINS)]} {
+    set list $::env(PARTITION_CHAINS)
+  }
+  if {![file exists $list]} {
+    lappend partition_lengths missing
+    continue
+  }
+  set stream [open $list]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\d+)\t\d+\t(\S+)\t\S+\t\S+\t(\d+)\t(\d+)$} $line -> chain kind name clock flops shift]} {
+      if {$kind eq "flop"} {
+        dict incr partition_lengths $chain
+      }
+    }
+  }
+  close $stream
+}
+
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  if {$out_port eq "NULL" || $in_port eq "NULL"} {
+    lappend chain_faults "chain $chain: no scan ports"
+    continue
+  }
+  set start [pad_core_net $in_port p2c]
+  set net [pad_core_net $out_port c2p]
+  set count 0
+  set steps 0
+  while {$net ne $start && $net ne "NULL" && $steps < 100000} {
+    incr steps
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      lappend chain_faults "chain $chain: [$net getName] has no driver"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      incr count
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[[$inst getMaster] isBlock]} {
+      if {![dict exists $partition_lengths $chain]} {
+        lappend chain_faults "chain $chain: no chain list for [$inst getName]"
+        break
+      }
+      incr count [dict get $partition_lengths $chain]
+      set net [[$inst findITerm "scan_in\[$chain\]"] getNet]
+    } elseif {[string match sg13g2_dllrq* $master]} {
+      set net [[$inst findITerm D] getNet]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      lappend chain_faults "chain $chain: driven by $master [$inst getName]"
+      break
+    }
+  }
+  if {$net ne $start} {
+    lappend chain_faults "chain $chain: does not reach scan_in"
+  }
+  lappend lengths $count
+}
+set balanced 0
+if {[llength $lengths] == 4 && [tcl::mathfunc::min {*}$lengths] > 0} {
+  set spread [expr {double([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::max {*}$lengths]}]
+  set balanced [expr {$spread <= 0.10}]
+}
+result [expr {![llength $chain_faults] && $balanced}] scan_chains "flops per chain $lengths, within 10%; faults: $chain_faults"
 
 # routing layers: signals on Metal1 to Metal5; a chip's ports are its bond pads
 set limit_layer Metal5

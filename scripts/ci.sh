@@ -25,7 +25,7 @@ step() {
   grep -E "^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF" "build/ci/$name.log" | sed 's/^/   /' || true
 }
 
-step signoff_chip signoff run signoff/joplin_fsc.toml --only ${CI_CHIP_CHECKS:-lock,design,bench,mutants} --out build/ci/signoff_joplin_fsc
+step signoff_chip signoff run signoff/joplin_fsc.toml --only ${CI_CHIP_CHECKS:-lock,design,bench,coverage,mutants} --out build/ci/signoff_joplin_fsc
 step signoff_partition signoff run signoff/motion_est.toml --only lock,design --out build/ci/signoff_motion_est
 step flow make ci-flow THREADS=${THREADS:-8} ABSTRACT_STAGE=cts
 step early_partition signoff run signoff/motion_est.toml --early build/motion_est/5_place.odb --out build/ci/early_motion_est
@@ -34,6 +34,8 @@ step floorplan make check-floorplan
 step floorplan_selftest make check-floorplan-selftest
 step four_state make four-state
 step four_state_selftest make four-state-selftest
+step scan_shift make scan-shift
+step scan_shift_selftest make scan-shift-selftest
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"

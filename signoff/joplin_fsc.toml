@@ -50,7 +50,7 @@ vars = { SIGNOFF_MODE = "shift" }
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
+reason = "the flow stitches the chains after global placement; in the RTL the scan pads connect only to the partition, whose scan_out is tied low"
 
 [[timing.clock]]
 name = "pnl_clk_divided"
@@ -92,3 +92,9 @@ reason = "the panel output registers run one delay cell after the core clock, so
 [[timing.macro_pin]]
 name = ["pad_*_pnl_*.pad_cell/pad", "pad_*_led_en*.pad_cell/pad", "pad_s04_spi_miso.pad_cell/pad", "pad_s05_irq.pad_cell/pad", "pad_s*_scan_out*.pad_cell/pad"]
 reason = "the outputs drive the board's 10 pF, above the pad's Liberty capacitance limit; the pad's delay tables reach 30 pF"
+
+# lockup latches between scan segments
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latches that the scan stitcher places between chain segments on different clock nets and ahead of the partition; transparent only while their clock is low and read only by scan inputs"

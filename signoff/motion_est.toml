@@ -6,8 +6,25 @@ synth = "build/motion_est/1_synth.v"
 odb = "build/motion_est/final.odb"
 gds = "build/motion_est/final.gds"
 
+# the workload runs the chip's bench, whose frame store and pads are outside
+# this block
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
@@ -38,3 +55,9 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# lockup latches between scan segments
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latches that the scan stitcher places between chain segments on different clock nets and ahead of the partition; transparent only while their clock is low and read only by scan inputs"

@@ -78,6 +78,10 @@ set max_signal_layer Metal5
 
 # placement
 set place_density 0.60
+# The routability loop's estimate stayed at 1.08 through 25 rounds at this
+# core (pass 0, ten minutes), while global route used 6% with no overflow
+# (run r1), so the chip is placed for timing alone.
+set place_routability_driven 0
 set setup_uncertainty_ns 0.35
 set derate_early 0.95
 set derate_late 1.05

@@ -31,6 +31,7 @@ set max_signal_layer Metal5
 
 # placement
 set place_density 0.60
+set place_routability_driven 1
 set setup_uncertainty_ns 0.35
 set derate_early 0.95
 set derate_late 1.05

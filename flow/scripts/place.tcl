@@ -88,7 +88,11 @@ repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 
 # global placement
 set start [clock seconds]
-global_placement -timing_driven -routability_driven -density $place_density \
+set place_options {}
+if {$place_routability_driven} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -density $place_density \
   -pad_left 1 -pad_right 1
 puts "global placement [expr {[clock seconds] - $start}] s"
 
@@ -111,6 +115,11 @@ foreach port {test_mode scan_en} {
   if {[llength $pads]} {
     unset_case_analysis [get_pins [get_full_name $pads]/p2c]
   }
+}
+# a block without pads gets a buffer at each port, so that its views see one
+# driver and one load there
+if {!$pad_ring} {
+  buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 }
 estimate_parasitics -placement
 set start [clock seconds]

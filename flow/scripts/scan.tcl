@@ -2,8 +2,8 @@ source flow/scripts/load.tcl
 read_db $out/2_floorplan.odb
 
 # every flop becomes its scan twin here, because scan_replace crashes once
-# the power grid is built; the chains are stitched after global placement
-set_dft_config -max_chains 4 -clock_mixing clock_mix
+# the power grid is built; scan_stitch.tcl links the chains after global
+# placement
 scan_replace
 
 set plain 0
