@@ -16,14 +16,20 @@ detailed_route -output_drc $out/reports/drt_violations.rpt \
 puts "detailed_route [expr {[clock seconds] - $start}] s"
 write_db $out/8_0_drt.odb
 
-# antennas left after routing get diodes and a second route of the nets they touch
-utl::teeStringBegin
-check_antennas -report_file $out/reports/antenna_route.rpt
-set log [utl::teeStringEnd]
-if {![regexp {Found (\d+) net violations} $log -> nets]} {
-  utl::error FLW 70 "check_antennas printed no count"
+# antennas left after routing get diodes and another route of the nets they
+# touch, for at most three rounds
+proc count_antenna_nets {} {
+  utl::teeStringBegin
+  check_antennas -report_file $::out/reports/antenna_route.rpt
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $log -> nets]} {
+    utl::error FLW 70 "check_antennas printed no count"
+  }
+  return $nets
 }
-if {$nets > 0} {
+set round 0
+while {[count_antenna_nets] > 0 && $round < 3} {
+  incr round
   remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
   filler_placement $filler_cells
@@ -32,8 +38,7 @@ if {$nets > 0} {
   set start [clock seconds]
   detailed_route -output_drc $out/reports/drt_violations.rpt \
     -droute_end_iter $drt_end_iterations -verbose 1
-  puts "detailed_route after antenna repair [expr {[clock seconds] - $start}] s"
-  check_antennas -report_file $out/reports/antenna_route.rpt
+  puts "detailed_route after antenna repair round $round [expr {[clock seconds] - $start}] s"
 }
 
 write_db $out/8_route.odb
