@@ -81,8 +81,21 @@ if {$mode eq "shift"} {
 }
 
 # board drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+# The monitor pads are analog and not connected in the core, so they take neither.
+set board_inputs {}
+foreach port [all_inputs] {
+  if {![string match mon* [get_name $port]]} {
+    lappend board_inputs $port
+  }
+}
+set board_outputs {}
+foreach port [all_outputs] {
+  if {![string match mon* [get_name $port]]} {
+    lappend board_outputs $port
+  }
+}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
+set_load 10.0 $board_outputs
 set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl
@@ -93,11 +106,15 @@ if {$mode eq "shift"} {
   # output 16 ns before the next edge.
   set outside [at_mean_arrival clk]
   set tester_inputs [get_ports {vid_pclk vid_vs vid_hs vid_de vid_rgb* spi_sclk spi_cs_n spi_mosi scan_en scan_in*}]
-  set tester_outputs [get_ports {pnl_* led_en* spi_miso irq scan_out*}]
+  set tester_outputs [get_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show led_en* spi_miso irq scan_out*}]
   set_input_delay {*}$outside -max 16.0 $tester_inputs
   set_input_delay {*}$outside -min 2.0 $tester_inputs
   set_output_delay {*}$outside -max 16.0 $tester_outputs
   set_output_delay {*}$outside -min 0.0 $tester_outputs
+  # The divider is clocked on the falling edge, so the tester strobes pnl_clk
+  # 8 ns before the next rising edge.
+  set_output_delay {*}$outside -max 8.0 [get_ports pnl_clk]
+  set_output_delay {*}$outside -min 0.0 [get_ports pnl_clk]
 } else {
   # video input
   set outside [at_mean_arrival vid_pclk]

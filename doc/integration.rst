@@ -307,5 +307,6 @@ written to ``build/handoff/joplin_fsc/`` and ``build/handoff/motion_est/``.
      - slow, typical and fast for each level
      - Extracted parasitics of the final layouts
    * - SDC
-     - func, bist and shift for each level
-     - The constraints used for sign-off
+     - one for each level
+     - The constraints used for sign-off, with the mode (func, bist or
+       shift) chosen by the ``SIGNOFF_MODE`` environment variable

@@ -104,7 +104,9 @@ in the ``func`` and ``bist`` modes, and the scan timing in ``shift``.
 
 In shift the tester drives every other input with the scan input timing,
 holds ``rst_n`` high, and strobes every other output with the scan output
-timing.
+timing, except ``pnl_clk``. Its divider is clocked on the falling edge of
+``clk``, so the tester strobes it no earlier than 8 ns before the next
+rising edge.
 
 Panel budget
 ------------

@@ -6,7 +6,8 @@ build/$(1)/hold.sha: build/$(1)/6_cts.odb $$($(1)_views) FORCE
 
 build/$(1)/6_2_hold.odb: build/$(1)/hold.sha
 	$$(call run_stage,$(1),CORNER=fast SIGNOFF_MODE=func HOLD_IN=6_cts.odb HOLD_OUT=6_1_hold.odb $$(OPENROAD) -no_init -exit flow/scripts/hold.tcl,hold_func,6_1)
-	$$(call run_stage,$(1),CORNER=fast SIGNOFF_MODE=shift HOLD_IN=6_1_hold.odb HOLD_OUT=6_2_hold.odb $$(OPENROAD) -no_init -exit flow/scripts/hold.tcl,hold_shift,6_2)
+	$$(call run_stage,$(1),CORNER=fast SIGNOFF_MODE=shift HOLD_IN=6_1_hold.odb HOLD_OUT=6_1_hold_shift.odb $$(OPENROAD) -no_init -exit flow/scripts/hold.tcl,hold_shift,6_2)
+	$$(call run_stage,$(1),CORNER=slow SIGNOFF_MODE=shift HOLD_IN=6_1_hold_shift.odb HOLD_OUT=6_2_hold.odb $$(OPENROAD) -no_init -exit flow/scripts/hold.tcl,hold_shift_slow,6_3)
 
 build/$(1)/grt.sha: build/$(1)/6_2_hold.odb $$($(1)_views) FORCE
 	@$$(call hash,$$@,flow/scripts/grt.tcl flow/scripts/reports.tcl flow/$(1)/clock.tcl $$($(1)_load) build/$(1)/6_2_hold.odb $$($(1)_sdc) $$($(1)_views))
@@ -24,7 +25,7 @@ build/$(1)/eco.sha: build/$(1)/8_route.odb FORCE
 	@$$(call hash,$$@,flow/scripts/eco.tcl flow/$(1)/eco.tcl $$($(1)_load) build/$(1)/8_route.odb)
 
 build/$(1)/8_1_eco.odb: build/$(1)/eco.sha
-	$$(call run_stage,$(1),CORNER=fast $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco,8_1)
+	$$(call run_stage,$(1),CORNERS="slow fast" $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco,8_1)
 
 build/$(1)/final.sha: build/$(1)/8_1_eco.odb FORCE
 	@$$(call hash,$$@,flow/scripts/final.tcl flow/scripts/reports.tcl $$($(1)_load) build/$(1)/8_1_eco.odb $$($(1)_sdc))

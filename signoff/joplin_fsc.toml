@@ -73,9 +73,57 @@ modes = ["shift"]
 input_ns = [2.0, 16.0]
 
 [[timing.port]]
-name = ["pnl_*", "led_en*", "spi_miso", "irq", "scan_out*"]
+name = ["pnl_data*", "pnl_valid", "pnl_row", "pnl_plane", "pnl_show", "led_en*", "spi_miso", "irq", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "pnl_clk"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+# The SPI shift logic has no release synchronizer (its clock runs only during
+# transfers): rst_n clears it directly and its release is timed as recovery
+# against the first spi_sclk edge. This entry comes before the chip reset's.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_spi_regs.spi_ready"]
+to = ["u_core.u_spi_regs.bit_count*", "u_core.u_spi_regs.shift_in*", "u_core.u_spi_regs.cmd_write*", "u_core.u_spi_regs.cmd_addr*", "u_core.u_spi_regs.shift_out*", "u_core.u_spi_regs.spi_miso*", "u_core.u_spi_regs.request*", "u_core.u_spi_regs.held_*", "u_core.u_spi_regs.u_ack_sync.stage*"]
+modes = ["func", "bist"]
+reason = "SPI shift logic cleared asynchronously while rst_n is low or spi_cs_n is high and released by the falling edge of spi_cs_n, timed as recovery against the first spi_sclk edge; spi_ready changes only while that clear is held (interface specification, reset scopes)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_regs.cs_sync.stage*"]
+reason = "chip select, asynchronous at the pin, seen by the core clock through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.ack", "u_core.u_spi_regs.request", "u_core.u_video_in.wr_gray"]
+reason = "toggle request and acknowledge of the SPI register channel, and the Gray-coded write pointer of the video FIFO"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_spi_regs.ctrl[1]"]
+reason = "video reset bit, released into the pixel domain through reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_video_in.fifo_mem*"]
+to = ["u_core.u_video_in.entry_*"]
+reason = "video FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.read_data*"]
+to = ["u_core.u_spi_regs.shift_out*", "u_core.u_spi_regs.spi_miso*"]
+reason = "read word, held in the core domain and loaded into the shift register only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.held_addr*", "u_core.u_spi_regs.held_data*", "u_core.u_spi_regs.held_write*"]
+reason = "SPI access, held until the core acknowledges and used only after the synchronized request toggles"
 
 [[crossing]]
 scheme = "reset"

@@ -6,10 +6,12 @@ source flow/$block/clock.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
-# timing on the parasitics extracted after routing, at the loaded corner
+# timing on the parasitics extracted after routing, at each loaded corner
 proc time_routed {} {
-  global out corner
-  read_spef $out/route_$corner.spef
+  global out corners
+  foreach spef_corner $corners {
+    read_spef -corner $spef_corner $out/route_$spef_corner.spef
+  }
 }
 
 read_constraints [constraints_file]
@@ -22,7 +24,7 @@ set_propagated_clock [all_clocks]
 read_constraints [constraints_file]
 set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
 time_routed
-write_slack_summary $out/reports/eco_before_$corner.txt
+write_slack_summary $out/reports/eco_before.txt
 
 # the block's own changes
 set eco_changed 0
@@ -92,8 +94,10 @@ write_db $out/8_1_eco.odb
 if {$eco_changed} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rcx_rules -lef_res
-  adjust_rc -res_factor $rc_spread($corner) -cc_factor $rc_spread($corner) -gndc_factor $rc_spread($corner)
-  write_spef $out/eco_$corner.spef
-  read_spef $out/eco_$corner.spef
+  foreach spef_corner $corners {
+    adjust_rc -res_factor $rc_spread($spef_corner) -cc_factor $rc_spread($spef_corner) -gndc_factor $rc_spread($spef_corner)
+    write_spef $out/eco_$spef_corner.spef
+    read_spef -corner $spef_corner $out/eco_$spef_corner.spef
+  }
 }
-write_slack_summary $out/reports/eco_after_$corner.txt
+write_slack_summary $out/reports/eco_after.txt

@@ -21,19 +21,32 @@ foreach partition $partitions {
   read_lef build/$partition/$partition.lef
 }
 
+# one corner, or several for a stage that repairs them together (CORNERS)
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-read_liberty [cell_lib $corner]
-foreach master $macro_masters {
-  read_liberty [sram_lib $master $corner]
+set corners [list $corner]
+set corner_option {}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+  define_corners {*}$corners
 }
-if {$pad_ring} {
-  read_liberty [io_lib $corner]
-}
-foreach partition $partitions {
-  read_liberty build/$partition/${partition}_$corner.lib
+foreach library_corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $library_corner]
+  }
+  read_liberty {*}$corner_option [cell_lib $library_corner]
+  foreach master $macro_masters {
+    read_liberty {*}$corner_option [sram_lib $master $library_corner]
+  }
+  if {$pad_ring} {
+    read_liberty {*}$corner_option [io_lib $library_corner]
+  }
+  foreach partition $partitions {
+    read_liberty {*}$corner_option build/$partition/${partition}_$library_corner.lib
+  }
 }
 
 # sta warnings about objects that match nothing fail the run
