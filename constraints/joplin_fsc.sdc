@@ -116,8 +116,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 8.0 [get_ports pnl_clk]
   set_output_delay {*}$outside -min 0.0 [get_ports pnl_clk]
 } else {
+  # Board budgets at the pads count from the clock's edge at its own pin.
+
   # video input
-  set outside [at_mean_arrival vid_pclk]
+  set outside [list -clock vid_pclk]
   set video_ports [get_ports {vid_vs vid_hs vid_de vid_rgb*}]
   set_input_delay {*}$outside -max 18.0 $video_ports
   set_input_delay {*}$outside -min 2.0 $video_ports
@@ -135,7 +137,7 @@ if {$mode eq "shift"} {
   # static outputs
   # Nothing outside samples these with clk, so they only have to settle at
   # the pin within one core cycle.
-  set outside [at_mean_arrival clk]
+  set outside [list -clock clk]
   set static_ports [get_ports {led_en* irq scan_out*}]
   set_output_delay {*}$outside -max 0.0 $static_ports
   set_output_delay {*}$outside -min 0.0 $static_ports
@@ -143,7 +145,7 @@ if {$mode eq "shift"} {
   # spi
   # The host launches spi_mosi and spi_cs_n on the falling edge of spi_sclk
   # (mode 0), so they are timed from that edge.
-  set outside [at_mean_arrival spi_sclk]
+  set outside [list -clock spi_sclk]
   set_input_delay {*}$outside -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
   set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
   set_output_delay {*}$outside -max 45.0 [get_ports spi_miso]

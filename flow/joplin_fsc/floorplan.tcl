@@ -165,6 +165,28 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] [get_cells $ring_pads]
+
+# Signals stay on Metal1 to Metal5, so a signal port's pin is drawn on the
+# bond pad's Metal5 rather than its TopMetal2; supply ports keep TopMetal2.
+set port_layer [[ord::get_db_tech] findLayer $max_signal_layer]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$port getBPins] {
+    set boxes {}
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $port]
+    foreach box $boxes {
+      odb::dbBox_create $pin $port_layer {*}$box
+    }
+    $pin setPlacementStatus $status
+  }
+}
 remove_io_rows
 
 # keep-out: no cells, and no Metal1 to Metal5
