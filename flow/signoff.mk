@@ -11,7 +11,7 @@ signoff-chip: joplin_fsc.gds
 	signoff run signoff/joplin_fsc.toml $(SIGNOFF_ARGS) --out build/signoff/joplin_fsc
 
 # the project's own checks on the final databases
-checks: panel-skew clock-report flat-timing utilization four-state scan-shift
+checks: panel-skew-final clock-report-final flat-timing utilization four-state scan-shift
 
 signoff:
 	-$(MAKE) signoff-partition
@@ -38,3 +38,21 @@ handoff: joplin_fsc.gds motion_est.gds joplin_fsc.abstract
 	  done; \
 	  echo "$$block: $$(ls $$dir | tr '\n' ' ')"; \
 	done
+
+# the clock checks on the final databases, with their extracted parasitics
+.PHONY: panel-skew-final clock-report-final
+panel-skew-final: build/joplin_fsc/final.odb
+	@status=0; for corner in slow fast; do \
+	  CORNER=$$corner BLOCK=joplin_fsc BUILD_DIR=build/joplin_fsc PANEL_DB=build/joplin_fsc/final.odb \
+	    PANEL_SPEF=build/joplin_fsc/final_$$corner.spef $(OPENROAD) -no_init -exit scripts/panel_skew.tcl \
+	    > build/joplin_fsc/logs/panel_skew_final_$$corner.log 2>&1 || status=1; \
+	  grep "^PANEL" build/joplin_fsc/logs/panel_skew_final_$$corner.log | sed "s/^/$$corner: /"; \
+	done; exit $$status
+
+clock-report-final: build/motion_est/final.odb build/joplin_fsc/final.odb
+	@status=0; for block in $(BLOCKS); do for corner in slow fast; do \
+	  CORNER=$$corner BLOCK=$$block BUILD_DIR=build/$$block DB=build/$$block/final.odb \
+	    SPEF=build/$$block/final_$$corner.spef $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	    > build/$$block/logs/clock_report_final_$$corner.log 2>&1 || status=1; \
+	  grep "^CLOCK" build/$$block/logs/clock_report_final_$$corner.log | sed "s/^/$$block $$corner: /"; \
+	done; done; exit $$status

@@ -21,12 +21,22 @@ read_db $database
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints [constraints_file]
-estimate_parasitics -placement
+# extracted parasitics once routed
+if {[info exists ::env(PANEL_SPEF)]} {
+  if {![file exists $::env(PANEL_SPEF)]} {
+    puts "PANEL FAIL: $::env(PANEL_SPEF) is missing"
+    exit 1
+  }
+  read_spef $::env(PANEL_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 if {[info exists ::env(PANEL_EXTRA)]} {
   source $::env(PANEL_EXTRA)
 }
 
 set limit_ns 0.8
+set target_ns 0.3
 set data_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show}
 set clock_port pnl_clk
 set launch_clock clk
@@ -135,9 +145,22 @@ if {[llength $missing]} {
   puts "PANEL FAIL: [join [lrange $missing 0 9] {; }]"
   exit 1
 }
+
+# panel output slack at this corner, which a session with both corners
+# cannot judge
+foreach {side label} {max setup min hold} {
+  set path [lindex [find_timing_paths -path_delay $side -to [get_ports $data_ports] -sort_by_slack] 0]
+  puts [format "panel %s slack at %s: %.3f ns at %s" $label $corner [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+report_checks -path_delay min_max -to [get_ports $data_ports] -format full_clock_expanded -digits 3 \
+  > $out/reports/panel_timing_$corner.rpt
 puts [format "panel data-to-clock skew at %s: worst %.3f ns, %s" $corner $worst $worst_at]
 if {abs($worst) > $limit_ns} {
   puts [format "PANEL FAIL: %.3f ns exceeds %.1f ns" $worst $limit_ns]
   exit 1
+}
+if {abs($worst) > $target_ns} {
+  puts [format "note: %.3f ns is above the %.1f ns design target" $worst $target_ns]
 }
 puts "PANEL PASS at $corner"

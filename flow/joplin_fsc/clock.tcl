@@ -1,12 +1,12 @@
 # tree settings, read by the clock stage
 # The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8.
+# Trunk buffers every 250 um keep the tree near 13 levels on this core.
+set cts_main_clock clk
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
-
-# macros lie far apart, so each gets its own leaf buffer
+set cts_buffer_distance 250
 set cts_macro_cluster_diameter 100
 
 # every clock net from the constraints
@@ -17,5 +17,234 @@ set cts_clock_nets {}
 set cts_skip_nets {pad_e05_pnl_clk.c2p}
 set cts_hold_margin 0.03
 
+# In test mode the clock muxes put the pixel and SPI domains on clk, so their
+# test inputs are hung on the tree ahead of the registers by the local
+# trees' latency.
+set cts_held_pins {*_clock_mux.mux/A1}
+
+# branches hung on the tree by hand
+set cts_hang_buffer sg13g2_buf_8
+set cts_hang_spacing 250
+set cts_stage_delay 0.2
+set cts_hang_tolerance 0.1
+set cts_pad_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_2 0.1}
+
+# largest spread of clock arrivals within one clock, for the clock report
+set clock_skew_limit_ns 0.8
+
 # forwarded panel clock
 set panel_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show}
+set panel_clock_port pnl_clk
+set panel_delay_cell u_core.u_panel_port.output_delay.delay
+set panel_divider_inverter u_core.u_panel_port.divider_clock.inverter
+
+# Data is aimed ahead of pnl_clk at the pads, since the setup side of the
+# panel budget is the tight one and hold has about 3 ns to spare.
+set panel_skew_target -0.25
+set panel_chain_buffer sg13g2_buf_8
+set panel_stage_delay 0.08
+
+# cell output that drives a port's pad
+proc pad_driver {port} {
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]] -filter "ref_name =~ sg13g2_IOPad*"]
+  set net [get_nets -of_objects [get_pins [get_full_name $pad]/c2p]]
+  return [get_pins -of_objects $net -filter "direction == output"]
+}
+
+# mean late arrival of both transitions at a pin, from a launch edge
+proc output_latency {pin edge} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_max_fall]) / 2.0 - $edge}]
+}
+
+# Data-to-clock skew of the panel outputs, taken where each output's last
+# cell drives its pad. The divider is launched on the falling edge of clk,
+# half a period after the data. The pads are alike, and the forwarded clock
+# itself starts only at its pad, so timing from both scenes of this session
+# stays out of the figure.
+proc panel_output_skew {} {
+  global panel_ports panel_clock_port cts_main_clock
+  set data {}
+  foreach port [get_ports $panel_ports] {
+    lappend data [output_latency [pad_driver [get_name $port]] 0.0]
+  }
+  set half_period [expr {[get_property [get_clocks $cts_main_clock] period] / 2.0}]
+  return [expr {[mean $data] - [output_latency [pad_driver $panel_clock_port] $half_period]}]
+}
+
+# register behind a port's pad, through buffers
+proc port_register {port} {
+  set inst [[sta::sta_to_db_pin [pad_driver $port]] getInst]
+  while {[$inst findITerm CLK] eq "NULL"} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+  return $inst
+}
+
+# register clock pins below a net, through buffers
+proc branch_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {[[$inst getMaster] getName] in [concat $::cts_root_buffer $::cts_buffers] && $output ne "NULL"} {
+        lappend nets [$output getNet]
+      } else {
+        lappend sinks [get_pins [pin_name $iterm]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Puts stages of buffers between a pin and its net, spread from the net's
+# driver towards the pin, and returns the buffers.
+proc chain_ahead_of {name iterm stages} {
+  global db_block panel_chain_buffer
+  set master [[ord::get_db] findMaster $panel_chain_buffer]
+  set feed [$iterm getNet]
+  lassign [[$feed getFirstOutput] getInst] driver
+  lassign [$driver getLocation] from_x from_y
+  lassign [[$iterm getInst] getLocation] to_x to_y
+  $iterm disconnect
+  set buffers {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $db_block $master clock_${name}_$stage]
+    set fraction [expr {double($stage) / $stages}]
+    $buffer setLocation [expr {round($from_x + $fraction * ($to_x - $from_x))}] [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $db_block clock_${name}_$stage]
+    $feed setSigType CLOCK
+    [$buffer findITerm X] connect $feed
+    lappend buffers $buffer
+  }
+  $iterm connect $feed
+  return $buffers
+}
+
+# removes a chain and joins the pin to the chain's feed again
+proc remove_chain {iterm buffers} {
+  set feed [[[lindex $buffers 0] findITerm A] getNet]
+  $iterm disconnect
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  $iterm connect $feed
+}
+
+# Panel branch
+# The output registers stay on the tree that the builder made below the
+# delay cell. The delay cell and the divider's inverter are moved to the
+# root of that branch and fed by one new buffer, hung so that the output
+# registers land at the core registers' arrival. The divider output gets
+# the same buffer as the data outputs ahead of its pad, and the divider
+# clock a chain of tree buffers that matches the branch.
+proc after_clock_tree {} {
+  global db_block register_arrival panel_delay_cell panel_divider_inverter panel_skew_target
+  global panel_ports panel_clock_port panel_stage_delay
+  set delay_cell [$db_block findInst $panel_delay_cell]
+  set inverter [$db_block findInst $panel_divider_inverter]
+  set branch [[$delay_cell findITerm X] getNet]
+  set root ""
+  foreach iterm [$branch getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      set root [$iterm getInst]
+    }
+  }
+  lassign [$root getLocation] x y
+  $delay_cell setLocation [expr {$x - 4000}] $y
+  $inverter setLocation [expr {$x - 4000}] [expr {$y + 3780}]
+  foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      set divider_clock $iterm
+    }
+  }
+
+  # divider output buffered like the data outputs
+  set data_pad [get_cells -of_objects [get_pins -of_objects [get_nets [get_name [lindex [get_ports $panel_ports] 0]]]] -filter "ref_name =~ sg13g2_IOPad*"]
+  set data_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $data_pad]/c2p]] -filter "direction == output"]]
+  set output_buffer [get_property $data_driver ref_name]
+  if {![string match sg13g2_buf_* $output_buffer]} {
+    set output_buffer sg13g2_buf_8
+  }
+  set clock_pad [get_cells -of_objects [get_pins -of_objects [get_nets $panel_clock_port]] -filter "ref_name =~ sg13g2_IOPad*"]
+  set divider [$divider_clock getInst]
+  lassign [$divider getLocation] x y
+  insert_buffer -buffer_cell $output_buffer -load_pins [get_pins [get_full_name $clock_pad]/c2p] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 3780}]]] \
+    -buffer_name panel_clock_output -net_name panel_clock_output
+  estimate_parasitics -placement
+
+  set sinks [branch_sinks $branch]
+  set delay_input [$delay_cell findITerm A]
+  set branch_latency [expr {[mean [rise_arrivals $sinks]] - [lindex [rise_arrivals [get_pins [pin_name $delay_input]]] 0]}]
+  puts [format "panel branch: %d registers, %.3f ns from the delay cell input" [llength $sinks] $branch_latency]
+
+  set inverter_input [$inverter findITerm A]
+  $delay_input disconnect
+  $inverter_input disconnect
+  settle_branches [list [hang_clock_pins panel [list $delay_input $inverter_input] [expr {$register_arrival - $branch_latency}]]]
+
+  # Leaves of the branch that reach their pads early get tree buffers ahead
+  # of them, up to the latest leaf.
+  set leaves {}
+  foreach port [get_ports $panel_ports] {
+    set register [port_register [get_name $port]]
+    set leaf [[[$register findITerm CLK] getNet] getFirstOutput]
+    dict lappend leaves [[$leaf getInst] getName] [output_latency [pad_driver [get_name $port]] 0.0]
+  }
+  set latest 0.0
+  dict for {leaf latencies} $leaves {
+    set latest [expr {max($latest, [mean $latencies])}]
+  }
+  set index 0
+  dict for {leaf latencies} $leaves {
+    set stages [expr {round(($latest - [mean $latencies]) / $panel_stage_delay)}]
+    if {$stages > 0} {
+      chain_ahead_of panel_leaf_[incr index] [[$db_block findInst $leaf] findITerm A] $stages
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "panel branch: %d of %d leaves delayed towards %.3f ns" $index [dict size $leaves] $latest]
+
+  # divider clock chain, or a chain ahead of the delay cell if the data is early
+  set skew [panel_output_skew]
+  puts [format "panel output skew %.3f ns before matching" $skew]
+  set pin [expr {$skew > $panel_skew_target ? $divider_clock : $delay_input}]
+  set error [expr {abs($skew - $panel_skew_target)}]
+  set stages [expr {round($error / $panel_stage_delay)}]
+  if {$stages == 0} {
+    return
+  }
+  set chain [chain_ahead_of panel_match $pin $stages]
+  estimate_parasitics -placement
+  set matched [panel_output_skew]
+  set step [expr {abs($skew - $matched) / $stages}]
+  puts [format "panel chain of %d buffers: output skew %.3f ns" $stages $matched]
+  if {$step > 0.01} {
+    set better [expr {round($error / $step)}]
+    if {$better != $stages} {
+      remove_chain $pin $chain
+      set chain {}
+      if {$better > 0} {
+        set chain [chain_ahead_of panel_match $pin $better]
+      }
+      estimate_parasitics -placement
+      puts [format "panel chain of %d buffers: output skew %.3f ns" $better [panel_output_skew]]
+    }
+  }
+}

@@ -1,0 +1,209 @@
+if {![info exists ::env(CORNER)] || $::env(CORNER) ni {slow fast}} {
+  puts "CLOCK FAIL: set CORNER to slow or fast"
+  exit 1
+}
+foreach {name value} {BLOCK joplin_fsc THREADS 4} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+if {![info exists ::env(BUILD_DIR)]} {
+  set ::env(BUILD_DIR) build/$::env(BLOCK)
+}
+source flow/scripts/load.tcl
+source flow/$block/clock.tcl
+
+# the clock-tree database unless another is named, with its SPEF once routed
+set database $out/6_cts.odb
+if {[info exists ::env(DB)]} {
+  set database $::env(DB)
+}
+if {![file exists $database]} {
+  puts "CLOCK FAIL: $database is missing"
+  exit 1
+}
+read_db $database
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints [constraints_file]
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+set failures {}
+file mkdir $out/reports
+set report $out/reports/clock_$corner.rpt
+set stream [open $report w]
+puts $stream "corner $corner, $database, skew limit $clock_skew_limit_ns ns"
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# latency inside a hardened block: mean of min and max_clock_tree_path, rise
+proc liberty_clock_latency {file pin} {
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set inside 0
+  set side ""
+  set values {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set inside [expr {$name eq $pin}]
+      set side ""
+    } elseif {$inside && [regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side]} {
+      continue
+    } elseif {$inside && $side ne "" && [regexp {values\s*\(\s*"([-0-9.eE+]+)"} $line -> value]} {
+      dict set values $side $value
+      set side ""
+    }
+  }
+  if {[dict size $values] != 2} {
+    return ""
+  }
+  return [expr {([dict get $values min] + [dict get $values max]) / 2.0}]
+}
+
+proc clock_pins_of {pins} {
+  set clock_pins {}
+  foreach pin $pins {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"] {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+# clock latency report of the timer, read back line by line
+# Every line must match one of the forms below, and every clock defined on
+# a port must have a rise-to-rise section with sinks.
+set latency_file $out/reports/clock_latency_$corner.rpt
+report_clock_latency -include_internal_latency -digits 3 > $latency_file
+set file [open $latency_file]
+set lines [split [read $file] \n]
+close $file
+set clock ""
+set section ""
+set sections {}
+foreach line $lines {
+  if {[regexp {^Clock (\S+)$} $line -> clock]} {
+    set section ""
+  } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+    set section "$from $to"
+  } elseif {[regexp {^\s+([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> low high]} {
+    dict set sections $clock $section min $low
+    dict set sections $clock $section max $high
+  } elseif {[regexp {^\s+([-0-9.]+)\s+skew$} $line -> skew]} {
+    dict set sections $clock $section skew $skew
+  } elseif {[regexp {^\s+([-0-9.]+)\s+([-0-9.]+)\s+(source|internal clock) latency$} $line] ||
+            [regexp {^\s+([-0-9.]+)\s+(internal clock latency|network latency) \S+$} $line] ||
+            [regexp {^\s+min\s+max$} $line] || [regexp {^-+$} $line] || [regexp {^\s*$} $line]} {
+    continue
+  } else {
+    lappend failures "cannot parse '$line' in $latency_file"
+  }
+}
+
+# insertion delay and skew for each clock, from its own registers
+# The skew judged is the spread of late arrivals of the rising edge at one
+# corner. The timer's own figure takes early against late, so it also holds
+# the 5% derate on the whole tree.
+puts $stream "\nclock        registers   min ins   max ins   timer skew   register spread"
+set extremes {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set generated [get_property $clock is_generated]
+  set registers [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  if {$generated} {
+    puts $stream [format "%-16s generated, timed at its pin" $name]
+    continue
+  }
+  if {[llength $registers] == 0} {
+    lappend failures "clock $name has no sinks"
+    continue
+  }
+  if {![dict exists $sections $name {rise rise} skew]} {
+    lappend failures "clock $name has no rise-to-rise section in the latency report"
+    continue
+  }
+  set arrivals {}
+  foreach pin $registers {
+    set clocks [lmap clock_on_pin [get_property $pin clocks] {get_name $clock_on_pin}]
+    if {$name in $clocks && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set spread [expr {$latest - $earliest}]
+  set timer [dict get $sections $name {rise rise}]
+  puts $stream [format "%-16s %5d %9.3f %9.3f %12.3f %17.3f" $name [llength $arrivals] \
+    [dict get $timer min] [dict get $timer max] [dict get $timer skew] $spread]
+  lappend extremes [format "%-16s earliest %.3f ns at %s, latest %.3f ns at %s" $name $earliest $earliest_pin $latest $latest_pin]
+  if {$spread > $clock_skew_limit_ns} {
+    lappend failures [format "clock %s skew %.3f ns exceeds %.3f ns" $name $spread $clock_skew_limit_ns]
+  }
+}
+
+puts $stream ""
+foreach line $extremes {
+  puts $stream $line
+}
+
+# macro clock pins against the registers that capture their data
+# A hardened block adds the latency of its own tree from its view.
+puts $stream "\nmacro clock pin                                        pin   internal  registers   offset"
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set registers [clock_pins_of [get_fanout -from $outputs -endpoints_only -flat]]
+  if {[llength $registers] == 0} {
+    lappend failures "[get_full_name $cell] has no registers on its outputs"
+    continue
+  }
+  set register_arrival [mean [lmap pin $registers {get_property $pin arrival_max_rise}]]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
+    set internal 0.0
+    if {$master in $partitions} {
+      set internal [liberty_clock_latency build/$master/${master}_$corner.lib [get_property $pin lib_pin_name]]
+      if {$internal eq ""} {
+        lappend failures "no clock tree latency for [get_full_name $pin] in its view"
+        continue
+      }
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set offset [expr {$arrival + $internal - $register_arrival}]
+    puts $stream [format "%-50s %8.3f %9.3f %10.3f %8.3f" [get_full_name $pin] $arrival $internal $register_arrival $offset]
+    incr macros
+    if {abs($offset) > $clock_skew_limit_ns} {
+      lappend failures [format "%s is %.3f ns off its registers" [get_full_name $pin] $offset]
+    }
+  }
+}
+if {$macro_masters ne {} && $macros == 0} {
+  lappend failures "no macro clock pin found"
+}
+close $stream
+
+set stream [open $report]
+puts [read $stream]
+close $stream
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 19] {
+    puts "CLOCK FAIL: $failure"
+  }
+  exit 1
+}
+puts "CLOCK PASS at $corner"
