@@ -25,7 +25,8 @@ build/$(1)/eco.sha: build/$(1)/8_route.odb FORCE
 	@$$(call hash,$$@,flow/scripts/eco.tcl flow/$(1)/eco.tcl $$($(1)_load) build/$(1)/8_route.odb)
 
 build/$(1)/8_1_eco.odb: build/$(1)/eco.sha
-	$$(call run_stage,$(1),CORNERS="slow fast" $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco,8_1)
+	$$(call run_stage,$(1),CORNERS="slow fast" ECO_IN=8_route.odb ECO_SPEF=route ECO_OUT=8_1_eco_1.odb ECO_OUT_SPEF=eco1 $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco_1,8_1)
+	$$(call run_stage,$(1),CORNERS="slow fast" ECO_IN=8_1_eco_1.odb ECO_SPEF=eco1 ECO_OUT=8_1_eco.odb ECO_OUT_SPEF=eco2 $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco_2,8_2)
 
 build/$(1)/final.sha: build/$(1)/8_1_eco.odb FORCE
 	@$$(call hash,$$@,flow/scripts/final.tcl flow/scripts/reports.tcl $$($(1)_load) build/$(1)/8_1_eco.odb $$($(1)_sdc))

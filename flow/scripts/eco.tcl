@@ -1,5 +1,5 @@
 source flow/scripts/load.tcl
-read_db $out/8_route.odb
+read_db $out/$::env(ECO_IN)
 source $platform/setRC.tcl
 source flow/scripts/reports.tcl
 source flow/$block/clock.tcl
@@ -10,7 +10,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 proc time_routed {} {
   global out corners
   foreach spef_corner $corners {
-    read_spef -corner $spef_corner $out/route_$spef_corner.spef
+    read_spef -corner $spef_corner $out/$::env(ECO_SPEF)_$spef_corner.spef
   }
 }
 
@@ -24,7 +24,7 @@ set_propagated_clock [all_clocks]
 read_constraints [constraints_file]
 set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
 time_routed
-write_slack_summary $out/reports/eco_before.txt
+write_slack_summary $out/reports/$::env(ECO_OUT_SPEF)_before.txt
 
 # the block's own changes
 set eco_changed 0
@@ -81,14 +81,17 @@ proc eco_repair_hold {margin} {
   eco_route $before
 }
 
-if {$eco_hold_margin ne ""} {
+# A round that starts with hold met leaves the database as it is.
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: worst hold slack %.3f ns" $hold_slack]
+if {$eco_hold_margin ne "" && $hold_slack < 0.0} {
   set start [clock seconds]
   eco_repair_hold $eco_hold_margin
   puts "eco hold repair [expr {[clock seconds] - $start}] s"
   set eco_changed 1
 }
 report_area $out/reports/eco_area.txt
-write_db $out/8_1_eco.odb
+write_db $out/$::env(ECO_OUT)
 
 # timing after the change, on fresh parasitics
 if {$eco_changed} {
@@ -96,8 +99,12 @@ if {$eco_changed} {
   extract_parasitics -ext_model_file $rcx_rules -lef_res
   foreach spef_corner $corners {
     adjust_rc -res_factor $rc_spread($spef_corner) -cc_factor $rc_spread($spef_corner) -gndc_factor $rc_spread($spef_corner)
-    write_spef $out/eco_$spef_corner.spef
-    read_spef -corner $spef_corner $out/eco_$spef_corner.spef
+    write_spef $out/$::env(ECO_OUT_SPEF)_$spef_corner.spef
+    read_spef -corner $spef_corner $out/$::env(ECO_OUT_SPEF)_$spef_corner.spef
+  }
+} else {
+  foreach spef_corner $corners {
+    file copy -force $out/$::env(ECO_SPEF)_$spef_corner.spef $out/$::env(ECO_OUT_SPEF)_$spef_corner.spef
   }
 }
-write_slack_summary $out/reports/eco_after.txt
+write_slack_summary $out/reports/$::env(ECO_OUT_SPEF)_after.txt
