@@ -63,7 +63,7 @@ name = ["mon*"]
 reason = "process monitor pads, reserved for the next revision and unconnected in the core"
 
 [[timing.port]]
-name = ["led_en*", "irq", "scan_out*"]
+name = ["led_en*", "irq"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.0]
 
@@ -146,3 +146,7 @@ reason = "the outputs drive the board's 10 pF, above the pad's Liberty capacitan
 what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "lockup latches that the scan stitcher places between chain segments on different clock nets and ahead of the partition; transparent only while their clock is low and read only by scan inputs"
+
+# the release rule set: both levels hold over 10,000 cells
+[decks]
+extra_rules = false

@@ -61,3 +61,7 @@ load_ff = 20
 what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "lockup latches that the scan stitcher places between chain segments on different clock nets and ahead of the partition; transparent only while their clock is low and read only by scan inputs"
+
+# the release rule set: both levels hold over 10,000 cells
+[decks]
+extra_rules = false

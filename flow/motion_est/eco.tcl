@@ -1,2 +1,4 @@
 # hold repair on the routed partition; empty to skip
-set eco_hold_margin 0.02
+# Sign-off read 0.05 ns less hold slack at the slow corner than this flow
+# on the same layout (run s1), so the margin covers that.
+set eco_hold_margin 0.08

@@ -81,10 +81,10 @@ proc eco_repair_hold {margin} {
   eco_route $before
 }
 
-# A round that starts with hold met leaves the database as it is.
+# A round that starts with hold met by its margin leaves the database as it is.
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst hold slack %.3f ns" $hold_slack]
-if {$eco_hold_margin ne "" && $hold_slack < 0.0} {
+if {$eco_hold_margin ne "" && $hold_slack < $eco_hold_margin} {
   set start [clock seconds]
   eco_repair_hold $eco_hold_margin
   puts "eco hold repair [expr {[clock seconds] - $start}] s"
@@ -98,7 +98,7 @@ if {$eco_changed} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rcx_rules -lef_res
   foreach spef_corner $corners {
-    adjust_rc -res_factor $rc_spread($spef_corner) -cc_factor $rc_spread($spef_corner) -gndc_factor $rc_spread($spef_corner)
+    adjust_rc -res_factor 1.0 -cc_factor $rc_spread($spef_corner) -gndc_factor $rc_spread($spef_corner)
     write_spef $out/$::env(ECO_OUT_SPEF)_$spef_corner.spef
     read_spef -corner $spef_corner $out/$::env(ECO_OUT_SPEF)_$spef_corner.spef
   }

@@ -15,9 +15,9 @@ write_verilog -remove_cells $filler_cells $out/final.v
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules -lef_res
 write_spef $out/final_typ.spef
-adjust_rc -res_factor $rc_spread(slow) -cc_factor $rc_spread(slow) -gndc_factor $rc_spread(slow)
+adjust_rc -res_factor 1.0 -cc_factor $rc_spread(slow) -gndc_factor $rc_spread(slow)
 write_spef $out/final_slow.spef
-adjust_rc -res_factor $rc_spread(fast) -cc_factor $rc_spread(fast) -gndc_factor $rc_spread(fast)
+adjust_rc -res_factor 1.0 -cc_factor $rc_spread(fast) -gndc_factor $rc_spread(fast)
 write_spef $out/final_fast.spef
 
 # timing at the loaded corner with extracted parasitics

@@ -54,6 +54,6 @@ set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/rcx_patterns.rules
 
-# RC of the slow and fast corners against the extraction rules' nominal, as
-# sign-off scales the kit's nominal rules
+# capacitance of the slow and fast corners against the extraction rules'
+# nominal, as sign-off scales the kit's nominal rules; resistance stays
 array set rc_spread {slow 1.12 fast 0.88}

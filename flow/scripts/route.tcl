@@ -48,6 +48,6 @@ write_db $out/8_route.odb
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules -lef_res
 foreach spread {slow fast} {
-  adjust_rc -res_factor $rc_spread($spread) -cc_factor $rc_spread($spread) -gndc_factor $rc_spread($spread)
+  adjust_rc -res_factor 1.0 -cc_factor $rc_spread($spread) -gndc_factor $rc_spread($spread)
   write_spef $out/route_$spread.spef
 }
