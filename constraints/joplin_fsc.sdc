@@ -138,7 +138,7 @@ if {$mode eq "shift"} {
   # Nothing outside samples these with clk, so they only have to settle at
   # the pin within one core cycle.
   set outside [list -clock clk]
-  set static_ports [get_ports {led_en* irq}]
+  set static_ports [get_ports {led_en* irq scan_out*}]
   set_output_delay {*}$outside -max 0.0 $static_ports
   set_output_delay {*}$outside -min 0.0 $static_ports
 

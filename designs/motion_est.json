@@ -67,7 +67,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/joplin_model.sv",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

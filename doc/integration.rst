@@ -131,9 +131,8 @@ Keep-out for the analog team
 ============================
 
 The region reserved for the process and temperature monitor is a square at
-the core's north-east corner. Coordinates are for the 3,360 um core and the
-4,000 um die that the current floorplan uses. They move with the core size,
-which is fixed at RTL freeze, but the region stays at the corner.
+the core's north-east corner. Coordinates are for the 3,477.6 um core and the
+4,188 um die fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +143,9 @@ which is fixed at RTL freeze, but the region stays at the corner.
    * - Size
      - 350 x 350 um
    * - Core coordinates
-     - x = 3,010 to 3,360 um, y = 3,010 to 3,360 um
+     - x = 3,127.6 to 3,477.6 um, y = 3,127.6 to 3,477.6 um
    * - Die coordinates
-     - x = 3,330 to 3,680 um, y = 3,330 to 3,680 um
+     - x = 3,482.8 to 3,832.8 um, y = 3,482.92 to 3,832.92 um
    * - Cells
      - None, including fill, decap and tap cells
    * - Metal1 to Metal5
@@ -156,7 +155,7 @@ which is fixed at RTL freeze, but the region stays at the corner.
        inside the region
    * - Pads above it
      - ``mon[1:0]``, two ``sg13g2_IOPadAnalog`` cells in the north pad row
-       within die x = 3,330 to 3,680 um, core side unconnected
+       within die x = 3,482.8 to 3,832.8 um, core side unconnected
    * - Pads beside it on the east
      - None, I/O filler only
 
