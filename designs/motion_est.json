@@ -60,7 +60,16 @@
     "seconds": 30,
     "instance": "dut.u_core.u_motion_est",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=spi",
+      "+test=r1",
+      "+test=r3",
+      "+test=bist",
+      "+test=r8",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=vectors"
     ],
     "timescale": "1ns/1ps"
   },

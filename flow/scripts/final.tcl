@@ -4,6 +4,19 @@ source $platform/setRC.tcl
 source flow/scripts/reports.tcl
 source flow/$block/clock.tcl
 
+# Netlist readers refuse a cell that shares its name with a net, as the
+# clock stage's hand-built buffers do, so such cells are renamed.
+set block_db [ord::get_db_block]
+set renamed 0
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {[$block_db findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    incr renamed
+  }
+}
+puts "renamed $renamed cells that shared a net's name"
+
 # the databases that sign-off and the views read, written before extraction,
 # which drops the router's patches
 write_db $out/final.odb
