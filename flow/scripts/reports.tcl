@@ -7,7 +7,7 @@ proc write_slack_summary {file} {
     set total {}
     foreach path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
       set clock [get_property $path endpoint_clock]
-      set group [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+      set group [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
       if {![dict exists $worst $group]} {
         dict set worst $group [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
         dict set total $group 0.0
@@ -15,7 +15,7 @@ proc write_slack_summary {file} {
     }
     foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
       set clock [get_property $path endpoint_clock]
-      set group [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+      set group [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
       dict set total $group [expr {[dict get $total $group] + [get_property $path slack]}]
     }
     dict for {group entry} $worst {
@@ -29,6 +29,10 @@ proc write_slack_summary {file} {
     foreach side {max min} {
       set label [expr {$side eq "max" ? "setup" : "hold"}]
       set path [lindex [find_timing_paths -path_delay $side -to [get_ports $::panel_ports] -sort_by_slack] 0]
+      if {$path eq ""} {
+        puts $stream "panel $label slack: no timed path in this mode"
+        continue
+      }
       puts $stream [format "panel %s slack %7.3f ns at %s" $label [get_property $path slack] \
         [get_full_name [get_property $path endpoint]]]
     }
