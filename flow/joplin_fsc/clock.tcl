@@ -248,3 +248,8 @@ proc after_clock_tree {} {
     }
   }
 }
+
+# Hold repair on global-route parasitics ran single-threaded for over 20
+# minutes here, rerouting after each buffer (run f1), so the chip repairs
+# hold on placement parasitics at that stage and leaves the rest to the ECO.
+set grt_hold_on_placement 1

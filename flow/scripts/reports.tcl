@@ -45,6 +45,11 @@ proc global_route_repair {} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap
+  # A block may repair hold on placement parasitics, because each hold buffer
+  # otherwise reroutes its nets globally one at a time.
+  if {[info exists ::grt_hold_on_placement] && $::grt_hold_on_placement} {
+    estimate_parasitics -placement
+  }
   repair_timing -hold -hold_margin $::route_hold_margin
   set_placement_padding -global -left 1 -right 1
   detailed_placement
