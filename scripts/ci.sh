@@ -4,6 +4,10 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+# every step places the chip on views of the partition's clock tree, which
+# saves routing the partition in CI
+export ABSTRACT_STAGE=cts
+
 passed=0
 failed=0
 failures=()
@@ -27,7 +31,7 @@ step() {
 
 step signoff_chip signoff run signoff/joplin_fsc.toml --only ${CI_CHIP_CHECKS:-lock,design,bench,coverage,mutants} --out build/ci/signoff_joplin_fsc
 step signoff_partition signoff run signoff/motion_est.toml --only lock,design --out build/ci/signoff_motion_est
-step flow make ci-flow THREADS=${THREADS:-8} ABSTRACT_STAGE=cts
+step flow make ci-flow THREADS=${THREADS:-8}
 step early_partition signoff run signoff/motion_est.toml --early build/motion_est/5_place.odb --out build/ci/early_motion_est
 step early_chip signoff run signoff/joplin_fsc.toml --early build/joplin_fsc/5_place.odb --out build/ci/early_joplin_fsc
 step floorplan make check-floorplan
