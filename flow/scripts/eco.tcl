@@ -23,6 +23,12 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints [constraints_file]
 set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
+# Two corners in one session mix the forwarded clock's latency (slow data
+# against a fast strobe), so the panel outputs are judged one corner at a
+# time by the panel skew script and kept out of repair here.
+if {[llength $panel_ports]} {
+  set_false_path -to [get_ports $panel_ports]
+}
 time_routed
 write_slack_summary $out/reports/$::env(ECO_OUT_SPEF)_before.txt
 
