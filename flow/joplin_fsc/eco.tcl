@@ -1,4 +1,5 @@
 # hold repair on the routed chip; empty to skip
-# Sign-off read 0.05 ns less hold slack at the slow corner than this flow
-# on the same layout (run s1), so the margin covers that.
-set eco_hold_margin 0.08
+# Repair under incremental global routing placed about one buffer a minute
+# here, single-threaded, against 135 endpoints (run f1), so the chip's round
+# is left out until the buffers can be inserted without it.
+set eco_hold_margin ""
