@@ -173,6 +173,7 @@ module joplin_tb;
   localparam int SCENE_STILL = 1;
   localparam int SCENE_PAN = 2;
   localparam int SCENE_BLOCKS = 3;
+  localparam int SCENE_RAMP = 4;
 
   // pan steps per frame, each the motion from the frame before
   int pan_dx [8] = '{3, -2, 5, -4, 2, -3, 6, 1};
@@ -219,6 +220,28 @@ module joplin_tb;
     return texture(x - block_shift(b, k, 1'b0), y - block_shift(b, k, 1'b1), 20 + b);
   endfunction
 
+  // grey level of each luma
+  bit [15:0] grey_table [64];
+  bit        grey_ready = 1'b0;
+
+  function automatic bit [15:0] grey(int level);
+    if (!grey_ready) begin
+      for (int r = 31; r >= 0; r--)
+        for (int g = 63; g >= 0; g--)
+          grey_table[luma({5'(r), 6'(g), 5'(r)})] = {5'(r), 6'(g), 5'(r)};
+      grey_ready = 1'b1;
+    end
+    return grey_table[level];
+  endfunction
+
+  // Each line of a pair of block rows is two luma steps darker than the line above, from 48 at y = 32m
+  // to 16 at y = 32m + 16, and the rest of the pair stays at 16. Frame k is k steps darker.
+  function automatic bit [15:0] ramp_pixel(int y, int k);
+    int v;
+    v = y % 32;
+    return grey(((v <= 16) ? 48 - 2 * v : 16) - k);
+  endfunction
+
   function automatic bit [15:0] scene_pixel(int kind, int x, int y, int k);
     case (kind)
       SCENE_WORK: begin
@@ -231,6 +254,7 @@ module joplin_tb;
         return texture(x, y, 4);
       end
       SCENE_BLOCKS: return block_pixel(x, y, k);
+      SCENE_RAMP: return ramp_pixel(y, k);
       default: return texture(x - pan_x(k), y - pan_y(k), 5);
     endcase
   endfunction
@@ -1125,10 +1149,26 @@ module joplin_tb;
     wait_cycles(2000);
     expect_reg(A_STATUS, 16'h0040, "STATUS long after BIST (second start ignored)", 16'h00FF);
     if (disp_state != 0) fail("display running after BIST");
-    send_frame(SCENE_WORK, 2, 1);
+
+    // second run, with a frame that begins while the projection macros are under test
+    // That frame is dropped, and it is not the previous frame of the next one.
+    reg_write(A_BIST_CTRL, 1);
+    wait_cycles(1000);
+    send_frame(SCENE_PAN, 1, 1);
+    wait_bist_done(400000);
+    send_frame(SCENE_RAMP, 0, 1);
     wait_shown(2, 200000, "frame after BIST");
     expect_zero_vectors(2, "first frame after BIST");
     expect_would_move(2, 0, "first frame after BIST");
+
+    // one luma step darker
+    // In the even block rows the row SADs of dy 0 and -1 are equal, with negative differences at 0
+    // and positive ones at -1, and the tie goes to 0. Raw vectors are stored, so that the choice of
+    // a single block shows on the panel.
+    reg_write(A_CTRL, CTRL_RESET & ~(16'h0001 << CTRL_MED_EN));
+    send_frame(SCENE_RAMP, 1, 1);
+    wait_shown(3, 200000, "darker ramp");
+    if (framer.frames[3].any_motion()) fail("bench: model moves the darker ramp");
   endtask
 
   task automatic run_r8();
