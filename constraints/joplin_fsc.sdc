@@ -98,13 +98,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
 set_load 10.0 $board_outputs
 set_max_fanout 8 [current_design]
 
-source /opt/signoff/sdc.tcl
-
+# Board and tester budgets at the pads count from the clock's edge at its own pin.
 if {$mode eq "shift"} {
   # scan shift
   # The tester drives every input 2 to 16 ns after clk and strobes every
   # output 16 ns before the next edge.
-  set outside [at_mean_arrival clk]
+  set outside [list -clock clk]
   set tester_inputs [get_ports {vid_pclk vid_vs vid_hs vid_de vid_rgb* spi_sclk spi_cs_n spi_mosi scan_en scan_in*}]
   set tester_outputs [get_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show led_en* spi_miso irq scan_out*}]
   set_input_delay {*}$outside -max 16.0 $tester_inputs
@@ -116,8 +115,6 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 8.0 [get_ports pnl_clk]
   set_output_delay {*}$outside -min 0.0 [get_ports pnl_clk]
 } else {
-  # Board budgets at the pads count from the clock's edge at its own pin.
-
   # video input
   set outside [list -clock vid_pclk]
   set video_ports [get_ports {vid_vs vid_hs vid_de vid_rgb*}]

@@ -2,9 +2,11 @@
 Runs
 ==========
 
-Each row is one run of the flow from a clean build folder, at the commit
-given. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV derates and
-0.35 ns setup uncertainty. Before the clock tree the clocks are ideal, so the
+Each row is one run that decided something, at the commit given: runs of
+the flow from a clean build folder, trials on copies of a stage's database,
+and sign-off runs. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
+derates and 0.35 ns setup uncertainty unless marked; from f1 on it is
+sign-off's worst over every mode. Before the clock tree the clocks are ideal, so the
 forwarded panel clock lacks its pad delay and the ``pnl_*`` output figures
 mean nothing yet. Those are listed apart. Hold, overflow and DRC are not
 measured before routing.
@@ -78,3 +80,95 @@ measured before routing.
      - --
      - --
      - `First clock tree trial <c1_clock_tree.rst>`_
+   * - r1
+     - a264b49
+     - both
+     - detailed route (chip stopped in the antenna round)
+     - +0.083 ``clk`` at global route (chip); partition +1.307
+     - 0.000
+     - -0.006 (chip, global route)
+     - 0
+     - 0 (partition)
+     - 457,162 (partition)
+     - `First routing of both levels <r1_trial_route.rst>`_
+   * - s0
+     - 28a4233
+     - both
+     - routed, sign-off read without decks
+     - -2.315 (``pnl_clk`` in shift), -0.129 ``clk``
+     - --
+     - -0.415 (shift, slow)
+     - 0
+     - not run
+     - 746,560 (chip)
+     - `First sign-off reading <s0_first_signoff.rst>`_
+   * - c2
+     - ff96943
+     - both
+     - clock tree (development copies)
+     - +0.564 ``clk``, +0.021 ``pnl_*``
+     - 0.000
+     - +0.010 fast
+     - --
+     - --
+     - --
+     - `Macro clock pins and the panel branch <c2_clock_rebuild.rst>`_
+   * - sc1
+     - ec23514
+     - both
+     - placement with chains (development copies)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Scan chains at both levels <sc1_scan_chains.rst>`_
+   * - g1
+     - 2a26c98
+     - both
+     - stream-out of test layouts
+     - --
+     - --
+     - --
+     - --
+     - density clean (chip)
+     - --
+     - `Stream-out, fill and seal ring <g1_stream_out.rst>`_
+   * - f1
+     - f178e23
+     - motion_est
+     - GDS, full sign-off
+     - +0.879 (slow)
+     - 0.000
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 459,226
+     - `Both levels to GDS <f1_full_pass.rst>`_
+   * - f1
+     - f178e23
+     - joplin_fsc
+     - GDS, full sign-off
+     - +0.299 (slow)
+     - 0.000
+     - -0.822 (shift inputs, slow); -0.075 (func)
+     - 0
+     - running
+     - 749,037
+     - `Both levels to GDS <f1_full_pass.rst>`_
+   * - m1
+     - a15e6ec
+     - motion_est
+     - RTL, mutation check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Mutants at the partition level <m1_partition_mutants.rst>`_
+
+``signoff.csv`` holds the main figures of the last full sign-off runs, as
+``signoff run --record`` writes them; so far it has the partition's from run
+f1.

@@ -1,0 +1,15 @@
+name,figure,value
+motion_est,bench_plane_load_cycles,1438
+motion_est,bench_row_latency_cycles,0
+motion_est,cell_area_um2,459226
+motion_est,core_area_um2,1.48016e+06
+motion_est,die_area_um2,1.53267e+06
+motion_est,excepted_endpoints,0
+motion_est,exceptions,6
+motion_est,hold_slack_ns,0.039244
+motion_est,period_ns,11.428
+motion_est,power_mw,17.358
+motion_est,setup_slack_ns,0.87871
+motion_est,synth_cells,12691
+motion_est,timed_endpoints,30113
+motion_est,wire_length_um,933274
