@@ -13,10 +13,13 @@ signoff-chip: joplin_fsc.gds
 # the project's own checks on the final databases
 checks: panel-skew-final clock-report-final flat-timing utilization four-state scan-shift
 
+# every part runs, and the target fails if any part failed
 signoff:
-	-$(MAKE) signoff-partition
-	-$(MAKE) signoff-chip
-	$(MAKE) -k checks SCAN_STAGE=final
+	@status=0; \
+	$(MAKE) signoff-partition || status=1; \
+	$(MAKE) signoff-chip || status=1; \
+	$(MAKE) -k checks SCAN_STAGE=final || status=1; \
+	exit $$status
 
 # hand-off views of both levels, from their final databases
 .PHONY: handoff joplin_fsc.abstract
