@@ -148,9 +148,10 @@ Chip sign-off
 
 ``signoff run signoff/joplin_fsc.toml --record`` had passed lock, design,
 size, structure, crossings, placement, antenna, grid, bench, parasitics,
-corners, macros, constrained, coverage, exceptions, power and routing when
-this record was written, 38 minutes in; IR drop, the mutation check, the RTL
-comparison, DRC and LVS were still running or waiting. It had failed:
+corners, macros, constrained, coverage, exceptions, power, routing, IR drop
+(within the 2.0% limit) and mutants (with the bench of run m1) when this
+record was written, 52 minutes in; DRC and LVS were still running. It had
+failed:
 
 - ``slack``: hold only. In func and bist, -0.061 ns slow and -0.075 ns at
   the typical and fast corners at frame-macro data inputs (7 to 30
@@ -164,6 +165,11 @@ comparison, DRC and LVS were still running or waiting. It had failed:
   the typical corner (limit 150 ps).
 - ``gatesim``: the final netlist fails every run on ``scan_out`` during
   reset, as at the partition; the synthesized netlist passes all ten runs.
+- ``rtl``: 124 registers of the gather's band-1 aligner differ from the RTL,
+  and 8 of its select registers have no partner. The synthesized netlist
+  passes all ten bench runs at gate level and equals the final netlist, so
+  the difference lies in how the RTL reader and synthesis take the aligner's
+  selects; it has not been analysed yet.
 - ``equiv``: the partition's scan inputs, rewired by the stitcher, differ
   from the synthesized netlist; ``[[inserted]]`` takes only the chip's own
   ports.

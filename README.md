@@ -22,10 +22,11 @@ The design is **not signed off**. Both levels have been taken from RTL to GDS
 by `make` (run f1). `signoff run` has run in full at the partition, which
 passes 26 checks and fails the gate-level simulation and the mutation bar
 (since met by the bench of run m1). The chip's full run was still in its
-DRC, LVS, IR-drop, mutation and RTL checks when this was written; of the
-rest it fails hold, electrical limits on 28 buffers, clock-pin slew on four
-registers, the gate-level simulation of the final netlist, and the
-equivalence of the partition's rewired scan inputs. The shift-mode port
+DRC and LVS checks when this was written; of the rest it fails hold,
+electrical limits on 28 buffers, clock-pin slew on four registers, the
+gate-level simulation of the final netlist, the equivalence of the
+partition's rewired scan inputs, and the comparison of the gather's band-1
+aligner with the RTL. The shift-mode port
 budgets were corrected in the constraints after run f1, which exposes
 shift-mode input hold misses on the same layout. Every open item is listed
 with its figure and cause in `signoff/pending`, and the run record
@@ -52,14 +53,14 @@ cells at 52% utilization: the partition is 1,129.44 x 1,357.02 um (core
 | Signals on Metal1 to Metal5 | met | met (sign-off routing check, signal ports on the bond pads' Metal5) | f1 |
 | DRC, LVS, antennas | clean | partition clean; chip DRC and LVS running when this was written; antennas clean (sign-off) | f1 |
 | Density, seal ring, fill | met | seal ring and own fill in the chip GDS (run f1); the density deck passed on the test stream of run g1, and on the f1 GDS it runs with the chip's DRC | f1 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.039%; chip running when this was written | f1 |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.039%; chip within its limit (sign-off ir check) | f1 |
 | Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f1 |
 | Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f1 |
 | Cells (planned 32,000 for both levels) | 1.5 times the plan | 23,937 chip and 12,691 partition after synthesis, 36,628 in all; the size check passes at both levels | f1 |
 | Scan: four chains balanced within 10% | met | 2,887 flops each, spread 0.0%; shift simulation passes on the final netlists | f1 |
 | Bench on the RTL (ten runs) | pass | pass at both levels | f1, m1 |
 | Coverage, lines and branches | 90% | chip 99.7% and 98.7% (v1); partition modules 98.9% and 99.2% | v1, f1 |
-| Mutants caught, all modules and control logic | 85% and 70% | chip 26 of 30 and 15 of 20 (v1); partition 27 of 30 and 15 of 20 | v1, m1 |
+| Mutants caught, all modules and control logic | 85% and 70% | chip: passes in run f1 (bench of m1); partition 27 of 30 and 15 of 20 | f1, m1 |
 | Gate-level simulation | pass | partition fails (random-start artefact in the RTL around it; `scan_out` in reset); chip passes on the synthesized netlist and fails on the final one (`scan_out` in reset, listed) | f1 |
 | No control output unknown after reset (Icarus, synthesized netlists) | pass | pass | f1 |
 
