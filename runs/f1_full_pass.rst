@@ -150,8 +150,11 @@ Chip sign-off
 size, structure, crossings, placement, antenna, grid, bench, parasitics,
 corners, macros, constrained, coverage, exceptions, power, routing, IR drop
 (within the 2.0% limit) and mutants (with the bench of run m1) when this
-record was written, 52 minutes in; DRC and LVS were still running. It had
-failed:
+record was written, 68 minutes in. Of DRC, the front-end, back-end and well
+decks had finished: the back end marked 1,114 Pad.fR shapes, the kit's bond
+pad against its I/O cell, which sign-off notes and does not count, and the
+others marked nothing. The density rules and LVS were still running when the
+session stopped, so the run has no verdict. It had failed:
 
 - ``slack``: hold only. In func and bist, -0.061 ns slow and -0.075 ns at
   the typical and fast corners at frame-macro data inputs (7 to 30
