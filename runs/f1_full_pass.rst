@@ -153,8 +153,9 @@ corners, macros, constrained, coverage, exceptions, power, routing, IR drop
 record was written, 68 minutes in. Of DRC, the front-end, back-end and well
 decks had finished: the back end marked 1,114 Pad.fR shapes, the kit's bond
 pad against its I/O cell, which sign-off notes and does not count, and the
-others marked nothing. The density rules and LVS were still running when the
-session stopped, so the run has no verdict. It had failed:
+others marked nothing. LVS then passed (26 of 26 items, 70 minutes in). The
+density rules were still running when the session stopped, so the run has no
+verdict. It had failed:
 
 - ``slack``: hold only. In func and bist, -0.061 ns slow and -0.075 ns at
   the typical and fast corners at frame-macro data inputs (7 to 30

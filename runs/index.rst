@@ -154,7 +154,7 @@ measured before routing.
      - 0.000
      - -0.822 (shift inputs, slow); -0.075 (func)
      - 0
-     - no count marker in the front, back and well decks; density and LVS unfinished
+     - no count marker in the front, back and well decks; LVS clean; density unfinished
      - 749,037
      - `Both levels to GDS <f1_full_pass.rst>`_
    * - m1

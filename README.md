@@ -22,8 +22,8 @@ The design is **not signed off**. Both levels have been taken from RTL to GDS
 by `make` (run f1). `signoff run` has run in full at the partition, which
 passes 26 checks and fails the gate-level simulation and the mutation bar
 (since met by the bench of run m1). The chip's full run had finished all but
-its density rules and LVS at this stop (its DRC front-end, back-end and
-well decks had run, with only the kit's noted bond-pad markers); of the rest it fails hold,
+its density rules at this stop (LVS passed, and the DRC front-end, back-end
+and well decks found only the kit's noted bond-pad markers); of the rest it fails hold,
 electrical limits on 28 buffers, clock-pin slew on four registers, the
 gate-level simulation of the final netlist, the equivalence of the
 partition's rewired scan inputs, and the comparison of the gather's band-1
@@ -52,7 +52,7 @@ cells at 52% utilization: the partition is 1,129.44 x 1,357.02 um (core
 | Die and core | square, sized at freeze | die 4,188 um, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f1 |
 | Keep-out 350 x 350 um, no cells, no Metal1 to Metal5 | met | met (floorplan check; fill kept out) | f1 |
 | Signals on Metal1 to Metal5 | met | met (sign-off routing check, signal ports on the bond pads' Metal5) | f1 |
-| DRC, LVS, antennas | clean | partition clean; chip antennas clean, and its front-end, back-end and well decks found only the kit's bond-pad Pad.fR markers, which sign-off notes and does not count; the chip's density rules and LVS had not finished at this stop | f1 |
+| DRC, LVS, antennas | clean | partition clean; chip antennas clean, and its front-end, back-end and well decks found only the kit's bond-pad Pad.fR markers, which sign-off notes and does not count; chip LVS clean (26 of 26 items); the chip's density rules had not finished at this stop | f1 |
 | Density, seal ring, fill | met | seal ring and own fill in the chip GDS (run f1); the density deck passed on the test stream of run g1, and on the f1 GDS it runs with the chip's DRC | f1 |
 | Static IR drop | 2.0% top, 1.0% partition | partition 0.039%; chip within its limit (sign-off ir check) | f1 |
 | Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f1 |
