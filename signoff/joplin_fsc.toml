@@ -52,6 +52,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the chains after global placement; in the RTL the scan pads connect only to the partition, whose scan_out is tied low"
 
+# Both bands' aligners decode the same slot word, so synthesis keeps one copy
+# of the equal select registers for the two.
+[[retimed]]
+registers = ["u_core.u_gather.g_band*.aligner.low_sel*", "u_core.u_gather.g_band*.aligner.high_sel*"]
+reason = "synthesis merges the two band aligners' equal word-select registers into one set"
+
 [[timing.clock]]
 name = "pnl_clk_divided"
 modes = ["func", "bist"]

@@ -5,7 +5,7 @@ module joplin_tb;
 
   // pins
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        vid_pclk = 1'b0;
   logic        vid_hs = 1'b0;
   logic        vid_vs = 1'b0;
@@ -14,7 +14,7 @@ module joplin_tb;
   logic        spi_sclk = 1'b0;
   logic        spi_cs_n = 1'b1;
   logic        spi_mosi = 1'b0;
-  logic        test_mode = 1'b0;
+  logic        test_mode = 1'b1;
   logic        scan_en = 1'b0;
   logic [3:0]  scan_in = 4'h0;
   wire         spi_miso;
@@ -1504,6 +1504,14 @@ module joplin_tb;
     display_planes = DISPLAY_PLANES;
     framer = new();
     handoff = new(framer);
+
+    // power-on
+    // rst_n falls 1 ns in, with test_mode high until then, so that every
+    // asynchronous clear sees an edge, the SPI clear too, which otherwise
+    // follows spi_cs_n. A simulator that starts registers at random values
+    // applies such a clear only on its edge.
+    #1.0;
+    test_mode = 1'b0;
     chip_reset(200.0);
     @(posedge clk);
     case (test_name)
