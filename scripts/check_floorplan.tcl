@@ -375,7 +375,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
       set net [[$inst findITerm "scan_in\[$chain\]"] getNet]
     } elseif {[string match sg13g2_dllrq* $master]} {
       set net [[$inst findITerm D] getNet]
-    } elseif {[string match sg13g2_buf* $master]} {
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_and2* $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       lappend chain_faults "chain $chain: driven by $master [$inst getName]"

@@ -1,6 +1,19 @@
 source flow/scripts/load.tcl
 read_db $out/7_grt.odb
 source $platform/setRC.tcl
+
+# Parasitics and netlist readers mistake a cell that shares its name with a
+# net, as the clock stage's hand-built buffers do, so such cells are renamed.
+set block_db [ord::get_db_block]
+set renamed 0
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {[$block_db findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    incr renamed
+  }
+}
+puts "renamed $renamed cells that shared a net's name"
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
 # plain fill in every gap, before the router, so that it sees the rails whole

@@ -385,7 +385,7 @@ proc insertion {backbone first last source sink allow_ends} {
 
 # chain order
 # Each clock group is one segment. The largest rising group is the backbone,
-# and the other segments and the partition go where they add the least wire.
+# and the other segments go where they add the least wire.
 # A falling-edge segment never sits at either end, since its half cycle
 # would be lost against the tester's input or output delay.
 set core_box [$scan_block getCoreArea]
@@ -419,19 +419,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend inserts($position) [list $rank segment $ordered]
   }
   if {$partition_inst ne ""} {
-    set pin_in [inst_center $partition_inst]
-    set pin_out $pin_in
-    foreach iterm [$partition_inst getITerms] {
-      set box [$iterm getBBox]
-      set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {[[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
-        set pin_in $center
-      } elseif {[[$iterm getMTerm] getName] eq "scan_out\[$chain\]"} {
-        set pin_out $center
-      }
-    }
-    set position [insertion $backbone $pin_in $pin_out $source_place($chain) $sink_place($chain) 1]
-    lappend inserts($position) [list 1 partition $partition_inst]
+    # The partition heads every chain, so its scan inputs stay on the scan_in
+    # pads as in the RTL and its logic is compared unchanged.
+    lappend inserts(0) [list -1 partition $partition_inst]
   }
   set order {}
   for {set position 0} {$position <= [llength $backbone]} {incr position} {
@@ -496,8 +486,7 @@ foreach net [lsort -unique $old_sink_nets] {
 }
 
 # A lockup latch, open while its clock is low, sits between rising-edge
-# flops on different clock nets and ahead of the partition, whose tree is
-# its own. It holds the bit for half a cycle, so skew or the panel branch's
+# flops on different clock nets. It holds the bit for half a cycle, so skew or the panel branch's
 # delay cannot race it through. Edge changes need none: those paths are half
 # cycles already. The partition's exit has none either, since that latch
 # would sit inside the partition and put scan_out on the falling edge; the
@@ -522,11 +511,9 @@ proc lockup {chain index source_net clock_net place} {
   return [list $latch $out]
 }
 
-# A hop longer than 100 um, a hop from a register that drives a port or a
-# pad, and the last hop to scan_out leave their flop through a buffer beside
-# it. The scan wire then does not load a functional output such as a panel
-# register's path to its pad, and scan_out never shares a net with another
-# port.
+# A hop longer than 100 um and a hop from a register that drives a port or a
+# pad leave their flop through a buffer beside it. The scan wire then does
+# not load a functional output such as a panel register's path to its pad.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set hop_limit [ord::microns_to_dbu 100.0]
 
@@ -572,6 +559,25 @@ proc hop_buffer {chain index net place} {
   return $out
 }
 
+# The chain's end is gated by scan_en, so scan_out stays low outside shift
+# instead of following the last data flop, which has no reset, and never
+# shares a net with another port.
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+
+proc end_gate {chain net place} {
+  global gate_master scan_en_net
+  set block [ord::get_db_block]
+  set name scan_chain${chain}_end
+  set gate [odb::dbInst_create $block $gate_master $name]
+  $gate setLocation [lindex $place 0] [lindex $place 1]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_en_net
+  set out [odb::dbNet_create $block ${name}_x]
+  [$gate findITerm X] connect $out
+  return $out
+}
+
 # stitch
 set lockups 0
 set buffers 0
@@ -597,18 +603,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set edge ""
       set place $sink_place($chain)
     }
+    if {$kind eq "sink"} {
+      set net [end_gate $chain $net [expr {$previous ne "" ? [inst_center $previous] : $place}]]
+      break
+    }
     if {$previous ne "" && $previous_edge eq "rise" && $edge eq "rise" && ($kind eq "partition" || $clock ne $previous_clock)} {
       lassign [lockup $chain $latches $net $previous_clock [inst_center $previous]] latch net
       lappend rows [list $chain $position lockup [$latch getName] $previous_clock 0 0]
       incr position
       incr latches
     } elseif {$previous ne "" && ![info exists follower($previous)] &&
-              ($kind eq "sink" || $drives_port($previous) || [distance [inst_center $previous] $place] > $hop_limit)} {
+              ($drives_port($previous) || [distance [inst_center $previous] $place] > $hop_limit)} {
       set net [hop_buffer $chain $buffers $net [inst_center $previous]]
       incr buffers
-    }
-    if {$kind eq "sink"} {
-      break
     }
     if {$kind eq "flop"} {
       reconnect [$inst findITerm SCD] $net
