@@ -87,12 +87,81 @@ proc eco_repair_hold {margin} {
   eco_route $before
 }
 
+# Each endpoint short of the margin gets one delay cell at its pin, chosen by
+# the shortfall. Repair under incremental global routing reroutes after every
+# buffer, which on a large block takes about a minute a buffer.
+proc eco_delay_hold {margin} {
+  # The endpoints are listed before the first edit, which voids the paths.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {![dict exists $endpoints $name]} {
+      dict set endpoints $name [get_property $path slack]
+    }
+  }
+  dict for {name slack} $endpoints {
+    if {[string first / $name] >= 0} {
+      set setup_of($name) [get_property [get_pins $name] slack_max]
+    }
+  }
+
+  remove_fillers
+  set before [eco_snapshot]
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  set inserted 0
+  set skipped {}
+  dict for {name slack} $endpoints {
+    if {[string first / $name] < 0} {
+      lappend skipped "$name (port)"
+      continue
+    }
+    set setup $setup_of($name)
+    set shortfall [expr {$margin - $slack}]
+    if {$shortfall <= 0.08} {
+      lassign {sg13g2_dlygate4sd1_1 0.6} cell setup_needed
+    } elseif {$shortfall <= 0.13} {
+      lassign {sg13g2_dlygate4sd2_1 0.9} cell setup_needed
+    } else {
+      lassign {sg13g2_dlygate4sd3_1 1.6} cell setup_needed
+    }
+    if {$setup < $setup_needed} {
+      lappend skipped [format "%s (setup slack %.3f ns)" $name $setup]
+      continue
+    }
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    incr inserted
+  }
+  puts "eco: $inserted delay cells inserted, [llength $skipped] endpoints left: [lrange $skipped 0 9]"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  eco_route $before
+}
+
 # A round that starts with hold met by its margin leaves the database as it is.
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst hold slack %.3f ns" $hold_slack]
 if {$eco_hold_margin ne "" && $hold_slack < $eco_hold_margin} {
   set start [clock seconds]
-  eco_repair_hold $eco_hold_margin
+  if {$eco_hold_method eq "delay"} {
+    eco_delay_hold $eco_hold_margin
+  } else {
+    eco_repair_hold $eco_hold_margin
+  }
   puts "eco hold repair [expr {[clock seconds] - $start}] s"
   set eco_changed 1
 }
