@@ -206,11 +206,11 @@ Scan chains
 
 Every flop of both levels is an ``sg13g2_sdfrbpq_1`` scan flop, swapped in
 before the power grid is built. Four chains run through both levels. Chain k
-starts at the ``scan_in[k]`` pad, passes a first part of the top's flops, the
-partition's segment k from its ``scan_in[k]`` pin to its ``scan_out[k]`` pin,
-and the rest of the top's flops, and ends at the ``scan_out[k]`` pad. Either
-part of the top's flops may be empty. ``scan_en`` drives the scan enable of
-every flop at both levels.
+starts at the ``scan_in[k]`` pad, which drives the partition's ``scan_in[k]``
+pin as in the RTL, passes the partition's segment k to its ``scan_out[k]``
+pin, then the top's flops, and ends at the ``scan_out[k]`` pad through an AND
+gate with ``scan_en``. ``scan_en`` drives the scan enable of every flop at
+both levels, and ``scan_out`` is low whenever ``scan_en`` is low.
 
 The chains are stitched right after global placement, by location, so they
 follow whatever floorplan the run has. The partition is stitched first. Its
@@ -233,15 +233,18 @@ as make the whole chains equal.
        The chain's regions are vertical strips of equal flop count. A large
        segment is ordered as a serpentine that leaves from the scan pads'
        side and returns to it, a small one by nearest neighbour. The
-       smaller segments and the partition are inserted where they add the
-       least wire.
+       smaller segments are inserted where they add the least wire. The
+       partition heads every chain, so that its inputs are those of the RTL
+       and the equivalence check compares it unchanged.
    * - Lockup latches
      - An ``sg13g2_dllrq_1`` with ``RESET_B`` tied high, clocked by the
        clock of the flop before it and open while that clock is low. One
        stands between rising-edge segments on different clock nets
        (``clk``, the pixel and SPI clock muxes, the delayed panel branch and
-       the partition's gated column clock) and ahead of the partition's
-       segment, whose tree is its own.
+       the partition's gated column clock). The hop from the partition's
+       ``scan_out`` to the top's first flop has none, because the latch would
+       sit inside the partition. It is timed through the partition's views
+       and repaired for hold.
    * - Falling edge
      - The ``pnl_clk`` divider, clocked by the inverted clock, needs no
        latch because both of its scan paths are half cycles. It never stands
@@ -251,9 +254,12 @@ as make the whole chains equal.
      - Each stage but the last is followed in its chain by its own next
        stage, so the first stage feeds nothing else.
    * - Long hops
-     - A hop longer than 100 um, a hop from a register that drives a port or
-       pad, and the last hop to ``scan_out`` leave their flop through an
-       ``sg13g2_buf_2`` placed beside it.
+     - A hop longer than 100 um and a hop from a register that drives a port
+       or pad leave their flop through an ``sg13g2_buf_2`` placed beside it.
+   * - Chain end
+     - An ``sg13g2_and2_1`` beside the last flop gates the chain with
+       ``scan_en``, so ``scan_out`` never follows a data flop without reset
+       outside shift, and never shares a net with another port.
 
 The stitcher fails the placement stage if a scan input or enable is left
 open or tied to a constant, if a synchronizer stage is followed by anything

@@ -481,5 +481,5 @@ Test mode
 With ``test_mode`` high, the pixel and SPI clock domains are clocked from
 ``clk``, and the reset synchronizers pass ``rst_n`` directly. ``scan_en``
 high shifts the four chains from ``scan_in`` to ``scan_out`` on rising edges
-of ``clk``. Functional behaviour is specified with ``test_mode`` and
+of ``clk``. ``scan_out`` is low while ``scan_en`` is low. Functional behaviour is specified with ``test_mode`` and
 ``scan_en`` low.
