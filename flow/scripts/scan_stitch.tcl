@@ -752,11 +752,10 @@ foreach row $rows {
 }
 close $table
 
-# The functional constraints hold scan_in at 0, and repair_design leaves a
-# net under case analysis alone, so the scan inputs are released for it to
-# buffer their hops from the pads.
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set port "scan_in\[$chain\]"
+# The functional constraints hold scan_in and scan_en at 0, and
+# repair_design leaves a net under case analysis alone, so they are released
+# for it to buffer the hops from the pads and the chain ends' gates.
+foreach port [concat scan_en [lmap chain [lsort -integer [array names length]] {string cat "scan_in\[$chain\]"}]] {
   set pins [get_ports $port]
   lassign [port_net $port] net core
   if {$core ne ""} {
