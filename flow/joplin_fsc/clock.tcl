@@ -17,6 +17,11 @@ set cts_clock_nets {}
 set cts_skip_nets {pad_e05_pnl_clk.c2p}
 set cts_hold_margin 0.03
 
+# Registers over 250 um from their tree buffer get a buffer beside them. The
+# panel branch is left alone, since it is matched to pnl_clk after the tree.
+set cts_far_distance 250
+set cts_far_skip_nets {*u_core.u_panel_port.clk_out}
+
 # In test mode the clock muxes put the pixel and SPI domains on clk, so their
 # test inputs are hung on the tree ahead of the registers by the local
 # trees' latency.

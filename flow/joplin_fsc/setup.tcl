@@ -86,6 +86,15 @@ set setup_uncertainty_ns 0.35
 set derate_early 0.95
 set derate_late 1.05
 
+# Long top-level wires between the frame SRAMs and the partition extract at
+# about twice the placement estimate (run f1), so the chip buffers every wire
+# over 600 um and repairs with margins on slew and capacitance.
+set repair_design_options {-max_wire_length 600 -slew_margin 20 -cap_margin 25}
+
 # routing
+# Diodes count as fanout at sign-off, so nets are repaired again once the
+# antenna diodes are in.
+set repair_after_antennas 1
+set grt_repair_design_options {-slew_margin 20 -cap_margin 50}
 set route_hold_margin 0.05
 set drt_end_iterations 64

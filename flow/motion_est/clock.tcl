@@ -13,6 +13,8 @@ set cts_clock_nets {}
 set cts_skip_nets {}
 set cts_held_pins {}
 set cts_hold_margin 0.03
+set cts_far_distance 0
+set cts_far_skip_nets {}
 set panel_ports {}
 
 # branches hung on the tree by hand

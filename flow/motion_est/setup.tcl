@@ -35,7 +35,10 @@ set place_routability_driven 1
 set setup_uncertainty_ns 0.35
 set derate_early 0.95
 set derate_late 1.05
+set repair_design_options {}
 
 # routing
+set repair_after_antennas 0
+set grt_repair_design_options {}
 set route_hold_margin 0.05
 set drt_end_iterations 64

@@ -160,6 +160,144 @@ if {[llength $cts_skip_nets]} {
 }
 
 clock_tree_synthesis {*}$tree_options
+
+# The builder can leave the root of a small tree driving every cluster
+# buffer (16 on clk_spi in run f1), so a tree net over the fanout limit gets
+# its loads split by location among new buffers of the driver's type.
+set split 0
+foreach net [$db_block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set groups [expr {([llength $loads] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 1 $loads]
+  set master [[$driver getInst] getMaster]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    incr split
+    set buffer [odb::dbInst_create $db_block $master clkbuf_split_$split]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set branch [odb::dbNet_create $db_block clknet_split_$split]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  puts "split [$net getName]: [llength $loads] loads under $groups buffers"
+}
+
+# Registers far from their tree buffer, where the tree runs around the frame
+# SRAMs (1.3 mm and 321 ps of clock slew at typical in run f1), get a buffer
+# beside them, so the long wire ends at one buffer input.
+set buffer_masters [concat $cts_root_buffer $cts_buffers]
+set far_limit [ord::microns_to_dbu $cts_far_distance]
+set group_limit [ord::microns_to_dbu $cts_cluster_diameter]
+set far 0
+set tree_nets {}
+if {$cts_far_distance > 0} {
+  set tree_nets [$db_block getNets]
+}
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $buffer_masters} {
+    continue
+  }
+  set inst [$driver getInst]
+  set tree_net $net
+  if {![string match clkbuf_* [$inst getName]]} {
+    set tree_net [[$inst findITerm A] getNet]
+    if {$tree_net eq "NULL" || [$tree_net getFirstOutput] eq "NULL" ||
+        ![string match clkbuf_* [[[$tree_net getFirstOutput] getInst] getName]]} {
+      continue
+    }
+  }
+  set skipped 0
+  foreach pattern $cts_far_skip_nets {
+    if {[string match $pattern [$tree_net getName]]} {
+      set skipped 1
+    }
+  }
+  if {$skipped} {
+    continue
+  }
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set sink [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "OUTPUT" || [$sink getName] in $buffer_masters || [$sink isBlock]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+      continue
+    }
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($x - $group_x) + abs($y - $group_y) <= $group_limit && [llength $members] < $cts_cluster_size} {
+        lappend members [list $iterm $x $y]
+        lset groups $index [list $group_x $group_y $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list [list $iterm $x $y]]]
+    }
+  }
+  foreach group $groups {
+    set members [lindex $group 2]
+    set x 0
+    set y 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    incr far
+    set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster $cts_hang_buffer] clkbuf_far_$far]
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set branch [odb::dbNet_create $db_block clknet_far_$far]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+}
+puts "$far buffers beside registers far from their tree buffer"
 connect_supplies
 puts "clock_tree_synthesis [expr {[clock seconds] - $start}] s"
 
@@ -169,7 +307,6 @@ estimate_parasitics -placement
 # nets of the core clock tree a new branch can start from
 # Only nets reached through clock buffers count, so the branches behind the
 # panel delay cell, the clock muxes and clock gates are never tapped.
-set buffer_masters [concat $cts_root_buffer $cts_buffers]
 set tree_taps {}
 set nets {}
 foreach source [get_property [get_clocks $cts_main_clock] sources] {

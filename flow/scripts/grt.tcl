@@ -39,8 +39,33 @@ puts "repair at global route [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 connect_supplies
-check_placement -verbose
 puts "repair_antennas [expr {[clock seconds] - $start}] s"
+
+# electrical repair with the diodes as loads, then antennas on the new wires
+# The test enables are constant in every mode, so repair would otherwise
+# leave the scan chains' end gates, which drive the scan_out pads, alone.
+if {$repair_after_antennas} {
+  set start [clock seconds]
+  foreach port {test_mode scan_en} {
+    unset_case_analysis [get_ports $port]
+    set pads [get_cells -quiet -of_objects [get_pins -of_objects [get_nets $port]] -filter "ref_name =~ sg13g2_IOPad*"]
+    if {[llength $pads]} {
+      unset_case_analysis [get_pins [get_full_name $pads]/p2c]
+    }
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design {*}$grt_repair_design_options
+  read_constraints [constraints_file]
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  connect_supplies
+  global_route -end_incremental -congestion_report_file $out/reports/grt_antenna_congestion.rpt
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  connect_supplies
+  puts "repair after antennas [expr {[clock seconds] - $start}] s"
+}
+check_placement -verbose
 if {[count_open_supply_pins]} {
   utl::error FLW 60 "cells added at global route have open supply pins"
 }

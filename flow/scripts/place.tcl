@@ -123,7 +123,7 @@ if {!$pad_ring} {
 }
 estimate_parasitics -placement
 set start [clock seconds]
-repair_design
+repair_design {*}$repair_design_options
 read_constraints [constraints_file]
 connect_supplies
 puts "repair_design [expr {[clock seconds] - $start}] s"

@@ -43,7 +43,7 @@ proc write_slack_summary {file} {
 # repair on global-route parasitics, then reroute what moved
 proc global_route_repair {} {
   global_route -start_incremental
-  repair_design
+  repair_design {*}$::grt_repair_design_options
   repair_timing -setup -skip_pin_swap
   # A block may repair hold on placement parasitics, because each hold buffer
   # otherwise reroutes its nets globally one at a time.
