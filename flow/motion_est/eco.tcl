@@ -3,3 +3,4 @@
 # on the same layout (run s1), so the margin covers that.
 set eco_hold_margin 0.08
 set eco_hold_method repair
+set eco_repair_design 0

@@ -110,6 +110,12 @@ proc eco_delay_hold {margin} {
   set before [eco_snapshot]
   global_route -start_incremental
   set block [ord::get_db_block]
+
+  # slew and capacitance left by the routed wires, before the delay cells
+  if {$::eco_repair_design} {
+    repair_design
+  }
+
   set inserted 0
   set skipped {}
   dict for {name slack} $endpoints {
