@@ -43,7 +43,7 @@ proc eco_route {before} {
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set place [$inst getLocation]
+    set place [list [$inst getLocation] [[$inst getMaster] getName]]
     if {![dict exists $before $name] || [dict get $before $name] ne $place} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -70,7 +70,7 @@ proc eco_route {before} {
 proc eco_snapshot {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   return $places
 }
@@ -144,9 +144,12 @@ proc eco_delay_hold {margin} {
     incr inserted
   }
   puts "eco: $inserted delay cells inserted, [llength $skipped] endpoints left: [lrange $skipped 0 9]"
+  # only new and resized cells move
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

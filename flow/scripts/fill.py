@@ -11,17 +11,25 @@ FILL = 22
 
 # sizes in um, inside the kit's fill rules (width 1 to 5 um and 0.42 um
 # space on Metal1 to Metal5, 5 to 10 um and 3 um on the top metals). Each
-# metal gets large shapes first, then small squares between the wires, each
-# pass 0.6 um clear of the last. A pass is width, height, x and y pitch, and
-# y offset of its grid.
+# metal gets large shapes first, then bars along its routing direction, then
+# small squares between the wires, each pass 0.45 um clear of the last. A pass
+# is width, height, x and y pitch, and x and y offset of its grid. The small
+# squares come in four grids offset by half a pitch, because one grid misses
+# most gaps between routed wires: with one grid of squares and no bars, the
+# logic of both levels stayed under 25% of Metal2 in an 800 um window (run f1).
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
-METAL_PASSES = [(3.0, 3.0, 4.2, 4.2, 0.0), (1.0, 1.0, 1.6, 1.6, 0.0)]
-PASS_SPACE = 0.6
-METAL_SPACE = 0.5
+VERTICAL = ("Metal2", "Metal4")
+SQUARE_PASSES = [(1.0, 1.0, 1.45, 1.45, x, y) for x, y in ((0.0, 0.0), (0.72, 0.0), (0.0, 0.72), (0.72, 0.72))]
+METAL_PASSES = {
+    "vertical": [(3.0, 3.0, 4.2, 4.2, 0.0, 0.0), (1.0, 4.0, 1.45, 4.45, 0.0, 0.0)] + SQUARE_PASSES,
+    "horizontal": [(3.0, 3.0, 4.2, 4.2, 0.0, 0.0), (4.0, 1.0, 4.45, 1.45, 0.0, 0.0)] + SQUARE_PASSES,
+}
+PASS_SPACE = 0.45
+METAL_SPACE = 0.45
 
 # Metal1 starts with bars that fit between the rails of 3.78 um cell rows,
 # whose rails (0.44 um) lie on multiples of the row height from the origin.
-METAL1_PASSES = [(3.0, 2.3, 3.6, 3.78, 0.74)] + METAL_PASSES[1:]
+METAL1_PASSES = [(3.0, 2.3, 3.6, 3.78, 0.0, 0.74)] + SQUARE_PASSES
 TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
 TOP_METAL_BOX = (5.0, 10.0)
 TOP_METAL_SPACE = 3.1
@@ -174,13 +182,13 @@ class Filler:
                 cell.shapes(self.output.layer(layer, FILL)).insert(box)
         return cell
 
-    def place(self, region, cell, pitch_x, pitch_y, name, offset=0):
+    def place(self, region, cell, pitch_x, pitch_y, name, offset_x=0, offset_y=0):
         placed = db.Region()
         if region.is_empty():
             return placed
         scratch = self.output.create_cell("fill_scratch")
         scratch.fill_region(region, cell.cell_index(), cell.bbox(), db.Vector(pitch_x, 0), db.Vector(0, pitch_y),
-                            db.Point(0, offset), None, db.Vector(0, 0), None, db.Box())
+                            db.Point(offset_x, offset_y), None, db.Vector(0, 0), None, db.Box())
         scratch.flatten(False)
         for index in self.output.layer_indexes():
             shapes = scratch.shapes(index)
@@ -216,10 +224,13 @@ class Filler:
             if name in self.keepouts:
                 blocked += grown(self.keepouts[name] & db.Region(outer), um(METAL_SPACE))
             free = metal_inside - blocked
-            passes = METAL1_PASSES if name == "Metal1" else METAL_PASSES
-            for step, (width, height, pitch_x, pitch_y, offset) in enumerate(passes):
+            if name == "Metal1":
+                passes = METAL1_PASSES
+            else:
+                passes = METAL_PASSES["vertical" if name in VERTICAL else "horizontal"]
+            for step, (width, height, pitch_x, pitch_y, offset_x, offset_y) in enumerate(passes):
                 cell = self.pattern(f"{name}_{step}", [(number, db.Box(0, 0, um(width), um(height)))])
-                placed = self.place(free, cell, um(pitch_x), um(pitch_y), name, um(offset))
+                placed = self.place(free, cell, um(pitch_x), um(pitch_y), name, um(offset_x), um(offset_y))
                 if step + 1 < len(passes):
                     free -= grown(placed, um(PASS_SPACE))
 
