@@ -139,10 +139,6 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 0.0 $static_ports
   set_output_delay {*}$outside -min 0.0 $static_ports
 
-  # scan output
-  # The last flop of each chain reaches scan_out in every mode, but the tester
-  # reads scan_out only in shift, where it is timed against the strobe.
-  set_false_path -to [get_ports scan_out*]
 
   # spi
   # The host launches spi_mosi and spi_cs_n on the falling edge of spi_sclk

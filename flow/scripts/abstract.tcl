@@ -26,6 +26,12 @@ close $stream
 set ::clock_tree_built 1
 read_constraints $out/abstract.sdc
 set_propagated_clock [all_clocks]
+
+# Each chain's end is gated by scan_en, so the functional constants would
+# leave the views without the scan arcs that the top's chain segments need.
+foreach port [get_ports -quiet {scan_en scan_in*}] {
+  catch {unset_case_analysis $port}
+}
 if {$stage eq "final"} {
   read_spef $out/final_$corner.spef
 } else {

@@ -62,6 +62,21 @@ proc eco_route {before} {
   }
   global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
   detailed_route -output_drc $out/reports/eco_drt_violations.rpt -verbose 1
+
+  # new wires can break antenna rules again, as three did in run f2
+  for {set round 0} {$round < 3} {incr round} {
+    utl::teeStringBegin
+    check_antennas -report_file $out/reports/antenna_eco.rpt
+    set log [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $log -> nets]} {
+      utl::error FLW 71 "check_antennas printed no count"
+    }
+    if {$nets == 0} {
+      break
+    }
+    repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $out/reports/eco_drt_violations.rpt -verbose 1
+  }
   filler_placement $filler_cells
   connect_supplies
   check_placement -verbose
