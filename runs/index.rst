@@ -168,7 +168,40 @@ measured before routing.
      - --
      - --
      - `Mutants at the partition level <m1_partition_mutants.rst>`_
+   * - e1
+     - d7e10be
+     - joplin_fsc
+     - global route (trial from f1's placement)
+     - +0.266 (slow)
+     - 0.000
+     - -0.286 (left to the ECO)
+     - 0
+     - --
+     - 772,000
+     - `Chip electrical limits and clock slew <e1_chip_electrical.rst>`_
+   * - f2
+     - 852b11b, 13d0ba3
+     - motion_est
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +0.871 (slow)
+     - 0.000
+     - +0.032
+     - 0
+     - 0
+     - 459,417
+     - `Second full pass <f2_second_pass.rst>`_
+   * - f2
+     - 13d0ba3
+     - joplin_fsc
+     - GDS, full sign-off
+     - +0.443 (typical), +0.456 (slow)
+     - 0.000
+     - -0.006 (one endpoint)
+     - 0
+     - 0 (density included); LVS clean
+     - 775,025
+     - `Second full pass <f2_second_pass.rst>`_
 
 ``signoff.csv`` holds the main figures of the last full sign-off runs, as
-``signoff run --record`` writes them; so far it has the partition's from run
-f1.
+``signoff run --record`` writes them: the partition's from run f1 and the
+chip's from run f2.

@@ -10,28 +10,36 @@ vector of its own block, scaled to the plane's time within the frame. The
 chip runs on one 87.5 MHz core clock on IHP SG13G2, with 95 pads for a
 100-pin LQFP.
 
-![Routed chip, run f1](runs/joplin_fsc_final.png)
+![Routed chip, run f2](runs/joplin_fsc_final.png)
 
-The picture is the routed chip of run f1: the eight frame macros in the west
+The picture is the routed chip of run f2: the eight frame macros in the west
 half with their two channels, the partition in the south-east, the keep-out
 for the process monitor in the north-east corner, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken from RTL to GDS
-by `make` (run f1). `signoff run` has run in full at the partition, which
-passes 26 checks and fails the gate-level simulation and the mutation bar
-(since met by the bench of run m1). The chip's full run had finished all but
-its density rules at this stop (LVS passed, and the DRC front-end, back-end
-and well decks found only the kit's noted bond-pad markers); of the rest it fails hold,
-electrical limits on 28 buffers, clock-pin slew on four registers, the
-gate-level simulation of the final netlist, the equivalence of the
-partition's rewired scan inputs, and the comparison of the gather's band-1
-aligner with the RTL. The shift-mode port
-budgets were corrected in the constraints after run f1, which exposes
-shift-mode input hold misses on the same layout. Every open item is listed
-with its figure and cause in `signoff/pending`, and the run record
-`runs/f1_full_pass.rst` gives the detail.
+The design is **not signed off**. In run f2 both levels were rebuilt from
+synthesis to GDS by `make`, and `signoff run` ran in full on each. The
+partition gives SIGNOFF PASS (29 checks). The chip passes 22 checks,
+among them DRC with the density rules, LVS, equivalence, the RTL comparison,
+gate-level simulation, electrical limits, clocks, IR drop and mutants. It
+fails these:
+
+- Hold at one frame-macro data input, by 6 ps.
+- Antennas on three nets that its ECO rerouted.
+- Four unconstrained scan inputs behind the partition's `scan_out`.
+- One false path that no longer matches a path.
+- Four checks (`gatesim`, `rtl`, `clocks`, `electrical`) whose items all
+  pass but which fail on stale pending rows.
+
+The constraints, the partition's views and the ECO were changed after the
+run (commit 5367b1a) for the second to fourth of these. Those changes have
+not yet been run on a full build. The project's own checks fail on the panel
+data-to-clock skew at the slow corner (0.863 ns against 0.8 ns), on flat
+timing in shift mode at slow (-0.887 ns at the partition's first scan flop)
+and on the clock report's own skew limit. Every open item is listed with its
+figure and cause in `signoff/pending`, and the run record
+`runs/f2_second_pass.rst` gives the detail.
 
 The RTL is frozen at commit 4d41ed4. The core of each level is sized from its
 cells at 52% utilization: the partition is 1,129.44 x 1,357.02 um (core
@@ -42,28 +50,28 @@ cells at 52% utilization: the partition is 1,129.44 x 1,357.02 um (core
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV and 0.35 ns uncertainty, chip | 11.428 ns | +0.299 ns slow, +0.350 typical, +0.417 fast in func and bist (sign-off, includes the panel outputs) | f1, f178e23 |
-| Core clock, partition, every mode and corner | 11.428 ns | +0.879 ns slow, +2.179 typical, +2.936 fast (sign-off) | f1, f178e23 |
-| Hold, every mode and corner | 0 ns | partition +0.039 ns (sign-off); chip missed: -0.061 ns slow, -0.075 ns typical and fast at frame-macro inputs, and -0.822 ns at shift inputs at slow (not met) | f1 |
-| Panel outputs 4.5 ns setup / 1.0 ns hold against `pnl_clk` | met | +0.211 ns setup, +3.208 ns hold slow; +0.306, +3.835 fast (own check) | f1 |
-| Panel data-to-clock skew at the pads | 0.8 ns (design target 0.3 ns) | 0.762 ns slow, 0.543 ns fast: limit met, target missed | f1 |
-| Flat timing of both levels, every mode, slow and fast | met | setup met; hold missed by up to 0.535 ns at five endpoints (not met) | f1 |
-| Core utilization (cells + macros over core less keep-out) | 52% | 51.9% chip, 51.3% partition | f1 |
-| Die and core | square, sized at freeze | die 4,188 um, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f1 |
-| Keep-out 350 x 350 um, no cells, no Metal1 to Metal5 | met | met (floorplan check; fill kept out) | f1 |
-| Signals on Metal1 to Metal5 | met | met (sign-off routing check, signal ports on the bond pads' Metal5) | f1 |
-| DRC, LVS, antennas | clean | partition clean; chip antennas clean, and its front-end, back-end and well decks found only the kit's bond-pad Pad.fR markers, which sign-off notes and does not count; chip LVS clean (26 of 26 items); the chip's density rules had not finished at this stop | f1 |
-| Density, seal ring, fill | met | seal ring and own fill in the chip GDS (run f1); the density deck passed on the test stream of run g1, and on the f1 GDS it runs with the chip's DRC | f1 |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.039%; chip within its limit (sign-off ir check) | f1 |
-| Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f1 |
-| Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f1 |
-| Cells (planned 32,000 for both levels) | 1.5 times the plan | 23,937 chip and 12,691 partition after synthesis, 36,628 in all; the size check passes at both levels | f1 |
-| Scan: four chains balanced within 10% | met | 2,887 flops each, spread 0.0%; shift simulation passes on the final netlists | f1 |
-| Bench on the RTL (ten runs) | pass | pass at both levels | f1, m1 |
-| Coverage, lines and branches | 90% | chip 99.7% and 98.7% (v1); partition modules 98.9% and 99.2% | v1, f1 |
-| Mutants caught, all modules and control logic | 85% and 70% | chip: passes in run f1 (bench of m1); partition 27 of 30 and 15 of 20 | f1, m1 |
-| Gate-level simulation | pass | partition fails (random-start artefact in the RTL around it; `scan_out` in reset); chip passes on the synthesized netlist and fails on the final one (`scan_out` in reset, listed) | f1 |
-| No control output unknown after reset (Icarus, synthesized netlists) | pass | pass | f1 |
+| Core clock, slow corner with 5% OCV and 0.35 ns uncertainty, chip | 11.428 ns | +0.456 ns slow, +0.443 typical, +0.475 fast in func and bist (sign-off, includes the panel outputs) | f2, 13d0ba3 |
+| Core clock, partition, every mode and corner | 11.428 ns | +0.871 ns (sign-off) | f2, 852b11b |
+| Hold, every mode and corner | 0 ns | partition +0.032 ns (sign-off); chip -0.006 ns at one frame-macro input, in every mode (not met) | f2 |
+| Panel outputs 4.5 ns setup / 1.0 ns hold against `pnl_clk` | met | met (sign-off slack, with the panel ports' budgets) | f2 |
+| Panel data-to-clock skew at the pads | 0.8 ns (design target 0.3 ns) | 0.863 ns slow (not met), 0.576 ns fast | f2 |
+| Flat timing of both levels, every mode, slow and fast | met | met but for shift at slow: hold -0.887 ns at the partition's first scan flop (not met) | f2 |
+| Core utilization (cells + macros over core less keep-out) | 52% | 52.1% chip, 51.3% partition | f2 |
+| Die and core | square, sized at freeze | die 4,188 um, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f2 |
+| Keep-out 350 x 350 um, no cells, no Metal1 to Metal5 | met | met (floorplan check; fill kept out) | f2 |
+| Signals on Metal1 to Metal5 | met | met (sign-off routing check) | f2 |
+| DRC, LVS, antennas | clean | DRC and LVS clean at both levels; chip antennas: three ECO nets over ratio (not met) | f2 |
+| Density, seal ring, fill | met | density rules pass on the chip GDS with seal ring and own fill (sign-off drc) | f2 |
+| Static IR drop | 2.0% top, 1.0% partition | chip 0.76%, partition 0.039% | f2 |
+| Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f2 |
+| Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f2 |
+| Cells (planned 32,000 for both levels) | 1.5 times the plan | 23,937 chip and 12,691 partition after synthesis, 36,628 in all; the size check passes at both levels | f2 |
+| Scan: four chains balanced within 10% | met | 2,887 flops each; shift simulation passes on the final netlists | f2 |
+| Bench on the RTL (ten runs) | pass | pass at both levels | f2 |
+| Coverage, lines and branches | 90% | chip 99.7% and 98.7%; partition modules 98.9% and 99.2% | f2 |
+| Mutants caught, all modules and control logic | 85% and 70% | chip 86.7% and 80%; partition 90% and 75% | f2 |
+| Gate-level simulation | pass | pass at both levels, synthesized and final netlists | f2 |
+| No control output unknown after reset (Icarus, synthesized netlists) | pass | pass | f2 |
 
 The runs, with their records, are in `runs/index.rst`.
 
