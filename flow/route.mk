@@ -16,20 +16,20 @@ build/$(1)/7_grt.odb: build/$(1)/grt.sha
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/grt.tcl,grt,7)
 
 build/$(1)/route.sha: build/$(1)/7_grt.odb FORCE
-	@$$(call hash,$$@,flow/scripts/route.tcl $$($(1)_load) build/$(1)/7_grt.odb)
+	@$$(call hash,$$@,flow/scripts/route.tcl flow/scripts/extract.tcl $$($(1)_load) build/$(1)/7_grt.odb)
 
 build/$(1)/8_route.odb: build/$(1)/route.sha
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/route.tcl,route,8)
 
 build/$(1)/eco.sha: build/$(1)/8_route.odb FORCE
-	@$$(call hash,$$@,flow/scripts/eco.tcl flow/$(1)/eco.tcl $$($(1)_load) build/$(1)/8_route.odb)
+	@$$(call hash,$$@,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/$(1)/eco.tcl $$($(1)_load) build/$(1)/8_route.odb)
 
 build/$(1)/8_1_eco.odb: build/$(1)/eco.sha
 	$$(call run_stage,$(1),CORNERS="slow fast" ECO_IN=8_route.odb ECO_SPEF=route ECO_OUT=8_1_eco_1.odb ECO_OUT_SPEF=eco1 $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco_1,8_1)
 	$$(call run_stage,$(1),CORNERS="slow fast" ECO_IN=8_1_eco_1.odb ECO_SPEF=eco1 ECO_OUT=8_1_eco.odb ECO_OUT_SPEF=eco2 $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco_2,8_2)
 
 build/$(1)/final.sha: build/$(1)/8_1_eco.odb FORCE
-	@$$(call hash,$$@,flow/scripts/final.tcl flow/scripts/reports.tcl $$($(1)_load) build/$(1)/8_1_eco.odb $$($(1)_sdc))
+	@$$(call hash,$$@,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/reports.tcl $$($(1)_load) build/$(1)/8_1_eco.odb $$($(1)_sdc))
 
 build/$(1)/final.odb build/$(1)/final_slow.spef build/$(1)/final_typ.spef build/$(1)/final_fast.spef &: build/$(1)/final.sha
 	$$(call run_stage,$(1),$$(OPENROAD) -no_init -exit flow/scripts/final.tcl,final,9)

@@ -44,7 +44,12 @@ set panel_delay_cell u_core.u_panel_port.output_delay.delay
 set panel_divider_inverter u_core.u_panel_port.divider_clock.inverter
 
 # Data is aimed ahead of pnl_clk at the pads, since the setup side of the
-# panel budget is the tight one and hold has about 3 ns to spare.
+# panel budget is the tight one and hold has about 3 ns to spare. In run f2
+# the routed skews at slow spread 0.66 ns around their mean (0.2 ns between
+# ports, 0.23 ns of rise and fall at each pad), routing moved the mean 0.15 ns
+# ahead of this stage's figure, and the panel setup slack was 0.32 ns with the
+# mean at -0.55 ns. An aim of -0.25 ns here puts the routed mean near
+# -0.40 ns: the worst skew near -0.71 ns and setup near +0.17 ns.
 set panel_skew_target -0.25
 set panel_chain_buffer sg13g2_buf_8
 set panel_stage_delay 0.08
@@ -235,23 +240,49 @@ proc after_clock_tree {} {
   if {$stages == 0} {
     return
   }
-  set chain [chain_ahead_of panel_match $pin $stages]
-  estimate_parasitics -placement
-  set matched [panel_output_skew]
-  set step [expr {abs($skew - $matched) / $stages}]
-  puts [format "panel chain of %d buffers: output skew %.3f ns" $stages $matched]
-  if {$step > 0.01} {
-    set better [expr {round($error / $step)}]
-    if {$better != $stages} {
-      remove_chain $pin $chain
-      set chain {}
-      if {$better > 0} {
-        set chain [chain_ahead_of panel_match $pin $better]
-      }
-      estimate_parasitics -placement
-      puts [format "panel chain of %d buffers: output skew %.3f ns" $better [panel_output_skew]]
+  # The delay a stage adds is not constant (the chain's buffers are spread
+  # along the line from the driver, so each stage's wire shortens as stages
+  # are added: 12 stages moved the skew 0.75 ns and 16 moved it 1.13 ns in
+  # run f2), so the count is searched until the skew is within half a stage
+  # of the aim or the counts tried start to repeat.
+  set tried [dict create]
+  set best_stages 0
+  set best_error $error
+  set step $panel_stage_delay
+  while {$stages > 0 && ![dict exists $tried $stages] && [dict size $tried] < 8} {
+    set chain [chain_ahead_of panel_match $pin $stages]
+    estimate_parasitics -placement
+    set matched [panel_output_skew]
+    puts [format "panel chain of %d buffers: output skew %.3f ns" $stages $matched]
+    dict set tried $stages $matched
+    set left [expr {abs($matched - $panel_skew_target)}]
+    if {$left < $best_error} {
+      set best_error $left
+      set best_stages $stages
     }
+    remove_chain $pin $chain
+    if {abs($skew - $matched) / $stages > 0.01} {
+      set step [expr {abs($skew - $matched) / $stages}]
+    }
+    if {$left <= $step / 2.0} {
+      break
+    }
+    # moves towards the aim by the mean step of this chain, one stage at least
+    set change [expr {round(($matched - $panel_skew_target) / $step)}]
+    if {$pin eq $delay_input} {
+      set change [expr {-$change}]
+    }
+    if {$change == 0} {
+      set change [expr {($matched > $panel_skew_target) == ($pin eq $divider_clock) ? 1 : -1}]
+    }
+    set stages [expr {$stages + $change}]
   }
+  if {$best_stages > 0} {
+    chain_ahead_of panel_match $pin $best_stages
+    estimate_parasitics -placement
+  }
+  puts [format "panel chain kept: %d buffers, output skew %.3f ns against the aim of %.3f ns" \
+    $best_stages [panel_output_skew] $panel_skew_target]
 }
 
 # Hold repair on global-route parasitics ran single-threaded for over 20

@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 read_db $out/$::env(ECO_IN)
 source $platform/setRC.tcl
+source flow/scripts/extract.tcl
 source flow/scripts/reports.tcl
 source flow/$block/clock.tcl
 set_dont_use $dont_use_cells
@@ -194,11 +195,8 @@ write_db $out/$::env(ECO_OUT)
 
 # timing after the change, on fresh parasitics
 if {$eco_changed} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $rcx_rules -lef_res
+  extract_corners $out/$::env(ECO_OUT_SPEF) $corners
   foreach spef_corner $corners {
-    adjust_rc -res_factor 1.0 -cc_factor $rc_spread($spef_corner) -gndc_factor $rc_spread($spef_corner)
-    write_spef $out/$::env(ECO_OUT_SPEF)_$spef_corner.spef
     read_spef -corner $spef_corner $out/$::env(ECO_OUT_SPEF)_$spef_corner.spef
   }
 } else {

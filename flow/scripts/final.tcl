@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 read_db $out/8_1_eco.odb
 source $platform/setRC.tcl
+source flow/scripts/extract.tcl
 source flow/scripts/reports.tcl
 source flow/$block/clock.tcl
 
@@ -25,13 +26,7 @@ write_verilog -remove_cells $filler_cells $out/final.v
 
 # parasitics from the kit's extraction rules, at nominal and scaled by the
 # sign-off corners' RC spread for the slow and fast corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules -lef_res
-write_spef $out/final_typ.spef
-adjust_rc -res_factor 1.0 -cc_factor $rc_spread(slow) -gndc_factor $rc_spread(slow)
-write_spef $out/final_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor $rc_spread(fast) -gndc_factor $rc_spread(fast)
-write_spef $out/final_fast.spef
+extract_corners $out/final {typ slow fast}
 
 # timing at the loaded corner with extracted parasitics
 read_constraints [constraints_file]

@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 read_db $out/7_grt.odb
 source $platform/setRC.tcl
+source flow/scripts/extract.tcl
 
 # Parasitics and netlist readers mistake a cell that shares its name with a
 # net, as the clock stage's hand-built buffers do, so such cells are renamed.
@@ -58,9 +59,4 @@ write_db $out/8_route.odb
 
 # parasitics for the hold check of the engineering-change stage; extraction
 # alters the wires, so it follows the write
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules -lef_res
-foreach spread {slow fast} {
-  adjust_rc -res_factor 1.0 -cc_factor $rc_spread($spread) -gndc_factor $rc_spread($spread)
-  write_spef $out/route_$spread.spef
-}
+extract_corners $out/route {slow fast}
