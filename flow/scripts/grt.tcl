@@ -22,6 +22,60 @@ set_propagated_clock [all_clocks]
 read_constraints [constraints_file]
 set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
 
+# Diodes at the partitions' edges
+# A partition's abstract carries no antenna values, so the antenna check here
+# sees neither the gates behind a partition's inputs nor the drivers inside it,
+# which a net joins only at the partition's pin layer. A diode beside each
+# partition input and beside each cell input that a partition drives protects
+# those nets whatever the ratio the router reads.
+proc partition_edge_diodes {} {
+  global partitions antenna_diode
+  set block_db [ord::get_db_block]
+  set master [[ord::get_db] findMaster $antenna_diode]
+  set placed 0
+  set seen [dict create]
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set guarded {}
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend guarded $iterm
+      } elseif {[$iterm getIoType] eq "OUTPUT"} {
+        foreach load [$net getITerms] {
+          if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] getType] eq "CORE"} {
+            lappend guarded $load
+          }
+        }
+      }
+      foreach pin $guarded {
+        set key "[$net getName] [[$pin getInst] getName]"
+        if {[dict exists $seen $key]} {
+          continue
+        }
+        dict set seen $key 1
+        set box [$pin getBBox]
+        set diode [odb::dbInst_create $block_db $master partition_diode_[incr placed]]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+      }
+    }
+  }
+  return $placed
+}
+if {[llength $partitions]} {
+  puts "partition edge diodes: [partition_edge_diodes]"
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  connect_supplies
+}
+
 # global route
 set start [clock seconds]
 global_route -congestion_iterations 50 -verbose \
