@@ -35,3 +35,27 @@ utilization-placed:
 
 utilization-selftest:
 	DB=$(or $(call util_given,DB),build/joplin_fsc/final.odb) bash tests/cases/util_selftest.sh
+
+# antenna ratios in process order on each level's streamed layout, which
+# sign-off's antenna check, reading the router's view, does not judge at a
+# hardened block's edge (scripts/antenna_strict.sh)
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: build/motion_est/final.gds build/joplin_fsc/final.gds
+	@status=0; for block in $(BLOCKS); do \
+	  bash scripts/antenna_strict.sh build/$$block/final.gds $$block build/$$block/antenna_strict \
+	    > build/$$block/logs/antenna_strict.log 2>&1 || status=1; \
+	  sed "s/^/$$block: /" build/$$block/logs/antenna_strict.log; \
+	done; exit $$status
+
+# a gate on 100 um of Metal1 with no diode must fail
+antenna-strict-selftest:
+	@mkdir -p build/antenna_selftest
+	$(PYTHON_EXE) tests/cases/antenna_bad_gate.py build/antenna_selftest/bad_gate.gds
+	@if bash scripts/antenna_strict.sh build/antenna_selftest/bad_gate.gds antenna_bad build/antenna_selftest \
+	    > build/antenna_selftest/check.log 2>&1; then \
+	  cat build/antenna_selftest/check.log; echo "the antenna check passed a gate on 100 um of Metal1"; exit 1; \
+	else \
+	  grep "Ant.b_Metal1\|ANTENNA" build/antenna_selftest/check.log; \
+	  grep -q "Ant.b_Metal1: 1 markers" build/antenna_selftest/check.log && \
+	  echo "the antenna check failed the unprotected gate, as it must"; \
+	fi

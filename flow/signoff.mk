@@ -11,7 +11,7 @@ signoff-chip: joplin_fsc.gds
 	signoff run signoff/joplin_fsc.toml $(SIGNOFF_ARGS) --out build/signoff/joplin_fsc
 
 # the project's own checks on the final databases
-checks: panel-skew-final clock-report-final flat-timing utilization four-state scan-shift
+checks: panel-skew-final clock-report-final flat-timing utilization four-state scan-shift antenna-strict
 
 # every part runs, and the target fails if any part failed
 signoff:
