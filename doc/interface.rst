@@ -273,6 +273,15 @@ The previous frame's projections are valid only after a complete frame has
 been processed since ``rst_n``, the video reset, a BIST run, or a frame that
 ended early. Until then the raw vectors are (0, 0).
 
+A BIST run's start stops the frame in progress and invalidates the previous
+projections. The estimator takes no pixel while its own macro test runs,
+which is the first part of the run and ends before the frame-store test. A
+frame whose first pixel arrives after the estimator's test, while the run is
+still active, is dropped by the frame store and, like any dropped frame, is
+processed by the estimator, so its projections serve as the previous frame
+of the next one. A frame whose first pixel arrives during the estimator's
+test is not taken at all.
+
 Median filter
 -------------
 
@@ -445,6 +454,10 @@ Where requests meet
      - The frame in progress ends early, and the edge starts a new frame.
    * - BIST start while a run is active
      - Ignored.
+   * - Frame start during a BIST run
+     - Dropped. Its projections become the previous frame of the next one if
+       its first pixel came after the estimator's own macro test, and it is
+       not taken if that pixel came during the test.
 
 Resets
 ======
