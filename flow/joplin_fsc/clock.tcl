@@ -43,13 +43,10 @@ set panel_clock_port pnl_clk
 set panel_delay_cell u_core.u_panel_port.output_delay.delay
 set panel_divider_inverter u_core.u_panel_port.divider_clock.inverter
 
-# Data is aimed ahead of pnl_clk at the pads, since the setup side of the
-# panel budget is the tight one and hold has about 3 ns to spare. In run f2
-# the routed skews at slow spread 0.66 ns around their mean (0.2 ns between
-# ports, 0.23 ns of rise and fall at each pad), routing moved the mean 0.15 ns
-# ahead of this stage's figure, and the panel setup slack was 0.32 ns with the
-# mean at -0.55 ns. An aim of -0.25 ns here puts the routed mean near
-# -0.40 ns: the worst skew near -0.71 ns and setup near +0.17 ns.
+# Data is aimed ahead of pnl_clk at the pads, since the panel's setup side is
+# the tight one and hold has 3 ns to spare. Routing moved the data 0.15 ns
+# further ahead in run f2, and the routed skews spread 0.66 ns around their
+# mean, so this aim gives about -0.71 ns worst skew and +0.17 ns setup.
 set panel_skew_target -0.25
 set panel_chain_buffer sg13g2_buf_8
 set panel_stage_delay 0.08
@@ -240,11 +237,8 @@ proc after_clock_tree {} {
   if {$stages == 0} {
     return
   }
-  # The delay a stage adds is not constant (the chain's buffers are spread
-  # along the line from the driver, so each stage's wire shortens as stages
-  # are added: 12 stages moved the skew 0.75 ns and 16 moved it 1.13 ns in
-  # run f2), so the count is searched until the skew is within half a stage
-  # of the aim or the counts tried start to repeat.
+  # A stage's delay grows with the chain (12 stages moved the skew 0.75 ns
+  # and 16 moved it 1.13 ns in run f2), so the count is searched.
   set tried [dict create]
   set best_stages 0
   set best_error $error

@@ -22,12 +22,10 @@ set_propagated_clock [all_clocks]
 read_constraints [constraints_file]
 set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
 
-# Diodes at the partitions' edges
-# A partition's abstract carries no antenna values, so the antenna check here
-# sees neither the gates behind a partition's inputs nor the drivers inside it,
-# which a net joins only at the partition's pin layer. A diode beside each
-# partition input and beside each cell input that a partition drives protects
-# those nets whatever the ratio the router reads.
+# A partition's abstract has no antenna values, so the router cannot see the
+# gates behind its inputs, nor its drivers, which a net reaches only at the
+# pin layer. Each partition input and each cell input that a partition drives
+# gets a diode.
 proc partition_edge_diodes {} {
   global partitions antenna_diode
   set block_db [ord::get_db_block]
