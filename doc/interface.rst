@@ -274,8 +274,9 @@ been processed since ``rst_n``, the video reset, a BIST run, or a frame that
 ended early. Until then the raw vectors are (0, 0).
 
 A BIST run's start stops the frame in progress and invalidates the previous
-projections. The estimator takes no pixel while its own macro test runs,
-which is the first part of the run and ends before the frame-store test. A
+projections. Both macro tests start with the run. The estimator takes no
+pixel while its own test runs (5,120 cycles), which ends well before the
+frame-store test (20,480 cycles). A
 frame whose first pixel arrives after the estimator's test, while the run is
 still active, is dropped by the frame store and, like any dropped frame, is
 processed by the estimator, so its projections serve as the previous frame

@@ -14,6 +14,14 @@ package joplin_model;
   localparam int WORDS_PER_PLANE = IMG_H * WORDS_PER_ROW;
   localparam int VEC_DONE_CYCLES = 4096;
 
+  // BIST run, counted from the write to BIST_CTRL
+  // The estimator's own March C- ends first and the frame store's last. The
+  // bench starts no frame within BIST_MARGIN of either end, because the
+  // controllers' entry and exit and the pixel path add a few tens of cycles.
+  localparam int EST_TEST_CYCLES = 5120;
+  localparam int STORE_TEST_CYCLES = 20480;
+  localparam int BIST_MARGIN = 256;
+
   // loop bounds set at run time, so that the simulator keeps the loops rolled
   int img_w;
   int img_h;
@@ -139,6 +147,7 @@ package joplin_model;
     int count;
     bit full;
     bit ended_early;
+    bit refused;
     bit uncertain;
     bit present;
     longint first_cycle;
@@ -158,6 +167,7 @@ package joplin_model;
       count = 0;
       full = 0;
       ended_early = 0;
+      refused = 0;
       uncertain = 0;
       present = 1;
       first_cycle = -1;
@@ -584,7 +594,7 @@ package joplin_model;
       states = kept;
     endfunction
 
-    // first pixel in every state
+    // first pixel in every state; a frame refused at its first pixel fills no buffer
     function void apply_first(video_frame f);
       handoff_state next [$];
       handoff_state h;
@@ -595,7 +605,7 @@ package joplin_model;
           next.push_back(h);
         end
         h = states[i].copy();
-        if (h.free_buffers() > 0) h.filled.push_back(f.index);
+        if (h.free_buffers() > 0 && !f.refused) h.filled.push_back(f.index);
         next.push_back(h);
       end
       states = next;

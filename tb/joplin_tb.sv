@@ -364,14 +364,24 @@ module joplin_tb;
   endtask
 
   // framing model at the pins
+  // The estimator takes no pixel during its own macro test, so a frame that starts then is not seen at all.
+  // A frame that starts later in the BIST run is dropped at its first pixel and still processed.
   bit vs_q = 1'b0;
   bit hs_q = 1'b0;
+
+  function automatic bit estimator_test_on();
+    return bist_active && cyc - bist_cycle < EST_TEST_CYCLES;
+  endfunction
+
   always @(posedge vid_pclk) begin
     video_frame started;
     video_frame ended;
     video_frame completed;
     int events;
-    if (!rst_n || vid_rst_on || bist_active) begin
+    if (bist_active && vid_vs && !vs_q && cyc - bist_cycle > EST_TEST_CYCLES - BIST_MARGIN
+        && cyc - bist_cycle < EST_TEST_CYCLES + BIST_MARGIN)
+      fail("bench: frame starts too close to the end of the estimator's macro test");
+    if (!rst_n || vid_rst_on || estimator_test_on()) begin
       vs_q = 1'b0;
       hs_q = 1'b0;
     end else if (framer != null) begin
@@ -382,6 +392,9 @@ module joplin_tb;
       if (started != null) begin
         started.uncertain = next_uncertain;
         next_uncertain = 1'b0;
+        started.refused = bist_active;
+        if (bist_active && cyc - bist_cycle > STORE_TEST_CYCLES - BIST_MARGIN)
+          fail("bench: frame starts too close to the end of the BIST run");
         handoff.first_pixel(started, cyc);
       end
       if (vid_de) last_pixel_cycle = cyc;
@@ -391,7 +404,7 @@ module joplin_tb;
   // pixel timeout as the chip counts it
   always @(posedge clk) begin
     video_frame ended;
-    if (rst_n && framer != null && !vid_rst_on && !bist_active) begin
+    if (rst_n && framer != null && !vid_rst_on && !estimator_test_on()) begin
       if (framer.in_progress() && cyc - last_pixel_cycle >= longint'(vid_timeout) * 256) begin
         ended = framer.end_early();
         if (ended != null) begin
@@ -828,6 +841,30 @@ module joplin_tb;
     if (!probe.any_motion()) fail($sformatf("%s: frame %0d does not move against frame %0d", what, index, earlier));
   endtask
 
+  // the model moves most blocks by pan step k
+  task automatic expect_pan_step(int index, int k, string what);
+    int hits;
+    hits = 0;
+    for (int b = 0; b < vectors; b++)
+      if (framer.frames[index].dx[b] == pan_dx[k % 8] && framer.frames[index].dy[b] == pan_dy[k % 8]) hits++;
+    if (hits < VECTORS * 9 / 10) fail($sformatf("%s: model moves frame %0d by the pan step in %0d blocks only", what, index, hits));
+  endtask
+
+  // the frame's vectors against another earlier frame would differ from the model's
+  task automatic expect_other_vectors(int index, int earlier, string what);
+    video_frame probe;
+    bit differ;
+    probe = new(-1);
+    for (int y = 0; y < img_h; y++)
+      for (int x = 0; x < img_w; x++)
+        probe.pixel[y][x] = framer.frames[index].pixel[y][x];
+    probe.finish(framer.frames[earlier], framer.median_en);
+    differ = 1'b0;
+    for (int b = 0; b < vectors; b++)
+      if (probe.dx[b] != framer.frames[index].dx[b] || probe.dy[b] != framer.frames[index].dy[b]) differ = 1'b1;
+    if (!differ) fail($sformatf("%s: frame %0d moves alike against frame %0d", what, index, earlier));
+  endtask
+
   task automatic wait_bist_done(longint limit);
     bit [15:0] status;
     longint start;
@@ -1169,6 +1206,24 @@ module joplin_tb;
     send_frame(SCENE_RAMP, 1, 1);
     wait_shown(3, 200000, "darker ramp");
     if (framer.frames[3].any_motion()) fail("bench: model moves the darker ramp");
+
+    // third run, with a frame that begins after the projection macros' test
+    // Its first pixel comes about 12,000 cycles into the run, nearly 7,000 after the estimator's
+    // test ends and 8,500 before the run ends. The frame is dropped, and the next one is shown
+    // moved by the pan step from it.
+    reg_write(A_CTRL, CTRL_RESET);
+    reg_write(A_DROP_COUNT, 0);
+    reg_write(A_BIST_CTRL, 1);
+    wait_cycles(bist_cycle + 12000 - cyc);
+    send_frame(SCENE_PAN, 1, 1);
+    wait_bist_done(400000);
+    send_frame(SCENE_PAN, 2, 1);
+    wait_shown(5, 200000, "frame after one dropped during BIST");
+    expect_reg(A_DROP_COUNT, 1, "DROP_COUNT after a frame during BIST");
+    if (!framer.frames[4].refused || !framer.frames[4].full || framer.frames[5].previous_index != 4)
+      fail("bench: frame during BIST not modelled as the previous of the next one");
+    expect_pan_step(5, 2, "frame after one dropped during BIST");
+    expect_other_vectors(5, 3, "frame after one dropped during BIST");
   endtask
 
   task automatic run_r8();
