@@ -132,6 +132,11 @@ proc eco_delay_hold {margin} {
     repair_design
   }
 
+  # the block's own edits, on the same reroute
+  if {[llength [info procs eco_block_edits]]} {
+    eco_block_edits
+  }
+
   set inserted 0
   set skipped {}
   dict for {name slack} $endpoints {
