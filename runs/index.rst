@@ -201,7 +201,28 @@ measured before routing.
      - 0 (density included); LVS clean
      - 775,025
      - `Second full pass <f2_second_pass.rst>`_
+   * - f3
+     - 6576990
+     - motion_est
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +0.871 (slow)
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 459,466
+     - `Third full pass <f3_third_pass.rst>`_
+   * - f3
+     - dbfefe0
+     - joplin_fsc
+     - GDS, full sign-off (port skew 3.5 ps over)
+     - +0.262 (slow)
+     - 0.000
+     - +0.069
+     - 0
+     - 0 (density included); LVS clean
+     - 776,449
+     - `Third full pass <f3_third_pass.rst>`_
 
 ``signoff.csv`` holds the main figures of the last full sign-off runs, as
-``signoff run --record`` writes them: the partition's from run f1 and the
-chip's from run f2.
+``signoff run --record`` writes them, both levels' from run f3.
