@@ -134,6 +134,7 @@ both levels), and the floorplan check passes on the placed databases. On the
 routed chip of run f3 the panel skew script reads 0.731 ns at the slow corner
 and 0.591 ns at the fast one, so R4's 0.8 ns is met (f2 had missed it at slow
 with 0.863 ns), and the 0.3 ns target is not. Sign-off's worst setup slack in
-``func`` and ``bist``, the ``pnl_*`` ports included, is +0.262 ns at the slow corner, which covers R6. The utilization script of R5 reads 52.1% at
-the chip and 51.3% at the partition on the final databases. The R7 enable sequence is also held by an assertion in each SRAM
-wrapper, which the bench runs evaluate.
+``func`` and ``bist``, the ``pnl_*`` ports included, is +0.262 ns at the slow
+corner, which covers R6. The utilization script of R5 reads 52.1% at the chip
+and 51.3% at the partition on the final databases. The R7 enable sequence is
+also held by an assertion in each SRAM wrapper, which the bench runs evaluate.

@@ -223,6 +223,17 @@ measured before routing.
      - 0 (density included); LVS clean
      - 776,449
      - `Third full pass <f3_third_pass.rst>`_
+   * - f4
+     - 20df86e
+     - joplin_fsc
+     - GDS, sign-off run with DRC and LVS still open
+     - +0.265 (slow)
+     - 0.000
+     - +0.069
+     - 0
+     - not yet reported
+     - --
+     - `Clock trim at the irq register <f4_port_skew.rst>`_
 
 ``signoff.csv`` holds the main figures of the last full sign-off runs, as
 ``signoff run --record`` writes them, both levels' from run f3.

@@ -10,9 +10,9 @@ vector of its own block, scaled to the plane's time within the frame. The
 chip runs on one 87.5 MHz core clock on IHP SG13G2, with 95 pads for a
 100-pin LQFP.
 
-![Routed chip, run f3](runs/joplin_fsc_final.png)
+![Routed chip, run f4](runs/joplin_fsc_final.png)
 
-The picture is the routed chip of run f3: the eight frame macros in the west
+The picture is the routed chip of run f4: the eight frame macros in the west
 half with their two channels, the partition in the south-east, the keep-out
 for the process monitor in the north-east corner, and the pad ring.
 
@@ -28,7 +28,10 @@ mean against a limit of 0.5 ns. The other failures were pending rows that f2
 had left and that had nothing left to fail.
 
 The chip's ECO now puts clock buffers ahead of such a register (commit
-20df86e), and run f4 rebuilds the chip from its ECO with it.
+20df86e). Run f4 rebuilt the chip from its ECO with it, and its full sign-off
+run had passed 26 checks, clocks, slack, antenna and mutants among them,
+with none failed, when DRC and LVS were still running. The f4 verdict is
+therefore not yet known.
 
 The project's own checks pass on f3 for flat timing in every mode, the panel
 data-to-clock skew (0.731 ns slow and 0.591 ns fast against 0.8 ns),
@@ -54,7 +57,7 @@ cells at 52% utilization: the partition is 1,129.44 x 1,357.02 um (core
 | Panel outputs 4.5 ns setup / 1.0 ns hold against `pnl_clk` | met | met (sign-off slack with the panel ports' budgets; +0.224 ns setup at slow by the panel skew script) | f3 |
 | Panel data-to-clock skew at the pads | 0.8 ns (design target 0.3 ns) | 0.731 ns slow, 0.591 ns fast (limit met, design target not) | f3 |
 | Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f3 |
-| Port registers within 0.5 ns of the mean clock arrival (sign-off) | 0.5 ns | 0.5035 ns at the `irq` register (not met); ECO fix in f4 | f3 |
+| Port registers within 0.5 ns of the mean clock arrival (sign-off) | 0.5 ns | f3: 0.5035 ns at the `irq` register (not met); f4: met (clocks check passes) | f3, f4 (20df86e) |
 | Core utilization (cells + macros over core less keep-out) | 52% | 52.1% chip, 51.3% partition | f3 |
 | Die and core | square, sized at freeze | die 4,188 um, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f3 |
 | Keep-out 350 x 350 um, no cells, no Metal1 to Metal5 | met | met (floorplan check; fill kept out) | f3 |
