@@ -97,9 +97,10 @@ with the chip placed on views of the partition's clock tree), `signoff run
 check-floorplan`), the four-state check (`make four-state`) and the scan
 shift simulation (`make scan-shift`), each of the last three with its
 self-test on a broken input. It ends with a line `ci: N passed, N failed`.
-From a clean clone, with an empty HOME, it passed 11 of 11 steps in 23 min
-(commit 5367b1a), of which the chip's bench, coverage and mutation checks
-took 13 min and the flow 6 min.
+From a clean clone, with an empty HOME, it passed 11 of 11 steps in 31 min
+(commit 7bdb68e, at four threads while a sign-off run used ten cores), of
+which the chip's bench, coverage and mutation checks took 18 min; on a quiet
+machine it took 23 min (commit 5367b1a).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
 partition and then the chip, and then the project's own checks on the final
