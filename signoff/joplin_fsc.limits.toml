@@ -116,3 +116,8 @@ max = 2048
 [[goal]]
 figure = "bench_row_latency_cycles"
 max = 8
+
+# outline at RTL freeze: a 4,188 um square die from 52% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17540000

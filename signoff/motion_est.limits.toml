@@ -37,3 +37,8 @@ uncertainty_ns = [0.05, 0.35]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.35]
+
+# outline at RTL freeze: 1,129.44 x 1,357.02 um from 52% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1533000

@@ -1,14 +1,14 @@
-# die and core
-if {$core_side eq ""} {
-  set keepout_area [expr {$keepout_size * $keepout_size}]
-  set core_side [expr {sqrt(($placed_cell_area + $macro_area) / $utilization_target + $keepout_area)}]
-}
+# die and core: the frozen outline of the setup file; the cells expected
+# after routing are reported against it
+set keepout_area [expr {$keepout_size * $keepout_size}]
 set io_depth [expr {$seal_ring + $bond_pad + $pad_depth}]
-set die_side [expr {ceil($core_side + 2 * ($io_depth + $core_margin))}]
-set core_width [snap $core_side $site_width]
-set core_height [snap $core_side $row_height]
-set core_x [snap [expr {($die_side - $core_width) / 2}] $site_width]
-set core_y [snap [expr {($die_side - $core_height) / 2}] $row_height]
+foreach {value grid} [list $core_x $site_width $core_y $row_height $core_width $site_width $core_height $row_height] {
+  if {abs([snap $value $grid] - $value) > 1e-6} {
+    utl::error FLW 55 "frozen outline figure $value is off the $grid um grid"
+  }
+}
+puts [format "expected utilization %.1f%% of the frozen core" \
+  [expr {100 * ($placed_cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]]
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
 puts [format "die %.2f um square, core %.2f x %.2f um at (%.2f, %.2f)" \

@@ -13,17 +13,22 @@ set sdc_file constraints/joplin_fsc.sdc
 set scan_out_ports {scan_out*}
 set analog_ports {mon[0] mon[1]}
 
-# floorplan: sized at RTL freeze from the utilization target; tie cells, the
-# clock tree, test-enable buffers and repair add 24% to the cells after scan
-# (run r1, 23.7% measured)
-set core_side ""
+# floorplan: the outline is fixed at RTL freeze (commit 4d41ed4), where it was
+# sized from 52% utilization with tie cells, the clock tree, test-enable
+# buffers and repair adding 24% to the cells after scan (run r1, 23.7%
+# measured). Die, core and their origins are the frozen numbers, so that the
+# pad positions and the keep-out no longer follow the netlist.
+set die_side 4188.0
+set core_x 355.2
+set core_y 355.32
+set core_width 3477.6
+set core_height 3477.6
 set physical_growth 1.24
 set utilization_target 0.52
 set utilization_ceiling 0.60
 set seal_ring 70.0
 set bond_pad 70.0
 set pad_depth 180.0
-set core_margin 35.0
 set keepout_size 350.0
 
 # frame store: two columns and four rows in the west half, two channels

@@ -1,12 +1,14 @@
-# core from utilization at the aspect ratio of the plan
-set core_area_um2 [expr {($placed_cell_area + $macro_area) / $utilization_target}]
-set core_width [snap [expr {sqrt($core_area_um2 / $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_width * $core_aspect}] $row_height]
-set margin_x [snap $core_margin $site_width]
-set margin_y [snap $core_margin $row_height]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+# die and core: the frozen outline of the setup file
+foreach {value grid} [list $core_x $site_width $core_y $row_height $core_width $site_width $core_height $row_height] {
+  if {abs([snap $value $grid] - $value) > 1e-6} {
+    utl::error FLW 11 "frozen outline figure $value is off the $grid um grid"
+  }
+}
+set margin_x $core_x
+set margin_y $core_y
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, expected utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100 * ($placed_cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

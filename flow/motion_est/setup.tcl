@@ -11,14 +11,19 @@ set sdc_file constraints/motion_est.sdc
 set scan_out_ports {scan_out*}
 set analog_ports {}
 
-# floorplan
+# floorplan: the outline is fixed at RTL freeze (commit 4d41ed4), where it was
+# sized from 52% utilization at an aspect of 1.2
+set die_width 1129.44
+set die_height 1357.02
+set core_x 10.08
+set core_y 11.34
+set core_width 1109.28
+set core_height 1334.34
 set utilization_target 0.52
 # tie cells, the clock tree, test-enable buffers and repair add 22% to the
 # cells after scan (run r1, 21.6% measured)
 set physical_growth 1.22
 set utilization_ceiling 0.60
-set core_aspect 1.2
-set core_margin 10.0
 set macro_halo 20.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
