@@ -37,8 +37,8 @@ implementation and timing the top uses the partition's views.
      - Flat timing, one file for each corner, read with the partition's
        instance path
    * - SDC
-     - The partition's own constraints by mode, kept with the views for
-       reference
+     - The partition's own constraints, one file for each mode, kept with
+       the views for reference
 
 Each Liberty view is written in a session with only its own corner loaded,
 from an SDC without a driving cell on the clock port. With several corners
@@ -59,9 +59,14 @@ Partition ports
 
 Every partition output comes from a register, and every input goes to a
 register at the partition's edge. All ports are in the ``clk`` domain, so no
-clock crossing lies on the boundary. Each side gets half the period, and the
-partition's SDC sets 5.714 ns of input and output delay in func and bist, and
-20 ns in shift.
+clock crossing lies on the boundary. The top keeps 60% of each boundary path
+for its own flop, wire and repeaters, and the partition gets the rest. The
+partition's SDC therefore sets 6.857 ns of maximum input and output delay in
+func and bist and 24 ns in shift, with 0 ns minimum, counted from the clock
+pin of the partition register nearest the mean clock arrival. In shift
+``rst_n`` is held high and leaves the budgeted inputs, and ``scan_en`` and
+``scan_in[3:0]`` join them. The mode files of the hand-off name the
+reference register.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +132,63 @@ released on ``clk``, so its recovery and removal are timed across the
 boundary like any other input. In ``test_mode`` the synchronizer passes the
 ``rst_n`` pin directly. The partition holds no synchronizer of its own.
 
+Chip clocks and resets
+======================
+
+The chip's clocks come from its pads. The board timing behind each budget is
+in the pad list, section "Board timing".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Clock
+     - Frequency
+     - Requirement
+   * - ``clk``
+     - 87.5 MHz, 25 MHz in shift
+     - Duty cycle 50 +/- 1% and an edge of at most 0.5 ns, because the
+       ``pnl_clk`` divider runs on the falling edge and each 1% of duty
+       error moves ``pnl_clk`` by 0.11 ns against the panel data
+   * - ``vid_pclk``
+     - 25 MHz at most
+     - Asynchronous to ``clk``. Video inputs arrive 2 to 18 ns after its
+       rising edge.
+   * - ``spi_sclk``
+     - 10 MHz
+     - Asynchronous to ``clk``, SPI mode 0, and runs only during transfers
+   * - ``pnl_clk``
+     - 43.75 MHz, output
+     - ``clk`` divided by two on its falling edge and forwarded with the
+       panel data, which changes on both of its edges
+
+The sign-off timing holds 0.35 ns of setup and 0.05 ns of hold uncertainty
+on every clock, so the board's jitter on ``clk`` must stay within them.
+
+The resets and their minimum lengths are those of the interface
+specification, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n`` low
+     - Both levels
+     - 4 cycles of the slower of ``clk`` and ``vid_pclk`` (160 ns at 25 MHz)
+   * - ``CTRL.VID_RST`` set
+     - Video capture, its clock crossing and the frame in progress
+     - 4 cycles of ``vid_pclk``
+   * - ``spi_cs_n`` high
+     - The SPI shift logic
+     - 100 ns
+
+``rst_n`` asserts asynchronously everywhere and is released through two-stage
+synchronizers in the core and pixel domains. Its path to every reset pin is
+bounded by one core period.
+
 Keep-out for the analog team
 ============================
 
@@ -151,26 +213,172 @@ the core's north-east corner. Coordinates are for the 3,477.6 um core and the
    * - Metal1 to Metal5
      - None, including fill
    * - TopMetal1 and TopMetal2
-     - The supply straps of the grid may cross, with no vias below them
-       inside the region
+     - The supply straps of the grid cross it, joined to each other by
+       TopVia2 cuts and with no via below TopMetal1 inside the region
    * - Pads above it
-     - ``mon[1:0]``, two ``sg13g2_IOPadAnalog`` cells in the north pad row
-       within die x = 3,482.8 to 3,832.8 um, core side unconnected
+     - ``mon[1]`` at die x = 3,577 to 3,657 um and ``mon[0]`` at x = 3,659
+       to 3,739 um, two ``sg13g2_IOPadAnalog`` cells in the north pad row,
+       core side unconnected
    * - Pads beside it on the east
      - None, I/O filler only
-
-The ``pad`` and ``padres`` pins of the two analog pads lie on Metal2 at the
-pads' inner edge, directly on the region's north side, so the monitor can
-reach them without leaving the region. The VDD and VSS straps that cross on
-TopMetal1 and TopMetal2 can be joined by vias placed in the next revision.
 
 No signal pad stands beside the region, because its core pins would face the
 barred layers. The empty region takes 19% of any 800 x 800 um density window
 that covers it, and the rest of such a window is filled to reach the
 kit's density minimum. The chip's DRC run checks this with the region empty.
 
-Supply pins
-===========
+Abstract
+--------
+
+``make keepout-abstract`` writes the abstract from the chip's final database
+and layout into ``build/handoff/keepout/``. It holds a LEF macro
+``joplin_fsc_keepout`` with a table of its pins and straps
+(``joplin_fsc_keepout.txt``), a GDS clip of the chip around the region and a
+picture of the clip.
+
+The macro is of class BLOCK, because the monitor will stand in the region as
+a hard block and the macro can hold its place in the next revision's
+floorplan. Its outline is the region. Its shapes are written in die
+coordinates, and its origin of (-3,482.8, -3,482.92) moves the region's
+lower left corner to the macro's origin. Placed at (3,482.8, 3,482.92) with
+orientation R0, it therefore lands every shape where it is written. The
+macro has no obstruction, so Metal1 to Metal5 are free for the monitor
+inside the outline. Its pins are the monitor pads' core-side pins and the
+supply straps.
+
+.. figure:: keepout_region.png
+   :width: 60%
+
+   The region (red outline) with the TopMetal1 straps (blue), the TopMetal2
+   straps (green), their TopVia2 cuts and the top-metal fill, the core ring
+   and the monitor pins (magenta) on the pads' inner edge, drawn by
+   ``flow/scripts/keepout_picture.py`` from the clip of run RUN.
+
+The pads' pins do not reach the region. A strip of 35.08 um, which holds
+the core ring, lies between the region's north edge (y = 3,832.92 um) and
+the pads' inner edge (y = 3,868.0 um), so the abstract gives the pins at
+the pads' core-side shapes, outside its outline. Neither pin is routed. ``pad``
+joins only the bond pad of its ``mon`` port, and ``padres`` is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 44 26
+
+   * - Pin
+     - Layer
+     - Die coordinates (um)
+     - Pad pin
+   * - ``mon[0]``
+     - Metal2
+     - x = 3,685.105 to 3,709.875, y = 3,868.0 to 3,869.0
+     - ``pad_n25_mon0`` ``pad``
+   * -
+     - Metal3
+     - x = 3,685.105 to 3,709.875, y = 3,868.0 to 3,868.29
+     -
+   * - ``mon_padres[0]``
+     - Metal2
+     - x = 3,716.46 to 3,716.75, y = 3,868.0 to 3,900.82
+     - ``pad_n25_mon0`` ``padres``
+   * -
+     - Metal3
+     - x = 3,716.355 to 3,716.855, y = 3,868.0 to 3,868.29
+     -
+   * - ``mon[1]``
+     - Metal2
+     - x = 3,603.105 to 3,627.875, y = 3,868.0 to 3,869.0
+     - ``pad_n24_mon1`` ``pad``
+   * -
+     - Metal3
+     - x = 3,603.105 to 3,627.875, y = 3,868.0 to 3,868.29
+     -
+   * - ``mon_padres[1]``
+     - Metal2
+     - x = 3,634.46 to 3,634.75, y = 3,868.0 to 3,900.82
+     - ``pad_n24_mon1`` ``padres``
+   * -
+     - Metal3
+     - x = 3,634.355 to 3,634.855, y = 3,868.0 to 3,868.29
+     -
+
+Every strap is 4.0 um wide, and the straps of each net repeat every 75.6 um,
+with VDD and VSS 37.8 um apart. The TopMetal1 straps run north to south
+across the whole region. The TopMetal2 straps run east to west, and four of
+the five VDD straps end at x = 3,810.6 um, the east edge of the last VDD
+TopMetal1 strap, where the grid generator stopped them. The abstract gives
+each strap clipped to the outline, and the 100 VDD and 64 VSS TopVia2 cuts
+at their crossings, as the pins VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 44 28
+
+   * - Net
+     - Layer
+     - Centre lines (um)
+     - Length inside (um)
+   * - VDD
+     - TopMetal1
+     - x = 3,506.2, 3,581.8, 3,657.4, 3,733.0, 3,808.6
+     - 350
+   * - VSS
+     - TopMetal1
+     - x = 3,544.0, 3,619.6, 3,695.2, 3,770.8
+     - 350
+   * - VDD
+     - TopMetal2
+     - y = 3,506.32, 3,581.92, 3,657.52, 3,733.12, 3,808.72
+     - 327.8, and 350 at y = 3,581.92
+   * - VSS
+     - TopMetal2
+     - y = 3,544.12, 3,619.72, 3,695.32, 3,770.92
+     - 350
+
+The clip (``joplin_fsc_keepout_clip.gds``, top cell
+``joplin_fsc_keepout_clip``) is cut from the chip's GDS with a border of
+50 um, which takes in the core ring and the inner 15 um of the pads, where
+the monitor pins are. It keeps die coordinates and the cell hierarchy. Inside
+the region it holds the straps, their cuts and the top-metal fill, and also
+Activ and GatPoly fill (56,387 and 23,530 um2 in run RUN), because the chip's
+fill keeps only the metals out of the region. The monitor's layout needs that
+fill kept away from its devices.
+
+``make keepout-check`` holds the abstract to the database and to the clip.
+From the database it finds no cell, no shape on Metal1 to Metal5, no via
+below TopMetal1 and no row inside the region, places the macro at the stated
+point and compares every pin and strap shape with the pads' pins and the
+grid, in both directions. From the clip it finds no cell and no shape on
+Metal1 to Metal5 or their vias inside the region, and every pin and strap of
+the abstract drawn, and it reports the device-layer fill. ``make keepout-check-selftest``
+moves the Metal2 shape of ``mon[0]`` 2 um east in a copy of the abstract and
+requires the check to fail.
+
+Joining the monitor
+-------------------
+
+In the next revision the monitor replaces the macro at the same point. Its
+supply pins are joined to the TopMetal1 straps above it through TopVia1
+cuts, which the grid script adds as it does for the partition: a macro grid
+for the monitor's cell with a connection from its supply layer to
+TopMetal1. The rule of no via below the straps holds only while the region
+is empty. The TopVia2 cuts to the TopMetal2 straps are already in place.
+
+The monitor's analog pins leave the region on its north edge and run on
+Metal2 or Metal3 across the 35.08 um strip to the pads' pins at
+y = 3,868.0 um. In the strip the database holds only the core ring and the
+strap ends on TopMetal1 and TopMetal2, and no routing. The layout adds metal
+fill there, which the next revision's fill draws around the new
+connections. The strip lies outside the keep-out's routing blockage, so
+these connections are routed before the signal nets, or the blockage is
+widened to the pads over the monitor pads' span. The ``mon`` ports stay as
+they are, and ``padres`` is joined where the monitor needs the pad's series
+resistor.
+
+Supplies and IR drop
+====================
+
+The core and the pad ring have their own supplies, and both levels share
+the core's.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +407,14 @@ Supply pins
 
 The 3% static IR-drop limit is shared between the levels because their drops
 add. The top is held to 2.0%, from the core supply pads to every top cell and
-to the partition's pins, and the partition to 1.0% from its own pins.
+to the partition's pins, and the partition to 1.0% from its own pins. In run
+f3 sign-off measured 0.78% at the top and 0.039% in the partition on the
+workload's power (82.51 mW and 17.35 mW).
+
+The grid's TopMetal1 and TopMetal2 straps are 4.0 um wide at a pitch of
+75.6 um for each net, and the core ring is 10 um wide on both layers. Every
+core supply pad joins the ring. A block that is added to the grid later is
+joined from these straps through its own vias, as the partition is.
 
 Scan chains
 ===========
@@ -281,37 +496,179 @@ swaps the scan inputs of two flops in different chains and shows that the
 check fails. ``SCAN_STAGE`` selects the netlists (``5_place`` by default,
 ``final`` for sign-off).
 
-Hand-off views
-==============
-
-``make handoff`` builds the views of both levels from their final routed
-databases, building the layouts first where they are missing. The views are
-written to ``build/handoff/joplin_fsc/`` and ``build/handoff/motion_est/``.
+The chain lengths below are those of run f3 (2,887 flops in each whole
+chain, as in f1 and f2), with the partition's segments of run f1 and the
+shift lengths of the simulation in run f2. Chain 3 holds the ``pnl_clk``
+divider, whose falling-edge flop adds no shift cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 12 22 22 22 22
 
-   * - View
-     - Files
-     - Contents
-   * - GDS
-     - one for each level
-     - The chip with the partition merged, pad ring, seal ring and fill, and
-       the partition alone
-   * - LEF
-     - one for each level
-     - Abstracts with pins, obstructions and supply pins
-   * - Liberty
-     - slow, typical and fast for each level
-     - Timing models at the ports, each written with one corner loaded
-   * - Netlist
-     - one for each level
-     - Final Verilog netlists with scan and the clock tree
-   * - SPEF
-     - slow, typical and fast for each level
-     - Extracted parasitics of the final layouts
-   * - SDC
-     - one for each level
-     - The constraints used for sign-off, with the mode (func, bist or
-       shift) chosen by the ``SIGNOFF_MODE`` environment variable
+   * - Chain
+     - Partition flops
+     - Top flops
+     - Whole chain
+     - Shift cycles
+   * - 0
+     - 1,196
+     - 1,691
+     - 2,887
+     - 2,887
+   * - 1
+     - 1,195
+     - 1,692
+     - 2,887
+     - 2,887
+   * - 2
+     - 1,195
+     - 1,692
+     - 2,887
+     - 2,887
+   * - 3
+     - 1,195
+     - 1,692
+     - 2,887
+     - 2,886
+
+One load therefore takes 2,887 cycles, 115.5 us at 25 MHz. Each chain
+starts with its partition segment, then runs through the top's segments in
+the order of ``reports/scan_chains.txt``, with a lockup latch wherever the
+clock net changes between rising-edge segments.
+
+Test mode is entered with ``rst_n`` low, because ``test_mode`` switches the
+pixel and SPI domains onto ``clk`` through the clock muxes. The tester then
+sets ``test_mode``, releases ``rst_n``, which it holds high from then on,
+and sets ``scan_en``. ``clk`` runs at 25 MHz. Every input other than the
+clock is driven 2 to 16 ns after the rising edge of ``clk``, and every output
+is strobed no earlier than 16 ns before the next rising edge (8 ns for
+``pnl_clk``). Only the shift is timed and simulated. No capture mode is
+constrained, so capture with ``test_mode`` high is not covered by sign-off.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels from their final routed
+databases, building whatever is missing, and fails unless the keep-out check
+passes. Each level's views are copied to ``build/handoff/joplin_fsc/`` and
+``build/handoff/motion_est/``, the keep-out abstract stays in
+``build/handoff/keepout/``, and ``build/handoff/sha256.txt`` lists the
+checksum of every file. Every Liberty view comes from an OpenROAD session of
+its own with one corner loaded. Each SDC file holds one mode, written by
+OpenSTA from the project's constraints with that mode selected, so that it
+needs neither ``SIGNOFF_MODE`` nor the project's scripts. Its port budgets
+name the reference register chosen at the slow corner, which sign-off picks
+again at each corner.
+
+In the table, LEVEL is ``joplin_fsc`` or ``motion_est`` and CORNER is
+``slow``, ``typ`` or ``fast``. The run is entered when the views are handed
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 30 14
+
+   * - File
+     - Stage (make target)
+     - Script
+     - Run
+   * - ``LEVEL/LEVEL.gds``
+     - ``LEVEL.gds``
+     - ``flow/scripts/gds.py`` with ``fill.py``, and at the chip
+       ``sealring.sh``
+     - run RUN
+   * - ``LEVEL/LEVEL.lef``
+     - ``LEVEL.abstract``, slow session
+     - ``flow/scripts/abstract.tcl``
+     - run RUN
+   * - ``LEVEL/LEVEL_CORNER.lib``
+     - ``LEVEL.abstract``, one session a corner
+     - ``flow/scripts/abstract.tcl``
+     - run RUN
+   * - ``LEVEL/LEVEL.v``
+     - ``LEVEL.final``
+     - ``flow/scripts/final.tcl``
+     - run RUN
+   * - ``LEVEL/LEVEL_CORNER.spef``
+     - ``LEVEL.final``
+     - ``flow/scripts/final.tcl`` with ``extract.tcl``
+     - run RUN
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
+     - ``handoff``, one session a mode
+     - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
+     - run RUN
+   * - ``keepout/joplin_fsc_keepout.lef``, ``joplin_fsc_keepout.txt``
+     - ``keepout-abstract``
+     - ``flow/scripts/keepout_abstract.tcl``
+     - run RUN
+   * - ``keepout/joplin_fsc_keepout_clip.gds``
+     - ``keepout-abstract``
+     - ``flow/scripts/keepout_clip.py``
+     - run RUN
+   * - ``keepout/joplin_fsc_keepout.png``
+     - ``keepout-abstract``
+     - ``flow/scripts/keepout_picture.py``
+     - run RUN
+
+The chip's GDS holds the partition merged, the pad ring, seal ring and fill.
+The partition's GDS holds its own fill up to TopMetal1 and leaves TopMetal2
+to the top. The LEF views have pins, obstructions and supply pins. The
+netlists carry scan and the clock tree, without filler cells. The SPEF files
+are extracted with the kit's rules, at nominal for the typical corner and
+with the capacitance scaled by 1.12 and 0.88 for the slow and fast ones.
+
+Open limits
+===========
+
+The design is not signed off. The first item below is sign-off's verdict,
+and each other one stands with its figure in the project's pending list and
+is still run. The figures are from runs f3 and f4, as their records give
+them.
+
+Sign-off verdict
+----------------
+
+In run f3 the partition gave SIGNOFF PASS and the chip failed one item, the
+port skew of the ``irq`` register at 0.5035 ns before the registers' mean
+against 0.5 ns. The chip's ECO now puts clock buffers ahead of such a
+register. In run f4 the chip's clock check passed, and 26 checks had passed
+with none failed when DRC and LVS were still running, so the chip's verdict
+is not known.
+
+Clock skew on ``clk``
+---------------------
+
+The project's clock report holds the chip's register spread on ``clk`` to
+0.8 ns. Run f4 measured 2.072 ns at the slow corner and 1.041 ns at the fast
+one, the same as f3. The spread comes from the long trunk and the slower
+tree stages around the frame macros. Setup and hold are met at sign-off in
+every mode and corner.
+
+Panel data-to-clock skew
+------------------------
+
+The limit of 0.8 ns is met, and the 0.3 ns design target is not. Run f4
+measured 0.734 ns at the slow corner and 0.593 ns at the fast one (f3 0.731
+and 0.591 ns). The output pads' rise and fall differ by 0.23 ns, the ports
+spread by 0.2 ns, and the panel's setup budget keeps the data about 0.4 ns
+ahead of ``pnl_clk``. The flex has 0.1 ns of the budget, as the pad list
+gives it.
+
+Antennas in process order
+-------------------------
+
+The project's antenna check, which counts a diode only once the layers built
+so far join it, finds three nets of frame-macro inputs at ratios of 201.1 to
+210.1 against 200 on Metal2 and Metal3 at the chip (runs f3 and f4). The
+router's check and sign-off's antenna check pass them, and the partition
+passes. A post-route diode margin of 20% added no diode, and the three nets
+are not yet traced.
+
+Cell count
+----------
+
+Synthesis gives 36,628 cells (23,937 at the chip and 12,691 in the
+partition, run f1) against the 32,000 of the plan at ``VECTOR_DEPTH`` 128.
+The size check, at 1.5 times the plan, passes at both levels. A depth of 64
+would come nearer, but the motion estimator is built for 16 x 16 blocks
+only.

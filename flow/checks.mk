@@ -59,3 +59,65 @@ antenna-strict-selftest:
 	  grep -q "Ant.b_Metal1: 1 markers" build/antenna_selftest/check.log && \
 	  echo "the antenna check failed the unprotected gate, as it must"; \
 	fi
+
+# pads against the package's leads, from the chip's floorplan
+.PHONY: bonding bonding-selftest pad-list
+bonding_pads := build/joplin_fsc/reports/pads.tsv
+
+$(bonding_pads): build/joplin_fsc/2_floorplan.odb scripts/pad_positions.tcl flow/joplin_fsc/setup.tcl
+	@mkdir -p build/joplin_fsc/logs
+	BUILD_DIR=build/joplin_fsc $(OPENROAD) -no_init -exit scripts/pad_positions.tcl > build/joplin_fsc/logs/pad_positions.log 2>&1 \
+	  || { cat build/joplin_fsc/logs/pad_positions.log; exit 1; }
+
+bonding: $(bonding_pads)
+	python3 scripts/bonding.py doc/lead_frame.tsv $(bonding_pads)
+
+# two neighbouring east pads swapped in place, so that their wires cross
+bonding-selftest: $(bonding_pads)
+	@mkdir -p build/bonding_selftest
+	python3 tests/cases/bonding_swap.py $(bonding_pads) build/bonding_selftest/pads.tsv
+	@if python3 scripts/bonding.py doc/lead_frame.tsv build/bonding_selftest/pads.tsv > build/bonding_selftest/check.log 2>&1; then \
+	  echo "the bonding check passed two crossed wires"; exit 1; \
+	else \
+	  grep "FAIL" build/bonding_selftest/check.log; \
+	  grep -q "^FAIL crossing: pad_e02_pnl_data18 (lead 74) crosses pad_e01_pnl_data19 (lead 75)" build/bonding_selftest/check.log && \
+	  echo "the bonding check failed the crossed wires, as it must"; \
+	fi
+
+# the pad list's generated tables and the bonding diagram
+pad-list: $(bonding_pads)
+	python3 scripts/pad_list.py doc/lead_frame.tsv $(bonding_pads) doc/pad_list.rst
+	$(PYTHON_EXE) scripts/bonding_diagram.py doc/lead_frame.tsv $(bonding_pads) doc/bonding_diagram.png
+
+# the keep-out abstract against the chip's database and against its clip of
+# the chip's layout
+.PHONY: keepout-check keepout-check-selftest
+KEEPOUT_DIR := build/handoff/keepout
+keepout_lef := $(KEEPOUT_DIR)/joplin_fsc_keepout.lef
+keepout_clip := $(KEEPOUT_DIR)/joplin_fsc_keepout_clip.gds
+keepout_picture := $(KEEPOUT_DIR)/joplin_fsc_keepout.png
+
+# run_keepout_check(abstract, log)
+define run_keepout_check
+	status=0; \
+	BLOCK=joplin_fsc BUILD_DIR=build/joplin_fsc KEEPOUT_LEF=$(1) $(OPENROAD) -no_init -exit scripts/keepout_check.tcl > $(2) 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/keepout_clip_check.py --clip $(keepout_clip) --lef $(1) >> $(2) 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|NOTE|Error)|^keepout_" $(2); \
+	exit $$status
+endef
+
+keepout-check: $(keepout_lef) $(keepout_clip)
+	@mkdir -p build/joplin_fsc/logs
+	@$(call run_keepout_check,$(keepout_lef),build/joplin_fsc/logs/keepout_check.log)
+
+# an abstract with one monitor pin moved 2 um must fail
+keepout-check-selftest: $(keepout_lef) $(keepout_clip)
+	@mkdir -p build/keepout_selftest
+	$(PYTHON_EXE) tests/cases/keepout_moved_pin.py $(keepout_lef) build/keepout_selftest/moved_pin.lef
+	@if ($(call run_keepout_check,build/keepout_selftest/moved_pin.lef,build/keepout_selftest/check.log)) > /dev/null; then \
+	  cat build/keepout_selftest/check.log; echo "the keep-out check passed an abstract with a moved pin"; exit 1; \
+	else \
+	  grep "^FAIL" build/keepout_selftest/check.log; \
+	  grep -q "^FAIL pin mon\[0\]" build/keepout_selftest/check.log && \
+	  echo "the keep-out check failed the moved pin, as it must"; \
+	fi

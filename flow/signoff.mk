@@ -22,25 +22,62 @@ signoff:
 	exit $$status
 
 # hand-off views of both levels, from their final databases
-.PHONY: handoff joplin_fsc.abstract
+.PHONY: handoff joplin_fsc.abstract keepout-abstract
+MODES := func bist shift
 
 build/joplin_fsc/abstract.sha: build/joplin_fsc/final.odb $(foreach c,$(CORNERS),build/joplin_fsc/final_$(c).spef) FORCE
 	@$(call hash,$@,flow/scripts/abstract.tcl $(joplin_fsc_load) build/joplin_fsc/final.odb $(foreach c,$(CORNERS),build/joplin_fsc/final_$(c).spef) $(joplin_fsc_sdc))
 
+# the slow session writes the chip's lef as well
+build/joplin_fsc/joplin_fsc.lef build/joplin_fsc/joplin_fsc_slow.lib &: build/joplin_fsc/abstract.sha
+	$(call run_stage,joplin_fsc,ABSTRACT_STAGE=final CORNER=slow $(OPENROAD) -no_init -exit flow/scripts/abstract.tcl,abstract_slow,10)
+
 build/joplin_fsc/joplin_fsc_%.lib: build/joplin_fsc/abstract.sha
 	$(call run_stage,joplin_fsc,ABSTRACT_STAGE=final CORNER=$* $(OPENROAD) -no_init -exit flow/scripts/abstract.tcl,abstract_$*,10)
 
-joplin_fsc.abstract: $(foreach c,$(CORNERS),build/joplin_fsc/joplin_fsc_$(c).lib)
+joplin_fsc.abstract: build/joplin_fsc/joplin_fsc.lef $(foreach c,$(CORNERS),build/joplin_fsc/joplin_fsc_$(c).lib)
 
-handoff: joplin_fsc.gds motion_est.gds joplin_fsc.abstract
+# one sdc a mode, with that mode's constants and the reference pins resolved
+define handoff_sdc_rules
+build/$(1)/handoff_%.sdc: build/$(1)/final.odb build/$(1)/final_slow.spef $$($(1)_views) $$($(1)_load) flow/scripts/handoff_sdc.tcl $$($(1)_sdc)
+	$$(call run_stage,$(1),SIGNOFF_MODE=$$* HANDOFF_SDC=$$@ $$(OPENROAD) -no_init -exit flow/scripts/handoff_sdc.tcl,handoff_sdc_$$*,11)
+endef
+$(foreach b,$(BLOCKS),$(eval $(call handoff_sdc_rules,$(b))))
+
+# keep-out abstract for the analog team, with a clip of the chip's layout
+# (its paths are set in flow/checks.mk, which is read first)
+$(keepout_lef): build/joplin_fsc/final.odb flow/scripts/keepout_abstract.tcl flow/joplin_fsc/setup.tcl
+	$(call run_stage,joplin_fsc,KEEPOUT_DIR=$(KEEPOUT_DIR) $(OPENROAD) -no_init -exit flow/scripts/keepout_abstract.tcl,keepout_abstract,11)
+
+$(keepout_clip): build/joplin_fsc/final.gds $(keepout_lef) flow/scripts/keepout_clip.py
+	$(PYTHON_EXE) flow/scripts/keepout_clip.py --gds build/joplin_fsc/final.gds --top joplin_fsc --lef $(keepout_lef) --out $@
+
+$(keepout_picture): $(keepout_clip) flow/scripts/keepout_picture.py
+	$(PYTHON_EXE) flow/scripts/keepout_picture.py $(keepout_clip) $(keepout_lef) $@
+
+keepout-abstract: $(keepout_lef) $(keepout_clip) $(keepout_picture)
+
+handoff_views = build/$(1)/final.gds build/$(1)/$(1).lef build/$(1)/final.v \
+  $(foreach c,$(CORNERS),build/$(1)/$(1)_$(c).lib build/$(1)/final_$(c).spef) \
+  $(foreach m,$(MODES),build/$(1)/handoff_$(m).sdc)
+
+handoff: $(foreach b,$(BLOCKS),$(call handoff_views,$(b))) keepout-abstract keepout-check
 	@for block in $(BLOCKS); do \
 	  dir=build/handoff/$$block; rm -rf $$dir; mkdir -p $$dir; \
-	  cp build/$$block/final.gds build/$$block/$$block.lef build/$$block/final.v constraints/$$block.sdc $$dir/; \
+	  cp build/$$block/final.gds $$dir/$$block.gds; \
+	  cp build/$$block/final.v $$dir/$$block.v; \
+	  cp build/$$block/$$block.lef $$dir/; \
 	  for corner in $(CORNERS); do \
-	    cp build/$$block/$${block}_$$corner.lib build/$$block/final_$$corner.spef $$dir/; \
+	    cp build/$$block/$${block}_$$corner.lib $$dir/; \
+	    cp build/$$block/final_$$corner.spef $$dir/$${block}_$$corner.spef; \
+	  done; \
+	  for mode in $(MODES); do \
+	    cp build/$$block/handoff_$$mode.sdc $$dir/$${block}_$$mode.sdc; \
 	  done; \
 	  echo "$$block: $$(ls $$dir | tr '\n' ' ')"; \
 	done
+	@echo "keepout: $$(ls $(KEEPOUT_DIR) | tr '\n' ' ')"
+	@cd build/handoff && sha256sum */* > sha256.txt
 
 # the clock checks on the final databases, with their extracted parasitics
 .PHONY: panel-skew-final clock-report-final
@@ -49,7 +86,7 @@ panel-skew-final: build/joplin_fsc/final.odb
 	  CORNER=$$corner BLOCK=joplin_fsc BUILD_DIR=build/joplin_fsc PANEL_DB=build/joplin_fsc/final.odb \
 	    PANEL_SPEF=build/joplin_fsc/final_$$corner.spef $(OPENROAD) -no_init -exit scripts/panel_skew.tcl \
 	    > build/joplin_fsc/logs/panel_skew_final_$$corner.log 2>&1 || status=1; \
-	  grep "^PANEL" build/joplin_fsc/logs/panel_skew_final_$$corner.log | sed "s/^/$$corner: /"; \
+	  grep -E "^(PANEL|panel skew|note)" build/joplin_fsc/logs/panel_skew_final_$$corner.log | sed "s/^/$$corner: /"; \
 	done; exit $$status
 
 clock-report-final: build/motion_est/final.odb build/joplin_fsc/final.odb

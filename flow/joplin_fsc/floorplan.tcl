@@ -31,7 +31,7 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
   -offset [expr {$seal_ring + $bond_pad}]
 
 # Signal pads are found by the port on their pad pin, supply pads by their
-# cell in the order of their names.
+# cell, their side's letter in the name and then the order of their names.
 array set supply_master {
   VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss
 }
@@ -49,14 +49,17 @@ foreach token [array names supply_pads] {
   set supply_pads($token) [lsort $supply_pads($token)]
 }
 
-proc pad_of {token} {
-  global supply_pads
+array set row_letter {IO_WEST w IO_NORTH n IO_EAST e IO_SOUTH s}
+
+proc pad_of {token row} {
+  global supply_pads row_letter
   if {[info exists supply_pads($token)]} {
-    if {![llength $supply_pads($token)]} {
-      utl::error FLW 50 "no $token pad left for the ring"
+    set index [lsearch -glob $supply_pads($token) "pad_$row_letter($row)*"]
+    if {$index < 0} {
+      utl::error FLW 50 "no $token pad left for $row"
     }
-    set name [lindex $supply_pads($token) 0]
-    set supply_pads($token) [lrange $supply_pads($token) 1 end]
+    set name [lindex $supply_pads($token) $index]
+    set supply_pads($token) [lreplace $supply_pads($token) $index $index]
     return $name
   }
   set port [[ord::get_db_block] findBTerm $token]
@@ -76,7 +79,7 @@ proc pad_of {token} {
 proc place_pad_row {row tokens first pitch} {
   set location $first
   foreach token $tokens {
-    place_pad -row $row -location $location [pad_of $token]
+    place_pad -row $row -location $location [pad_of $token $row]
     set location [expr {$location + $pitch}]
   }
 }
@@ -99,7 +102,7 @@ set macro_width [ord::dbu_to_microns [[$frame(0) getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[$frame(0) getMaster] getHeight]]
 set column_x(0) [snap [expr {$core_x + $macro_edge}] $site_width]
 set column_x(1) [snap [expr {$column_x(0) + $macro_width + $macro_column_gap}] $site_width]
-set row_y(0) [expr {$core_top - $macro_edge - $macro_height}]
+set row_y(0) [expr {$core_top - $macro_edge_north - $macro_height}]
 set row_y(1) [expr {$row_y(0) - $channel_height - $macro_height}]
 set row_y(2) [expr {$row_y(1) - $back_gap - $macro_height}]
 set row_y(3) [expr {$row_y(2) - $channel_height - $macro_height}]
@@ -133,9 +136,10 @@ set pad_width [ord::dbu_to_microns [[[ord::get_db] findMaster sg13g2_IOPadIn] ge
 set video_first [expr {round($channel_centre(1) - ($pad_pitch * ([llength $video_pads] - 1) + $pad_width) / 2)}]
 place_pad_row IO_WEST $video_pads $video_first $pad_pitch
 set io_length [expr {$die_side - 2 * ($seal_ring + $bond_pad + $pad_depth)}]
-foreach fraction $west_supply_fractions {
+# the northern pair is mirrored, as the pads are numbered (w23 VSS, w24 VDD)
+foreach fraction $west_supply_fractions tokens [list $west_supply_pads [lreverse $west_supply_pads]] {
   set first [expr {round($seal_ring + $bond_pad + $pad_depth + $fraction * $io_length)}]
-  place_pad_row IO_WEST $west_supply_pads $first $pad_pitch
+  place_pad_row IO_WEST $tokens $first $pad_pitch
 }
 
 # north and east: the panel group round the corner, clear of the keep-out
@@ -143,15 +147,15 @@ set keepout_x [expr {$core_right - $keepout_size}]
 set keepout_y [expr {$core_top - $keepout_size}]
 set north_tokens [lrange $panel_pads 0 [expr {$north_panel_pads - 1}]]
 set east_tokens [lrange $panel_pads $north_panel_pads end]
-set north_first [expr {floor($keepout_x - $pad_pitch * $north_panel_pads)}]
-place_pad_row IO_NORTH $north_tokens $north_first $pad_pitch
+set north_first [expr {floor($keepout_x - $pad_width - $north_pad_pitch * ($north_panel_pads - 1))}]
+place_pad_row IO_NORTH $north_tokens $north_first $north_pad_pitch
 set monitor_first [expr {round($keepout_x + $keepout_size / 2 - ($pad_pitch + $pad_width) / 2)}]
 place_pad_row IO_NORTH $monitor_pads $monitor_first $pad_pitch
 place_pad_row IO_EAST $east_tokens [expr {floor($keepout_y - $pad_pitch)}] [expr {-$pad_pitch}]
 
-# south: control and test in the eastern half
-set south_first [expr {round($die_side / 2 + 5)}]
-place_pad_row IO_SOUTH $south_pads $south_first $south_pad_pitch
+# south: control and test in the eastern half, placed from the east end
+set south_first [expr {round($die_side / 2 + 5) + $south_pad_pitch * ([llength $south_pads] - 1)}]
+place_pad_row IO_SOUTH $south_pads $south_first [expr {-$south_pad_pitch}]
 
 place_corners sg13g2_Corner
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
