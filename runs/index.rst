@@ -234,6 +234,40 @@ measured before routing.
      - not yet reported
      - --
      - `Clock trim at the irq register <f4_port_skew.rst>`_
+   * - f5
+     - 698a73a
+     - motion_est
+     - GDS from a clean build, full sign-off (SIGNOFF PASS)
+     - +0.860 (slow)
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     - 459,450
+     - `Clean build, SIGNOFF PASS at both levels <f5_clean_build.rst>`_
+   * - f5
+     - 698a73a
+     - joplin_fsc
+     - GDS from a clean build, full sign-off (SIGNOFF PASS)
+     - +0.308 (slow)
+     - 0.000
+     - +0.067
+     - 0
+     - 0 (density included); LVS clean
+     - 775,387
+     - `Clean build, SIGNOFF PASS at both levels <f5_clean_build.rst>`_
+   * - c3
+     - (trials on f5)
+     - joplin_fsc
+     - clock tree, trials on f5's placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Clock tree trials, channel trees <c3_channel_trees.rst>`_
 
 ``signoff.csv`` holds the main figures of the last full sign-off runs, as
-``signoff run --record`` writes them, both levels' from run f3.
+``signoff run --record`` writes them, both levels' from run f3 (run f5 was
+made without ``--record``).
