@@ -11,14 +11,20 @@ signoff-chip: joplin_fsc.gds
 	signoff run signoff/joplin_fsc.toml $(SIGNOFF_ARGS) --out build/signoff/joplin_fsc
 
 # the project's own checks on the final databases
-checks: panel-skew-final clock-report-final flat-timing utilization four-state scan-shift antenna-strict
+checks: panel-skew-final clock-report-final flat-timing utilization four-state scan-shift antenna-strict bonding keepout-check
 
-# every part runs, and the target fails if any part failed
+# Every part runs, and the target fails if any part failed. The chip is
+# built while the partition is judged, and the own checks run beside the
+# chip's sign-off; each pair touches disjoint files.
 signoff:
 	@status=0; \
-	$(MAKE) signoff-partition || status=1; \
+	$(MAKE) motion_est.gds motion_est.abstract || status=1; \
+	$(MAKE) signoff-partition > build/signoff_partition.log 2>&1 & partition=$$!; \
+	$(MAKE) joplin_fsc.gds || status=1; \
+	wait $$partition || status=1; cat build/signoff_partition.log; \
+	$(MAKE) -k checks SCAN_STAGE=final > build/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) signoff-chip || status=1; \
-	$(MAKE) -k checks SCAN_STAGE=final || status=1; \
+	wait $$checks || status=1; cat build/checks.log; \
 	exit $$status
 
 # hand-off views of both levels, from their final databases

@@ -40,12 +40,20 @@ module panel_port (
       pnl_row <= 1'b0;
       pnl_plane <= 1'b0;
       pnl_show <= 1'b0;
-      led_en <= '0;
     end else begin
       pnl_valid <= in_valid;
       pnl_row <= in_row;
       pnl_plane <= in_plane;
       pnl_show <= show;
+    end
+  end
+
+  // The LED enables are level outputs with no panel timing, so they stay on
+  // the core clock, away from the delayed branch that spans the pad rows.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      led_en <= '0;
+    end else begin
       led_en <= led;
     end
   end

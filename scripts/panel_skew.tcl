@@ -36,7 +36,10 @@ if {[info exists ::env(PANEL_EXTRA)]} {
 }
 
 set limit_ns 0.8
-set target_ns 0.3
+# design targets of the specification, section "Panel clock": latest skew and
+# spread of all skews at the corner
+array set target_late {slow 0.30 fast 0.45}
+array set target_spread {slow 0.54 fast 0.78}
 set data_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show}
 set clock_port pnl_clk
 set launch_clock clk
@@ -108,6 +111,8 @@ dict for {key value} $clock_latency {
 }
 set worst 0.0
 set worst_at ""
+set latest -1e9
+set earliest 1e9
 set ports [get_ports $data_ports]
 if {[llength $ports] == 0} {
   lappend missing "no panel data ports"
@@ -132,6 +137,8 @@ foreach port $ports {
       }
       set skew [expr {$data - [dict get $clock_latency [list $edge $side]]}]
       puts $stream [format "%-14s data %-4s %s %7.3f ns, clock %-4s skew %7.3f ns" $name {*}$key $data $edge $skew]
+      set latest [expr {max($latest, $skew)}]
+      set earliest [expr {min($earliest, $skew)}]
       if {abs($skew) > abs($worst)} {
         set worst $skew
         set worst_at "$name [lindex $key 0] against pnl_clk $edge ($side)"
@@ -160,7 +167,12 @@ if {abs($worst) > $limit_ns} {
   puts [format "PANEL FAIL: %.3f ns exceeds %.1f ns" $worst $limit_ns]
   exit 1
 }
-if {abs($worst) > $target_ns} {
-  puts [format "note: %.3f ns is above the %.1f ns design target" $worst $target_ns]
+puts [format "panel skew at %s: latest %+.3f ns (design target %+.2f), earliest %+.3f ns, spread %.3f ns (design target %.2f)" \
+  $corner $latest $target_late($corner) $earliest [expr {$latest - $earliest}] $target_spread($corner)]
+if {$latest > $target_late($corner)} {
+  puts [format "note: the latest skew %+.3f ns is above its design target of %+.2f ns" $latest $target_late($corner)]
+}
+if {$latest - $earliest > $target_spread($corner)} {
+  puts [format "note: the spread %.3f ns is above its design target of %.2f ns" [expr {$latest - $earliest}] $target_spread($corner)]
 }
 puts "PANEL PASS at $corner"

@@ -51,6 +51,159 @@ set panel_skew_target -0.25
 set panel_chain_buffer sg13g2_buf_8
 set panel_stage_delay 0.08
 
+# Frame-store channels
+# The builder's H-tree over the whole core puts the registers between the
+# frame SRAMs behind long detours round the macros (stages of 0.67 and
+# 0.47 ns, register spread 1.49 ns after the tree in trial c3), so the registers
+# in each channel are taken off the clock net here (clock gates stay on it,
+# so that the builder still grows their branches), get a tree of their own
+# along the channel, and its root is hung on the built tree at the core
+# registers' arrival.
+set cts_channel_buffers {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
+set cts_channel_margin 40.0
+set channel_sinks {}
+
+proc before_clock_tree {} {
+  global macro_masters cts_channel_margin channel_sinks
+  set block_db [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set west [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set east [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set channels {}
+  foreach top [lsort -integer -unique [lmap box $boxes {lindex $box 3}]] {
+    foreach bottom [lsort -integer -unique [lmap box $boxes {lindex $box 1}]] {
+      set gap [expr {$bottom - $top}]
+      if {$gap > [ord::microns_to_dbu 100] && $gap < [ord::microns_to_dbu 400]} {
+        lappend channels [list $top $bottom]
+      }
+    }
+  }
+  set margin [ord::microns_to_dbu $cts_channel_margin]
+
+  # the core clock net, driven by the clock pad
+  set clock_net ""
+  foreach net [$block_db getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_IOPadIn* [[[$driver getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] > 100} {
+      set clock_net $net
+    }
+  }
+  if {$clock_net eq ""} {
+    utl::error FLW 62 "no core clock net found at the clock pad"
+  }
+  set index 0
+  foreach channel $channels {
+    lassign $channel low high
+    set members {}
+    foreach iterm [$clock_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT" || [$inst findITerm CLK] ne $iterm ||
+          ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= $west - $margin && $x <= $east + $margin && $y >= $low - $margin && $y <= $high + $margin} {
+        lappend members $iterm
+      }
+    }
+    if {[llength $members] < 16} {
+      continue
+    }
+    foreach iterm $members {
+      $iterm disconnect
+    }
+    dict set channel_sinks channel_[incr index] [list $members [$clock_net getName]]
+    puts "channel $index: [llength $members] registers held off the tree"
+  }
+}
+
+# Builds a tree over pins by location, fanout at most the cluster size at
+# every level, buffers at their loads' centroid, and returns the root's input.
+proc build_channel_tree {name iterms} {
+  global db_block cts_cluster_size cts_channel_buffers
+  set items {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set level 0
+  set count 0
+  while {1} {
+    set master [[ord::get_db] findMaster [lindex $cts_channel_buffers [expr {min($level, [llength $cts_channel_buffers] - 1)}]]]
+    set items [lsort -integer -index 1 $items]
+    set groups [expr {([llength $items] + $cts_cluster_size - 1) / $cts_cluster_size}]
+    set next {}
+    for {set group 0} {$group < $groups} {incr group} {
+      set first [expr {$group * [llength $items] / $groups}]
+      set last [expr {($group + 1) * [llength $items] / $groups - 1}]
+      set members [lrange $items $first $last]
+      set x 0
+      set y 0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 1]}]
+        set y [expr {$y + [lindex $member 2]}]
+      }
+      set x [expr {$x / [llength $members]}]
+      set y [expr {$y / [llength $members]}]
+      set buffer [odb::dbInst_create $db_block $master clock_${name}_${level}_$group]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      set net [odb::dbNet_create $db_block clock_${name}_${level}_$group]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+      foreach member $members {
+        [lindex $member 0] connect $net
+      }
+      incr count
+      lappend next [list [$buffer findITerm A] $x $y]
+    }
+    set items $next
+    incr level
+    if {[llength $items] == 1} {
+      break
+    }
+  }
+  puts [format "%s: %d registers, %d buffers in %d levels" $name [llength $iterms] $count $level]
+  return [lindex $items 0 0]
+}
+
+# Channel trees, each measured from a temporary feed off the tree root and
+# then hung so that its registers land at the core registers' arrival.
+proc hang_channel_trees {} {
+  global db_block channel_sinks register_arrival
+  set branches {}
+  dict for {name entry} $channel_sinks {
+    lassign $entry iterms clock_net
+    set root [build_channel_tree $name $iterms]
+    set feed [odb::dbInst_create $db_block [[$root getInst] getMaster] clock_${name}_feed]
+    $feed setLocation {*}[[$root getInst] getLocation]
+    $feed setPlacementStatus PLACED
+    [$feed findITerm A] connect [$db_block findNet $clock_net]
+    set feed_net [odb::dbNet_create $db_block clock_${name}_feed]
+    [$feed findITerm X] connect $feed_net
+    $root connect $feed_net
+    estimate_parasitics -placement
+    set pins [lmap iterm $iterms {get_pins [pin_name $iterm]}]
+    set internal [expr {[mean [rise_arrivals $pins]] - [lindex [rise_arrivals [get_pins [pin_name $root]]] 0]}]
+    $root disconnect
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+    puts [format "%s: %.3f ns from its root to its registers" $name $internal]
+    lappend branches [hang_clock_pins $name [list $root] [expr {$register_arrival - $internal}]]
+  }
+  if {[llength $branches]} {
+    settle_branches $branches
+  }
+}
+
 # cell output that drives a port's pad
 proc pad_driver {port} {
   set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]] -filter "ref_name =~ sg13g2_IOPad*"]
@@ -161,6 +314,7 @@ proc remove_chain {iterm buffers} {
 # the same buffer as the data outputs ahead of its pad, and the divider
 # clock a chain of tree buffers that matches the branch.
 proc after_clock_tree {} {
+  hang_channel_trees
   global db_block register_arrival panel_delay_cell panel_divider_inverter panel_skew_target
   global panel_ports panel_clock_port panel_stage_delay
   set delay_cell [$db_block findInst $panel_delay_cell]
@@ -227,6 +381,7 @@ proc after_clock_tree {} {
   }
   estimate_parasitics -placement
   puts [format "panel branch: %d of %d leaves delayed towards %.3f ns" $index [dict size $leaves] $latest]
+
 
   # divider clock chain, or a chain ahead of the delay cell if the data is early
   set skew [panel_output_skew]

@@ -14,7 +14,7 @@ set eco_repair_design 1
 # early in run f3 (this session read 0.40 ns).
 set eco_port_early 0.3
 set eco_port_aim 0.15
-set eco_port_skip {pnl_* led_en* scan_out*}
+set eco_port_skip {pnl_* scan_out*}
 
 proc eco_block_edits {} {
   global eco_port_early eco_port_aim eco_port_skip panel_stage_delay db_block

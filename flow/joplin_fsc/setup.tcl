@@ -34,6 +34,10 @@ set keepout_size 350.0
 # frame store: two columns and four rows in the west half, two channels
 set macro_halo 20.0
 set macro_edge 20.0
+# The north pads run west over the frame store, so the macros stand 60 um
+# below the core's top edge and leave rows for the panel output registers
+# beside those pads.
+set macro_edge_north 60.0
 set macro_column_gap 40.0
 set channel_height 200.0
 set back_gap 20.0
@@ -46,7 +50,8 @@ set frame_macro_pattern {g_macro\\?\[(\d+)\\?\]}
 set partition_gap_west 200.0
 set partition_gap_south 150.0
 
-# pads, named by their port or by supply (VDD, VSS, IOVDD, IOVSS)
+# pads, named by their port or by supply (VDD, VSS, IOVDD, IOVSS), each row
+# in the order of the pad numbers, which run clockwise round the die
 set pad_pitch 82.0
 set south_pad_pitch 81.0
 set video_pads {
@@ -67,11 +72,14 @@ set panel_pads {
   pnl_data[7] pnl_data[6] pnl_data[5] pnl_data[4] IOVDD IOVSS
   pnl_data[3] pnl_data[2] pnl_data[1] pnl_data[0]
 }
-set north_panel_pads 16
+set north_panel_pads 23
+# The wire from pad n01 to lead 100 would leave its pad at 44 degrees with the
+# north row at the minimum pitch, so the row is spread to keep it within 42.
+set north_pad_pitch 89.0
 set monitor_pads {mon[1] mon[0]}
 set south_pads {
-  scan_out[3] scan_out[2] scan_out[1] scan_out[0] scan_in[3] scan_in[2] scan_in[1] scan_in[0]
-  scan_en test_mode VDD VSS rst_n clk VSS VDD irq spi_miso spi_mosi spi_cs_n spi_sclk
+  spi_sclk spi_cs_n spi_mosi spi_miso irq VDD VSS clk rst_n VSS VDD test_mode
+  scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 }
 set io_fillers {
   sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
@@ -82,6 +90,8 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 
 # placement
+# output registers placed beside their pads
+set registers_beside_pads {pnl_data* pnl_valid pnl_row pnl_plane pnl_show pnl_clk led_en*}
 set place_density 0.60
 # The routability loop's estimate stayed at 1.08 through 25 rounds at this
 # core (pass 0, ten minutes), while global route used 6% with no overflow
@@ -97,6 +107,8 @@ set derate_late 1.05
 set repair_design_options {-max_wire_length 600 -slew_margin 20 -cap_margin 25}
 
 # routing
+# macro inputs on nets longer than this get a diode at global route (0: none)
+set macro_diode_length 150
 # Diodes count as fanout at sign-off, so nets are repaired again once the
 # antenna diodes are in.
 set repair_after_antennas 1

@@ -35,6 +35,8 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 
 # placement
+# output registers placed beside their pads
+set registers_beside_pads {}
 set place_density 0.60
 set place_routability_driven 1
 set setup_uncertainty_ns 0.35
@@ -43,6 +45,8 @@ set derate_late 1.05
 set repair_design_options {}
 
 # routing
+# macro inputs on nets longer than this get a diode at global route (0: none)
+set macro_diode_length 0
 set repair_after_antennas 0
 set grt_repair_design_options {}
 set route_hold_margin 0.05

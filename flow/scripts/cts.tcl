@@ -159,6 +159,11 @@ if {[llength $cts_skip_nets]} {
   set_cts_config -skip_nets $cts_skip_nets
 }
 
+# block-specific sink work, ahead of the tree
+if {[llength [info procs before_clock_tree]]} {
+  before_clock_tree
+}
+
 clock_tree_synthesis {*}$tree_options
 
 # The builder can leave the root of a small tree driving every cluster

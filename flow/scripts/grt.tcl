@@ -67,8 +67,49 @@ proc partition_edge_diodes {} {
   }
   return $placed
 }
+# Nets into the frame SRAMs can pass the router's antenna check and fail the
+# kit's deck taken in process order, where the driver joins the pin only
+# through a higher metal (three nets at ratios 201 to 210 in run f3, none of
+# them repaired at a 30% margin). Each macro input whose net spans more than
+# the set length gets a diode beside the pin.
+proc macro_input_diodes {length} {
+  global macro_masters antenna_diode
+  set block_db [ord::get_db_block]
+  set master [[ord::get_db] findMaster $antenna_diode]
+  set limit [ord::microns_to_dbu $length]
+  set placed 0
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set box [$net getTermBBox]
+      if {[$box dx] + [$box dy] <= $limit} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set diode [odb::dbInst_create $block_db $master macro_diode_[incr placed]]
+      $diode setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+  return $placed
+}
+set edge_diodes 0
+if {$macro_diode_length > 0} {
+  puts "macro input diodes: [macro_input_diodes $macro_diode_length]"
+  set edge_diodes 1
+}
 if {[llength $partitions]} {
   puts "partition edge diodes: [partition_edge_diodes]"
+  set edge_diodes 1
+}
+if {$edge_diodes} {
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   connect_supplies

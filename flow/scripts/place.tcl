@@ -86,6 +86,55 @@ if {$illegal} {
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 
+# Output registers named in the setup stand beside their pads, held there
+# through global placement and legalized with the rest after it.
+proc pin_beside_pads {ports} {
+  set block_db [ord::get_db_block]
+  set core [$block_db getCoreArea]
+  set site [[lindex [$block_db getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set inset [ord::microns_to_dbu 6]
+  set pinned {}
+  foreach port [get_ports -quiet $ports] {
+    set pad [get_cells -quiet -of_objects [get_pins -of_objects [get_nets [get_name $port]]] -filter "ref_name =~ sg13g2_IOPad*"]
+    if {[llength $pad] != 1} {
+      utl::error FLW 43 "[get_name $port] reaches no single pad"
+    }
+    set iterm [[$block_db findInst [get_full_name $pad]] findITerm c2p]
+    set box [$iterm getBBox]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![[$inst getMaster] isCore]} {
+        break
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend pinned $inst
+      if {[$inst findITerm CLK] ne "NULL"} {
+        break
+      }
+      set input [$inst findITerm A]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+  puts "[llength $pinned] cells beside their pads"
+  return $pinned
+}
+set pinned_cells {}
+if {[llength $registers_beside_pads]} {
+  set pinned_cells [pin_beside_pads $registers_beside_pads]
+}
+
 # global placement
 set start [clock seconds]
 set place_options {}
@@ -95,6 +144,9 @@ if {$place_routability_driven} {
 global_placement -timing_driven {*}$place_options -density $place_density \
   -pad_left 1 -pad_right 1
 puts "global placement [expr {[clock seconds] - $start}] s"
+foreach inst $pinned_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # scan chains, stitched by location
 source flow/scripts/scan_stitch.tcl
