@@ -165,6 +165,31 @@ proc eco_delay_hold {margin} {
     incr inserted
   }
   puts "eco: $inserted delay cells inserted, [llength $skipped] endpoints left: [lrange $skipped 0 9]"
+
+  # A delay cell's small drain counts as no protection in the kit's antenna
+  # deck, so a macro input behind one gets a diode at the pin (run f5: the
+  # A_ADDR[6] input of frame macro 3 at a ratio of 216, behind such a cell).
+  set diodes 0
+  set diode_master [[ord::get_db] findMaster $::antenna_diode]
+  foreach inst [$block getInsts] {
+    if {![string match eco_hold_* [$inst getName]] || [$inst getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diodes]]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+      }
+    }
+  }
+  if {$diodes} {
+    connect_supplies
+  }
+  puts "eco: $diodes diodes at macro inputs behind delay cells"
   # only new and resized cells move
   set locked {}
   foreach inst [$block getInsts] {
