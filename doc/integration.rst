@@ -252,7 +252,7 @@ supply straps.
    The region (red outline) with the TopMetal1 straps (blue), the TopMetal2
    straps (green), their TopVia2 cuts and the top-metal fill, the core ring
    and the monitor pins (magenta) on the pads' inner edge, drawn by
-   ``flow/scripts/keepout_picture.py`` from the clip of run RUN.
+   ``flow/scripts/keepout_picture.py`` from the clip of run f5.
 
 The pads' pins do not reach the region. A strip of 35.08 um, which holds
 the core ring, lies between the region's north edge (y = 3,832.92 um) and
@@ -339,7 +339,7 @@ The clip (``joplin_fsc_keepout_clip.gds``, top cell
 50 um, which takes in the core ring and the inner 15 um of the pads, where
 the monitor pins are. It keeps die coordinates and the cell hierarchy. Inside
 the region it holds the straps, their cuts and the top-metal fill, and also
-Activ and GatPoly fill (56,387 and 23,530 um2 in run RUN), because the chip's
+Activ and GatPoly fill (56,387 and 23,530 um2 in run f5), because the chip's
 fill keeps only the metals out of the region. The monitor's layout needs that
 fill kept away from its devices.
 
@@ -576,39 +576,39 @@ off.
      - ``LEVEL.gds``
      - ``flow/scripts/gds.py`` with ``fill.py``, and at the chip
        ``sealring.sh``
-     - run RUN
+     - run f5
    * - ``LEVEL/LEVEL.lef``
      - ``LEVEL.abstract``, slow session
      - ``flow/scripts/abstract.tcl``
-     - run RUN
+     - run f5
    * - ``LEVEL/LEVEL_CORNER.lib``
      - ``LEVEL.abstract``, one session a corner
      - ``flow/scripts/abstract.tcl``
-     - run RUN
+     - run f5
    * - ``LEVEL/LEVEL.v``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl``
-     - run RUN
+     - run f5
    * - ``LEVEL/LEVEL_CORNER.spef``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl`` with ``extract.tcl``
-     - run RUN
+     - run f5
    * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
      - ``handoff``, one session a mode
      - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
-     - run RUN
+     - run f5
    * - ``keepout/joplin_fsc_keepout.lef``, ``joplin_fsc_keepout.txt``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_abstract.tcl``
-     - run RUN
+     - run f5
    * - ``keepout/joplin_fsc_keepout_clip.gds``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_clip.py``
-     - run RUN
+     - run f5
    * - ``keepout/joplin_fsc_keepout.png``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_picture.py``
-     - run RUN
+     - run f5
 
 The chip's GDS holds the partition merged, the pad ring, seal ring and fill.
 The partition's GDS holds its own fill up to TopMetal1 and leaves TopMetal2

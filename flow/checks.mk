@@ -121,3 +121,29 @@ keepout-check-selftest: $(keepout_lef) $(keepout_clip)
 	  grep -q "^FAIL pin mon\[0\]" build/keepout_selftest/check.log && \
 	  echo "the keep-out check failed the moved pin, as it must"; \
 	fi
+
+# share of each level's flops behind a clock gate, against the minimum that
+# the specification gives; CLOCK_GATING_STAGE=1_synth reads the synthesized
+# netlists, and a missing netlist fails
+CLOCK_GATING_STAGE ?= final
+.PHONY: clock-gating clock-gating-selftest
+clock-gating:
+	@status=0; for block in $(BLOCKS); do \
+	  mkdir -p build/$$block/logs; \
+	  $(PYTHON_EXE) scripts/clock_gating_report.py $$block build/$$block/$(CLOCK_GATING_STAGE).v \
+	    > build/$$block/logs/clock_gating.log 2>&1 || status=1; \
+	  grep -v "^CLOCK_GATE " build/$$block/logs/clock_gating.log; \
+	done; \
+	echo "gates and their flops: build/<level>/logs/clock_gating.log"; exit $$status
+
+# four flops on a buffered clock with no gate must fail
+clock-gating-selftest:
+	@mkdir -p build/clock_gating_selftest
+	@if $(PYTHON_EXE) scripts/clock_gating_report.py motion_est tests/cases/clock_gating_no_gate.v \
+	    > build/clock_gating_selftest/check.log 2>&1; then \
+	  cat build/clock_gating_selftest/check.log; echo "the clock gating report passed a netlist without a gate"; exit 1; \
+	else \
+	  cat build/clock_gating_selftest/check.log; \
+	  grep -q "CLOCK_GATING FAIL motion_est: .* holds no clock gate" build/clock_gating_selftest/check.log && \
+	  echo "the clock gating report failed the netlist without a gate, as it must"; \
+	fi

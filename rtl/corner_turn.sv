@@ -3,6 +3,7 @@ module corner_turn
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        pix_valid,
   input  logic        pix_first,
   input  logic        pix_last,
@@ -42,7 +43,7 @@ module corner_turn
     end
   end
 
-  // line collection, one bit of every plane per pixel
+  // line collection, one bit of every plane per pixel, one gate per column
   // Column 63 goes straight into the drain buffer with the block's last
   // pixel, so it has no collection flops.
   logic [PLANES-1:0][WORD_W-2:0] gather_bits;
@@ -52,11 +53,18 @@ module corner_turn
   assign block_end = collect & (pix_x[5:0] == 6'd63);
 
   for (genvar column = 0; column < WORD_W - 1; column++) begin : g_column
-    always_ff @(posedge clk) begin
-      if (collect & (pix_x[5:0] == 6'(column))) begin
-        for (int plane = 0; plane < PLANES; plane++) begin
-          gather_bits[plane][column] <= pix_rgb[plane];
-        end
+    logic column_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (collect & (pix_x[5:0] == 6'(column))),
+      .test_enable (test_enable),
+      .clk_gated   (column_clock)
+    );
+
+    always_ff @(posedge column_clock) begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        gather_bits[plane][column] <= pix_rgb[plane];
       end
     end
   end
@@ -79,11 +87,25 @@ module corner_turn
   assign word_taken = drain_full & wr_ready;
   assign drain_done = word_taken & (drain_plane == 4'd15);
 
-  always_ff @(posedge clk) begin
-    if (block_end) begin
-      drain_bits <= block_bits;
-    end else if (word_taken) begin
-      drain_bits <= {drain_bits[PLANES-1], drain_bits[PLANES-1:1]};
+  // one gate for each plane word, all on the same enable
+  for (genvar plane = 0; plane < PLANES; plane++) begin : g_drain
+    localparam int NEXT = (plane == PLANES - 1) ? plane : plane + 1;
+
+    logic word_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (block_end | word_taken),
+      .test_enable (test_enable),
+      .clk_gated   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      if (block_end) begin
+        drain_bits[plane] <= block_bits[plane];
+      end else begin
+        drain_bits[plane] <= drain_bits[NEXT];
+      end
     end
   end
 

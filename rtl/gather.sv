@@ -3,6 +3,7 @@ module gather
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  vec_we,
   input  logic [VEC_ADDR_W-1:0] vec_addr,
   input  logic [VEC_W-1:0]      vec_data,
@@ -29,6 +30,7 @@ module gather
 
   vector_table vectors (
     .clk         (clk),
+    .test_enable (test_enable),
     .vec_we      (vec_we),
     .vec_addr    (vec_addr),
     .vec_data    (vec_data),
@@ -51,6 +53,7 @@ module gather
   span_scheduler scheduler (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .load_start       (load_start),
     .load_plane       (load_plane),
     .load_buf         (load_buf),

@@ -44,6 +44,11 @@ module joplin_core
     .clk_out   (clk_spi)
   );
 
+  // clock gates are transparent in test
+  logic test_enable;
+
+  assign test_enable = test_mode | scan_en;
+
   // resets
   logic rst_core_n;
   logic rst_pix_n;
@@ -105,6 +110,7 @@ module joplin_core
     .rst_async_n     (rst_n),
     .clk_spi         (clk_spi),
     .test_mode       (test_mode),
+    .test_enable     (test_enable),
     .spi_cs_n        (spi_cs_n),
     .spi_mosi        (spi_mosi),
     .spi_miso        (spi_miso),
@@ -169,6 +175,7 @@ module joplin_core
   video_in u_video_in (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .test_enable     (test_enable),
     .clk_pix         (clk_pix),
     .rst_pix_n       (rst_pix_n),
     .vid_rst         (cfg_vid_rst),
@@ -245,6 +252,7 @@ module joplin_core
   corner_turn u_corner_turn (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .test_enable   (test_enable),
     .pix_valid     (pix_valid),
     .pix_first     (pix_first),
     .pix_last      (pix_last),
@@ -349,6 +357,7 @@ module joplin_core
   gather u_gather (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .test_enable (test_enable),
     .vec_we      (vec_we),
     .vec_addr    (vec_addr),
     .vec_data    (vec_data),

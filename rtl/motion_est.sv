@@ -23,6 +23,18 @@ module motion_est
   output logic [3:0]            scan_out
 );
 
+  // the estimator datapath is built for 16 x 16 blocks only
+  if (BLOCK_W != 16) begin : g_block_check
+    $fatal(1, "motion_est: VECTOR_DEPTH %0d gives %0d-pixel blocks, but the estimator supports 16 x 16 blocks (VECTOR_DEPTH 128) only", VECTOR_DEPTH, BLOCK_W);
+  end
+
+  // An elaboration $fatal is only a warning to a simulator run with
+  // -Wno-fatal, so the block size is checked again at time zero.
+  initial begin
+    block_size : assert (BLOCK_W == 16)
+      else $fatal(1, "motion_est: VECTOR_DEPTH %0d is not supported, the estimator needs 16 x 16 blocks (VECTOR_DEPTH 128)", VECTOR_DEPTH);
+  end
+
   logic        pixel_valid;
   logic        pixel_first;
   logic [5:0]  pixel_luma;
@@ -30,6 +42,7 @@ module motion_est
   logic        pixel_accept;
   logic        median_enable;
   logic        bist_request;
+  logic        test_enable;
 
   logic        bist_busy;
   logic        bist_end;
@@ -131,6 +144,9 @@ module motion_est
 
   assign bist_hold = bist_request | bist_busy;
 
+  // clock gates are transparent in test
+  assign test_enable = test_mode | scan_en;
+
   // frame framing; a first pixel inside a frame ends that frame early
   assign frame_restart = pixel_valid & pixel_first & frame_active;
   assign frame_abort = pixel_abort | frame_restart;
@@ -139,7 +155,7 @@ module motion_est
   motion_est_project u_project (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_enable   (test_mode | scan_en),
+    .test_enable   (test_enable),
     .pixel_valid   (pixel_valid),
     .pixel_first   (pixel_first),
     .pixel_luma    (pixel_luma),
@@ -260,6 +276,7 @@ module motion_est
   motion_est_search u_search (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .flush            (engine_flush),
     .start            (search_start),
     .row              (work_row),
@@ -280,24 +297,25 @@ module motion_est
   );
 
   motion_est_median u_median (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .flush      (engine_flush),
-    .search_row (work_row),
-    .dy_write   (dy_write),
-    .dy_half    (dy_half),
-    .dy_vectors (dy_vectors),
-    .dx_write   (dx_write),
-    .dx_block   (dx_block),
-    .dx_vector  (dx_vector),
-    .start      (median_start),
-    .row        (median_row),
-    .accept     (work_accept),
-    .enable     (median_enable),
-    .vec_we     (vec_we),
-    .vec_addr   (vec_addr),
-    .vec_data   (vec_data),
-    .finished   (median_done)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .flush       (engine_flush),
+    .search_row  (work_row),
+    .dy_write    (dy_write),
+    .dy_half     (dy_half),
+    .dy_vectors  (dy_vectors),
+    .dx_write    (dx_write),
+    .dx_block    (dx_block),
+    .dx_vector   (dx_vector),
+    .start       (median_start),
+    .row         (median_row),
+    .accept      (work_accept),
+    .enable      (median_enable),
+    .vec_we      (vec_we),
+    .vec_addr    (vec_addr),
+    .vec_data    (vec_data),
+    .finished    (median_done)
   );
 
   // memory test status

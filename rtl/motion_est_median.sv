@@ -1,6 +1,7 @@
 module motion_est_median (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        flush,
   input  logic [2:0]  search_row,
   input  logic        dy_write,
@@ -20,7 +21,7 @@ module motion_est_median (
 );
 
   // raw vectors of three block rows, {dy, dx}; block row k is kept in slot k mod 3
-  logic [9:0]        raw [3][16];
+  logic [2:0][15:0][9:0] raw;
   logic [1:0]        write_slot;
   logic [1:0]        self_slot;
   logic [1:0]        north_slot;
@@ -38,6 +39,7 @@ module motion_est_median (
   logic [9:0]        center_north;
   logic [9:0]        center_south;
   logic [9:0]        west_self;
+  logic              center_clock;
   logic [3:0]        block;
   logic [9:0]        west;
   logic [9:0]        east;
@@ -75,17 +77,42 @@ module motion_est_median (
   endfunction
 
   // raw vector writes from the search
+  // Each slot has a gate for each half of its dy fields, which are written
+  // eight at a time, and one for each half of its dx fields, written one block
+  // at a time.
   assign write_slot = slot_of(search_row);
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 3; s++) begin
-      for (int k = 0; k < 8; k++) begin
-        if (dy_write && write_slot == 2'(s)) begin
-          raw[s][{dy_half, 3'(k)}][9:5] <= dy_vectors[5 * k +: 5];
+  for (genvar s = 0; s < 3; s++) begin : g_slot
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic dy_clock;
+      logic dx_clock;
+
+      clock_gate u_dy_gate (
+        .clk         (clk),
+        .enable      (dy_write & (write_slot == 2'(s)) & (dy_half == 1'(h))),
+        .test_enable (test_enable),
+        .clk_gated   (dy_clock)
+      );
+
+      clock_gate u_dx_gate (
+        .clk         (clk),
+        .enable      (dx_write & (write_slot == 2'(s)) & (dx_block[3] == 1'(h))),
+        .test_enable (test_enable),
+        .clk_gated   (dx_clock)
+      );
+
+      always_ff @(posedge dy_clock) begin
+        for (int k = 0; k < 8; k++) begin
+          raw[s][8 * h + k][9:5] <= dy_vectors[5 * k +: 5];
         end
       end
-      if (dx_write && write_slot == 2'(s)) begin
-        raw[s][dx_block][4:0] <= dx_vector;
+
+      always_ff @(posedge dx_clock) begin
+        for (int k = 0; k < 8; k++) begin
+          if (dx_block[2:0] == 3'(k)) begin
+            raw[s][8 * h + k][4:0] <= dx_vector;
+          end
+        end
       end
     end
   end
@@ -129,12 +156,20 @@ module motion_est_median (
     read_self <= column[self_slot];
     read_north <= (row == 3'd0 || !enable) ? column[self_slot] : column[north_slot];
     read_south <= (row == 3'd7 || !enable) ? column[self_slot] : column[south_slot];
-    if (read_valid) begin
-      west_self <= center_self;
-      center_self <= read_self;
-      center_north <= read_north;
-      center_south <= read_south;
-    end
+  end
+
+  clock_gate u_center_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .clk_gated   (center_clock)
+  );
+
+  always_ff @(posedge center_clock) begin
+    west_self <= center_self;
+    center_self <= read_self;
+    center_north <= read_north;
+    center_south <= read_south;
   end
 
   assign block = 4'(read_step - 5'd1);

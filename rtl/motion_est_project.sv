@@ -25,7 +25,7 @@ module motion_est_project (
   logic        accept;
   logic [9:0]  row_sum;
   logic [9:0]  row_base;
-  logic        column_clock;
+  logic        accumulator_clock;
   logic [9:0]  column_sum [256];
   logic [9:0]  column_base;
   logic        stage_valid;
@@ -62,26 +62,25 @@ module motion_est_project (
     end
   end
 
-  // row sums
-  assign row_base = (position[3:0] == 4'd0) ? 10'd0 : row_sum;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      row_sum <= row_base + 10'(pixel_luma);
-    end
-  end
-
-  // column sums, one shift per pixel
-  clock_gate u_column_gate (
+  // projection accumulators, clocked once per accepted pixel
+  clock_gate u_accumulator_gate (
     .clk         (clk),
     .enable      (accept),
     .test_enable (test_enable),
-    .clk_gated   (column_clock)
+    .clk_gated   (accumulator_clock)
   );
 
+  // row sums
+  assign row_base = (position[3:0] == 4'd0) ? 10'd0 : row_sum;
+
+  always_ff @(posedge accumulator_clock) begin
+    row_sum <= row_base + 10'(pixel_luma);
+  end
+
+  // column sums, one shift per pixel
   assign column_base = (position[11:8] == 4'd0) ? 10'd0 : column_sum[0];
 
-  always_ff @(posedge column_clock) begin
+  always_ff @(posedge accumulator_clock) begin
     for (int i = 0; i < 255; i++) begin
       column_sum[i] <= column_sum[i + 1];
     end
@@ -103,18 +102,39 @@ module motion_est_project (
   assign stage_x = stage_position[7:0];
   assign stage_y = stage_position[14:8];
 
-  // rounded bytes
+  // rounded bytes, one clock gate for each byte lane
   // The byte lane is decoded per lane with constant part-selects. A variable
   // part-select here reaches the Yosys netlist as a select with a negative base,
   // which Verilator evaluates as if the base were zero.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (stage_valid && stage_x[3:0] == 4'd15 && stage_x[6:4] == 3'(k)) begin
-        row_bytes[8 * k +: 8] <= rounded(row_sum);
-      end
-      if (stage_valid && stage_y[3:0] == 4'd15 && stage_x[2:0] == 3'(k)) begin
-        column_bytes[8 * k +: 8] <= rounded(column_sum[255]);
-      end
+  for (genvar k = 0; k < 8; k++) begin : g_lane
+    logic row_load;
+    logic column_load;
+    logic row_clock;
+    logic column_clock;
+
+    assign row_load = stage_valid & (stage_x[3:0] == 4'd15) & (stage_x[6:4] == 3'(k));
+    assign column_load = stage_valid & (stage_y[3:0] == 4'd15) & (stage_x[2:0] == 3'(k));
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_load),
+      .test_enable (test_enable),
+      .clk_gated   (row_clock)
+    );
+
+    clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (column_load),
+      .test_enable (test_enable),
+      .clk_gated   (column_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_bytes[8 * k +: 8] <= rounded(row_sum);
+    end
+
+    always_ff @(posedge column_clock) begin
+      column_bytes[8 * k +: 8] <= rounded(column_sum[255]);
     end
   end
 

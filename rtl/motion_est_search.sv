@@ -1,6 +1,7 @@
 module motion_est_search (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        flush,
   input  logic        start,
   input  logic [2:0]  row,
@@ -59,13 +60,18 @@ module motion_est_search (
   logic               sad_valid;
   logic               sad_half;
   logic signed [4:0]  sad_shift;
-  logic [11:0]        best_row_sad [8];
-  logic signed [4:0]  best_dy [8];
+  logic [7:0][11:0]   best_row_sad;
+  logic [7:0][4:0]    best_dy;
   logic [7:0]         row_better;
+  logic               sad_clock;
+  logic               vector_clock;
 
   logic [63:0]        current_low;
   logic [63:0]        current_high;
   logic [255:0]       window;
+  logic               word_load;
+  logic [1:0]         current_clock;
+  logic [3:0]         window_clock;
   logic               eval_active;
   logic [4:0]         eval_step;
   logic [3:0]         eval_block;
@@ -241,14 +247,19 @@ module motion_est_search (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (difference_valid) begin
-      for (int k = 0; k < 8; k++) begin
-        row_sad[k] <= (difference_first ? 12'd0 : row_sad[k]) + 12'(difference[k]);
-      end
-      sad_half <= difference_half;
-      sad_shift <= difference_shift;
+  clock_gate u_sad_gate (
+    .clk         (clk),
+    .enable      (difference_valid),
+    .test_enable (test_enable),
+    .clk_gated   (sad_clock)
+  );
+
+  always_ff @(posedge sad_clock) begin
+    for (int k = 0; k < 8; k++) begin
+      row_sad[k] <= (difference_first ? 12'd0 : row_sad[k]) + 12'(difference[k]);
     end
+    sad_half <= difference_half;
+    sad_shift <= difference_shift;
   end
 
   always_comb begin
@@ -257,16 +268,34 @@ module motion_est_search (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sad_valid) begin
-      dy_half <= sad_half;
-      for (int k = 0; k < 8; k++) begin
-        if (row_better[k]) begin
-          best_row_sad[k] <= row_sad[k];
-          best_dy[k] <= sad_shift;
-        end
-        dy_vectors[5 * k +: 5] <= !prev_valid ? 5'd0 : (row_better[k] ? sad_shift : best_dy[k]);
-      end
+  // best sum of each block, gated by its own compare
+  for (genvar k = 0; k < 8; k++) begin : g_best
+    logic best_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sad_valid & row_better[k]),
+      .test_enable (test_enable),
+      .clk_gated   (best_clock)
+    );
+
+    always_ff @(posedge best_clock) begin
+      best_row_sad[k] <= row_sad[k];
+      best_dy[k] <= sad_shift;
+    end
+  end
+
+  clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (sad_valid),
+    .test_enable (test_enable),
+    .clk_gated   (vector_clock)
+  );
+
+  always_ff @(posedge vector_clock) begin
+    dy_half <= sad_half;
+    for (int k = 0; k < 8; k++) begin
+      dy_vectors[5 * k +: 5] <= !prev_valid ? 5'd0 : (row_better[k] ? sad_shift : best_dy[k]);
     end
   end
 
@@ -290,26 +319,65 @@ module motion_est_search (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_valid[3] && !tag_rows[3]) begin
-      case (tag_slot[3])
-        2'd0: begin
-          current_low <= current_data;
-          window[63:0] <= (tag_block[3] == 4'd0) ? {8{previous_data[7:0]}} : previous_data;
-        end
-        2'd1: begin
-          current_high <= current_data;
-          window[127:64] <= previous_data;
-        end
-        2'd2: begin
-          window[191:128] <= previous_data;
-        end
-        default: begin
-          window[255:192] <= (tag_block[3] == 4'd15) ? {8{previous_data[63:56]}} : previous_data;
-        end
-      endcase
-    end else if (eval_active) begin
-      window <= {8'd0, window[255:8]};
+  // A read loads one quarter of the window, which otherwise shifts while the
+  // evaluation runs, so each quarter has its own gate.
+  assign word_load = tag_valid[3] & ~tag_rows[3];
+
+  for (genvar q = 0; q < 2; q++) begin : g_current
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load & (tag_slot[3] == 2'(q))),
+      .test_enable (test_enable),
+      .clk_gated   (current_clock[q])
+    );
+  end
+
+  always_ff @(posedge current_clock[0]) begin
+    current_low <= current_data;
+  end
+
+  always_ff @(posedge current_clock[1]) begin
+    current_high <= current_data;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_window
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load ? (tag_slot[3] == 2'(q)) : eval_active),
+      .test_enable (test_enable),
+      .clk_gated   (window_clock[q])
+    );
+  end
+
+  always_ff @(posedge window_clock[0]) begin
+    if (word_load) begin
+      window[63:0] <= (tag_block[3] == 4'd0) ? {8{previous_data[7:0]}} : previous_data;
+    end else begin
+      window[63:0] <= window[71:8];
+    end
+  end
+
+  always_ff @(posedge window_clock[1]) begin
+    if (word_load) begin
+      window[127:64] <= previous_data;
+    end else begin
+      window[127:64] <= window[135:72];
+    end
+  end
+
+  always_ff @(posedge window_clock[2]) begin
+    if (word_load) begin
+      window[191:128] <= previous_data;
+    end else begin
+      window[191:128] <= window[199:136];
+    end
+  end
+
+  always_ff @(posedge window_clock[3]) begin
+    if (word_load) begin
+      window[255:192] <= (tag_block[3] == 4'd15) ? {8{previous_data[63:56]}} : previous_data;
+    end else begin
+      window[255:192] <= {8'd0, window[255:200]};
     end
   end
 

@@ -3,6 +3,7 @@ module span_scheduler
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
   input  logic                       load_start,
   input  logic [3:0]                 load_plane,
   input  logic                       load_buf,
@@ -27,6 +28,16 @@ module span_scheduler
   localparam int HALVES_PER_BLOCK = BLOCK_W / 16;
 
   logic hold;
+  logic pipeline_clock;
+
+  // datapath registers of the fetch, scale and route stages, which stand
+  // still while a span takes its second slot
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (~hold),
+    .test_enable (test_enable),
+    .clk_gated   (pipeline_clock)
+  );
 
   // plane parameters
   logic [3:0] plane;
@@ -96,10 +107,8 @@ module span_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~hold) begin
-      fetch_vector <= vec_read;
-    end
+  always_ff @(posedge pipeline_clock) begin
+    fetch_vector <= vec_read;
   end
 
   // vector scaling, floor((d * offset + 32) / 64)
@@ -140,11 +149,9 @@ module span_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~hold) begin
-      scale_dx <= scaled_x;
-      scale_dy <= scaled_y;
-    end
+  always_ff @(posedge pipeline_clock) begin
+    scale_dx <= scaled_x;
+    scale_dy <= scaled_y;
   end
 
   // source row, band, banks and shift of each half-span
@@ -213,11 +220,9 @@ module span_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~hold) begin
-      route_row <= source_row;
-      route_shift <= source_shift;
-    end
+  always_ff @(posedge pipeline_clock) begin
+    route_row <= source_row;
+    route_shift <= source_shift;
   end
 
   // issue

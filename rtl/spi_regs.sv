@@ -6,6 +6,7 @@ module spi_regs
   input  logic        rst_async_n,
   input  logic        clk_spi,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -188,30 +189,62 @@ module spi_regs
   assign irq_events = {ev_display, ev_bist, ev_drop, ev_frame};
   assign irq_clear = (reg_write & (held_addr == REG_IRQ_STATUS)) ? held_data[3:0] : 4'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The register file is clocked only by its own writes. The two 4-bit
+  // registers share one gate, and each 16-bit register has its own.
+  localparam int WORDS = 6;
+  localparam logic [WORDS-1:0][6:0] WORD_ADDRESS = {
+    REG_REPEAT_WAIT, REG_VID_TIMEOUT, REG_TICK_LEN, REG_UNIT_B, REG_UNIT_G, REG_UNIT_R
+  };
+  localparam logic [WORDS-1:0][15:0] WORD_DEFAULT = {
+    REPEAT_WAIT_DEFAULT, VID_TIMEOUT_DEFAULT, TICK_LEN_DEFAULT, UNIT_B_DEFAULT, UNIT_G_DEFAULT, UNIT_R_DEFAULT
+  };
+
+  logic                   control_clock;
+  logic [WORDS-1:0][15:0] word;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (reg_write & ((held_addr == REG_CTRL) | (held_addr == REG_IRQ_ENABLE))),
+    .test_enable (test_enable),
+    .clk_gated   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= CTRL_DEFAULT;
       irq_enable <= '0;
-      cfg_unit_r <= UNIT_R_DEFAULT;
-      cfg_unit_g <= UNIT_G_DEFAULT;
-      cfg_unit_b <= UNIT_B_DEFAULT;
-      cfg_tick_len <= TICK_LEN_DEFAULT;
-      cfg_vid_timeout <= VID_TIMEOUT_DEFAULT;
-      cfg_repeat_wait <= REPEAT_WAIT_DEFAULT;
-    end else if (reg_write) begin
-      case (held_addr)
-        REG_CTRL:        ctrl <= held_data[3:0];
-        REG_IRQ_ENABLE:  irq_enable <= held_data[3:0];
-        REG_UNIT_R:      cfg_unit_r <= held_data;
-        REG_UNIT_G:      cfg_unit_g <= held_data;
-        REG_UNIT_B:      cfg_unit_b <= held_data;
-        REG_TICK_LEN:    cfg_tick_len <= held_data;
-        REG_VID_TIMEOUT: cfg_vid_timeout <= held_data;
-        REG_REPEAT_WAIT: cfg_repeat_wait <= held_data;
-        default:         ;
-      endcase
+    end else if (held_addr == REG_CTRL) begin
+      ctrl <= held_data[3:0];
+    end else begin
+      irq_enable <= held_data[3:0];
     end
   end
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic word_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reg_write & (held_addr == WORD_ADDRESS[w])),
+      .test_enable (test_enable),
+      .clk_gated   (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        word[w] <= WORD_DEFAULT[w];
+      end else begin
+        word[w] <= held_data;
+      end
+    end
+  end
+
+  assign cfg_unit_r = word[0];
+  assign cfg_unit_g = word[1];
+  assign cfg_unit_b = word[2];
+  assign cfg_tick_len = word[3];
+  assign cfg_vid_timeout = word[4];
+  assign cfg_repeat_wait = word[5];
 
   assign cfg_disp_en = ctrl[0];
   assign cfg_vid_rst = ctrl[1];
@@ -266,10 +299,17 @@ module spi_regs
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (access & ~held_write) begin
-      read_data <= read_mux;
-    end
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access & ~held_write),
+    .test_enable (test_enable),
+    .clk_gated   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= read_mux;
   end
 
 endmodule

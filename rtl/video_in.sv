@@ -3,6 +3,7 @@ module video_in
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clk_pix,
   input  logic        rst_pix_n,
   input  logic        vid_rst,
@@ -64,7 +65,7 @@ module video_in
   assign push = vs_edge | hs_edge | in_de;
 
   // fifo write side
-  logic [ENTRY_W-1:0] fifo_mem [DEPTH];
+  logic [DEPTH-1:0][ENTRY_W-1:0] fifo_mem;
   logic [PTR_W-1:0]   wr_bin;
   logic [PTR_W-1:0]   wr_bin_next;
   logic [PTR_W-1:0]   wr_gray;
@@ -81,9 +82,18 @@ module video_in
     end
   end
 
-  always_ff @(posedge clk_pix) begin
-    if (push) begin
-      fifo_mem[wr_bin] <= {vs_edge, hs_edge, in_de, in_rgb};
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk_pix),
+      .enable      (push & (wr_bin == PTR_W'(i))),
+      .test_enable (test_enable),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fifo_mem[i] <= {vs_edge, hs_edge, in_de, in_rgb};
     end
   end
 

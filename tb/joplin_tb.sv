@@ -265,6 +265,7 @@ module joplin_tb;
   localparam int STOP_HS = 2;
   localparam int STOP_VS = 3;
   localparam int STOP_IDLE = 4;
+  localparam int STOP_HS_RESUME = 5;
 
   // the driver runs as one process on falling edges of vid_pclk, from a plan that send_frame sets up
   bit     plan_active = 1'b0;
@@ -302,7 +303,12 @@ module joplin_tb;
             vset(1'b0, plan_p == 0, 1'b0, 16'h0000);
           end else begin
             x = plan_p - plan_hblank;
-            if (plan_y == plan_stop_line && x == plan_stop_x) begin
+            if (plan_y == plan_stop_line && x == plan_stop_x && plan_stop_mode == STOP_HS_RESUME) begin
+              // line sync in mid-line, then the line again from its start and the rest of the frame
+              vset(1'b0, 1'b1, 1'b0, 16'h0000);
+              plan_stop_line = -1;
+              plan_p = 0;
+            end else if (plan_y == plan_stop_line && x == plan_stop_x) begin
               vset(1'b0, plan_stop_mode == STOP_HS, 1'b0, 16'h0000);
               plan_phase = 3;
               plan_count = (plan_stop_mode == STOP_HS || plan_stop_mode == STOP_IDLE) ? 4 : 0;
@@ -1161,6 +1167,12 @@ module joplin_tb;
     reg_write(A_DROP_COUNT, 0);
     expect_reg(A_DROP_COUNT, 0, "DROP_COUNT after write clear");
     expect_reg(A_FRAME_COUNT, 2, "FRAME_COUNT");
+    // line sync in mid-line with the frame going on: its later pixels, a full frame's worth, are not taken
+    video_idle(200);
+    send_frame(SCENE_WORK, 5, 200, 2, 50, 100, STOP_HS_RESUME);
+    if (!framer.frames[5].ended_early) fail("bench: line sync in mid-line not modelled");
+    expect_reg(A_DROP_COUNT, 1, "DROP_COUNT after a line sync in mid-line");
+    expect_reg(A_FRAME_COUNT, 2, "FRAME_COUNT after a line sync in mid-line");
   endtask
 
   task automatic run_bist();
