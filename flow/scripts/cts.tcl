@@ -574,7 +574,7 @@ proc write_slack_summary {file} {
     set total {}
     foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] {
       set clock [get_property $path endpoint_clock]
-      set group [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+      set group [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
       if {![dict exists $worst $group]} {
         dict set worst $group [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
         dict set total $group 0.0
@@ -582,7 +582,7 @@ proc write_slack_summary {file} {
     }
     foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
       set clock [get_property $path endpoint_clock]
-      set group [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+      set group [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
       dict set total $group [expr {[dict get $total $group] + [get_property $path slack]}]
     }
     dict for {group entry} $worst {

@@ -200,7 +200,8 @@ puts $summary [format "tns %.3f ns" $total]
 # worst slack by capturing clock; with ideal clocks the forwarded panel
 # clock lacks its pad delay, so its figure only means something after the tree
 foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
-  puts $summary [format "worst %s %.3f ns at %s" [get_name [get_property $path endpoint_clock]] \
+  set clock [get_property $path endpoint_clock]
+  puts $summary [format "worst %s %.3f ns at %s" [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}] \
     [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 close $summary
