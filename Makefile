@@ -16,9 +16,11 @@ all: joplin_fsc.place
 
 # A stage runs again only when the sha256 of its inputs changes: the hash file
 # is rewritten only then, so make sees a new date only for new content.
+# The scratch file is named by the shell's process, so that two makes that
+# look at the same stage at once do not trip over each other.
 hash = mkdir -p $(dir $(1)) && \
-  (echo "$(2)"; cat $(2)) | sha256sum > $(1).new && \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+  (echo "$(2)"; cat $(2)) | sha256sum > $(1).new.$$$$ && \
+  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
 # run_stage(block, tool command, stage, log number)
 define run_stage

@@ -15,16 +15,21 @@ checks: panel-skew-final clock-report-final flat-timing utilization four-state s
 
 # Every part runs, and the target fails if any part failed. The chip is
 # built while the partition is judged, and the own checks run beside the
-# chip's sign-off; each pair touches disjoint files.
+# chip's sign-off once the chip is built; each pair touches disjoint files.
 signoff:
 	@status=0; \
 	$(MAKE) motion_est.gds motion_est.abstract || status=1; \
 	$(MAKE) signoff-partition > build/signoff_partition.log 2>&1 & partition=$$!; \
-	$(MAKE) joplin_fsc.gds || status=1; \
+	chip=0; $(MAKE) joplin_fsc.gds || { status=1; chip=1; }; \
 	wait $$partition || status=1; cat build/signoff_partition.log; \
-	$(MAKE) -k checks SCAN_STAGE=final > build/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) signoff-chip || status=1; \
-	wait $$checks || status=1; cat build/checks.log; \
+	if [ $$chip -eq 0 ]; then \
+	  $(MAKE) -k checks SCAN_STAGE=final > build/checks.log 2>&1 & checks=$$!; \
+	  $(MAKE) signoff-chip || status=1; \
+	  wait $$checks || status=1; cat build/checks.log; \
+	else \
+	  $(MAKE) signoff-chip || status=1; \
+	  $(MAKE) -k checks SCAN_STAGE=final || status=1; \
+	fi; \
 	exit $$status
 
 # hand-off views of both levels, from their final databases
