@@ -176,6 +176,9 @@ proc eco_delay_hold {margin} {
       continue
     }
     set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
         set box [$iterm getBBox]
