@@ -170,6 +170,7 @@ proc eco_delay_hold {margin} {
   # deck, so a macro input behind one gets a diode at the pin (run f5: the
   # A_ADDR[6] input of frame macro 3 at a ratio of 216, behind such a cell).
   set diodes 0
+  set serial 0
   set diode_master [[ord::get_db] findMaster $::antenna_diode]
   foreach inst [$block getInsts] {
     if {![string match eco_hold_* [$inst getName]] || [$inst getFirstOutput] eq "NULL"} {
@@ -182,7 +183,9 @@ proc eco_delay_hold {margin} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
         set box [$iterm getBBox]
-        set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diodes]]
+        while {[$block findInst eco_diode_[incr serial]] ne "NULL"} {}
+        set diode [odb::dbInst_create $block $diode_master eco_diode_$serial]
+        incr diodes
         $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
