@@ -622,53 +622,53 @@ Open limits
 
 The design is not signed off. The first item below is sign-off's verdict,
 and each other one stands with its figure in the project's pending list and
-is still run. The figures are from runs f3 and f4, as their records give
+is still run. The figures are from runs f5 and f6, as their records give
 them.
 
 Sign-off verdict
 ----------------
 
-In run f3 the partition gave SIGNOFF PASS and the chip failed one item, the
-port skew of the ``irq`` register at 0.5035 ns before the registers' mean
-against 0.5 ns. The chip's ECO now puts clock buffers ahead of such a
-register. In run f4 the chip's clock check passed, and 26 checks had passed
-with none failed when DRC and LVS were still running, so the chip's verdict
-is not known.
+Run f5 (commit 698a73a) gave SIGNOFF PASS at both levels from a clean build
+folder, and its databases are the ones handed off. Run f6, with the clock
+gates, the new pad ring and the channel trees, gave SIGNOFF PASS for the
+partition (commit 855fe94). The chip's f6 sign-off (commit 360f90e) failed
+two single pins, one gate output at 301.5 fF against 300 fF and one scan
+lockup latch's clock slew at 219 ps against 150 ps at the typical corner,
+both to be fixed by ECO; its DRC and LVS pass.
 
 Clock skew on ``clk``
 ---------------------
 
 The project's clock report holds the chip's register spread on ``clk`` to
-0.8 ns. Run f4 measured 2.072 ns at the slow corner and 1.041 ns at the fast
-one, the same as f3. The spread comes from the long trunk and the slower
-tree stages around the frame macros. Setup and hold are met at sign-off in
-every mode and corner.
+0.8 ns. Run f6 measured 1.218 ns at the slow corner and 0.526 ns at the fast
+one (f5 1.688 and 0.833 ns). The late end is the delayed panel branch, the
+early end a gated register-file bank; without the panel branch and the
+test-mode domains the slow spread is 1.019 ns. Setup and hold are met at
+sign-off in every mode and corner.
 
 Panel data-to-clock skew
 ------------------------
 
-The limit of 0.8 ns is met, and the 0.3 ns design target is not. Run f4
-measured 0.734 ns at the slow corner and 0.593 ns at the fast one (f3 0.731
-and 0.591 ns). The output pads' rise and fall differ by 0.23 ns, the ports
-spread by 0.2 ns, and the panel's setup budget keeps the data about 0.4 ns
-ahead of ``pnl_clk``. The flex has 0.1 ns of the budget, as the pad list
-gives it.
+The limit of 0.8 ns is met in run f6 (0.768 ns slow, 0.564 ns fast), and was
+missed in f5 at the slow corner (0.824 ns). The design targets for the
+spread of the skews (0.54 ns slow, 0.78 ns fast) are not met (0.791 and
+0.825 ns). The flex has 0.1 ns of the budget, as the pad list gives it.
 
 Antennas in process order
 -------------------------
 
 The project's antenna check, which counts a diode only once the layers built
-so far join it, finds three nets of frame-macro inputs at ratios of 201.1 to
-210.1 against 200 on Metal2 and Metal3 at the chip (runs f3 and f4). The
-router's check and sign-off's antenna check pass them, and the partition
-passes. A post-route diode margin of 20% added no diode, and the three nets
-are not yet traced.
+so far join it, found one net at the chip in run f5: the ``A_ADDR[6]`` input
+of frame macro 3, at a ratio of 216.2 against 200, behind a hold delay cell
+that the ECO had inserted. The kit's deck does not count such a cell's small
+drain as protection, while the router does. From run f6 on, every frame-macro
+input on a net over 150 um and every macro input behind a hold delay cell
+gets a diode; f6 still has one net at 200.7. The partition passes.
 
 Cell count
 ----------
 
-Synthesis gives 36,628 cells (23,937 at the chip and 12,691 in the
-partition, run f1) against the 32,000 of the plan at ``VECTOR_DEPTH`` 128.
-The size check, at 1.5 times the plan, passes at both levels. A depth of 64
-would come nearer, but the motion estimator is built for 16 x 16 blocks
-only.
+With the register banks behind clock gates, synthesis gives 26,493 cells
+without ABC's buffers (15,670 at the chip and 10,823 in the partition, run
+f6), under the 32,000 of the plan, which the specification now replaces by
+this figure.

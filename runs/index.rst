@@ -267,7 +267,30 @@ measured before routing.
      - --
      - --
      - `Clock tree trials, channel trees <c3_channel_trees.rst>`_
+   * - f6
+     - 855fe94
+     - motion_est
+     - GDS, full sign-off (SIGNOFF PASS), clock-gated RTL
+     - +1.589 (slow)
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     - 456,019
+     - `Clock gates, new pad ring, channel trees <f6_closure.rst>`_
+   * - f6
+     - 360f90e
+     - joplin_fsc
+     - GDS, full sign-off (fails on two single pins: capacitance, clock slew)
+     - +0.167 (slow)
+     - 0.000
+     - +0.071
+     - 0
+     - 0 (density included); LVS clean
+     - 756,937
+     - `Clock gates, new pad ring, channel trees <f6_closure.rst>`_
 
 ``signoff.csv`` holds the main figures of the last full sign-off runs, as
-``signoff run --record`` writes them, both levels' from run f3 (run f5 was
-made without ``--record``).
+``signoff run --record`` writes them: the partition's from run f6, the
+chip's still from run f3 (run f5 was made without ``--record``, and the
+chip's f6 run failed, so it recorded nothing).
