@@ -38,6 +38,13 @@ set report $out/reports/clock_$corner.rpt
 set stream [open $report w]
 puts $stream "corner $corner, $database, skew limit $clock_skew_limit_ns ns"
 
+# the clock stage's helper, which branch_sinks in the block's clock settings uses
+if {[llength [info procs pin_name]] == 0} {
+  proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -129,23 +136,51 @@ foreach clock [all_clocks] {
     lappend failures "clock $name has no rise-to-rise section in the latency report"
     continue
   }
+  # Registers below the panel delay cell form a skew group of their own:
+  # their clock is delayed on purpose so that the data meets pnl_clk, as the
+  # specification's panel clock section says. They are judged as a group
+  # here, and against pnl_clk by the panel skew check.
+  set group_of {}
+  if {$name eq $cts_main_clock && [info exists panel_delay_cell] && $panel_delay_cell ne ""} {
+    set delay_inst [[ord::get_db_block] findInst $panel_delay_cell]
+    if {$delay_inst eq "NULL"} {
+      lappend failures "panel delay cell $panel_delay_cell is missing"
+    } else {
+      foreach pin [branch_sinks [[$delay_inst getFirstOutput] getNet]] {
+        dict set group_of [get_full_name $pin] "$name panel"
+      }
+      if {[dict size $group_of] == 0} {
+        lappend failures "no registers below the panel delay cell $panel_delay_cell"
+      }
+    }
+  }
   set arrivals {}
   foreach pin $registers {
     set clocks [lmap clock_on_pin [get_property $pin clocks] {get_name $clock_on_pin}]
     if {$name in $clocks && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+      set group $name
+      if {[dict exists $group_of [get_full_name $pin]]} {
+        set group [dict get $group_of [get_full_name $pin]]
+      }
+      dict lappend arrivals $group [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
     }
   }
-  set arrivals [lsort -real -index 0 $arrivals]
-  lassign [lindex $arrivals 0] earliest earliest_pin
-  lassign [lindex $arrivals end] latest latest_pin
-  set spread [expr {$latest - $earliest}]
   set timer [dict get $sections $name {rise rise}]
-  puts $stream [format "%-16s %5d %9.3f %9.3f %12.3f %17.3f" $name [llength $arrivals] \
-    [dict get $timer min] [dict get $timer max] [dict get $timer skew] $spread]
-  lappend extremes [format "%-16s earliest %.3f ns at %s, latest %.3f ns at %s" $name $earliest $earliest_pin $latest $latest_pin]
-  if {$spread > $clock_skew_limit_ns} {
-    lappend failures [format "clock %s skew %.3f ns exceeds %.3f ns" $name $spread $clock_skew_limit_ns]
+  dict for {group members} $arrivals {
+    set members [lsort -real -index 0 $members]
+    lassign [lindex $members 0] earliest earliest_pin
+    lassign [lindex $members end] latest latest_pin
+    set spread [expr {$latest - $earliest}]
+    if {$group eq $name} {
+      puts $stream [format "%-16s %5d %9.3f %9.3f %12.3f %17.3f" $group [llength $members] \
+        [dict get $timer min] [dict get $timer max] [dict get $timer skew] $spread]
+    } else {
+      puts $stream [format "%-16s %5d %9.3f %9.3f %12s %17.3f" $group [llength $members] $earliest $latest "" $spread]
+    }
+    lappend extremes [format "%-16s earliest %.3f ns at %s, latest %.3f ns at %s" $group $earliest $earliest_pin $latest $latest_pin]
+    if {$spread > $clock_skew_limit_ns} {
+      lappend failures [format "clock %s skew %.3f ns exceeds %.3f ns" $group $spread $clock_skew_limit_ns]
+    }
   }
 }
 

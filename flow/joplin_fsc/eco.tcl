@@ -5,8 +5,28 @@ set eco_hold_margin 0.06
 set eco_hold_method delay
 
 # Routed wires came out up to 20% over the global route's capacitance (run
-# e1), so the ECO round also repairs slew and capacitance.
+# e1), so the ECO round also repairs slew and capacitance. It repairs with a
+# margin, since sign-off's extraction read one gather pin 0.5% over the limit
+# that the flow's own extraction had just met (run f6: _13581_/Y at 301.5 fF
+# against 300 fF), and the ECO's own new wires move a net by a few percent.
 set eco_repair_design 1
+set eco_repair_design_options {-slew_margin 10 -cap_margin 10}
+
+# A clock sink left on a tree net that also feeds the buffers of far
+# registers hangs on a long wire (run f6: scan_chain0_lockup4/GATE_N on
+# clknet_5_0_0_clk_core_regs, whose four far buffers span 1.6 mm, 0.36 ns of
+# slew at the slow corner and 219 ps at typical, against 150 ps). A sink whose
+# slow-corner clock slew is over this gets a clock buffer beside it, outside
+# the panel branch, which is matched to pnl_clk (its three control registers
+# read 0.20 to 0.21 ns there in run f6, within the limit).
+set eco_clock_sink_slew 0.2
+
+# Macro inputs behind the hold stage's delay cells get a diode too (run f6:
+# frame macro 3's A_ADDR[3], driven by hold17426, a sg13g2_dlygate4sd3_1 from
+# the hold stage after the clock tree, over 127 um of wire, under the 150 um at
+# which global routing puts a diode, read 200.7 in the process-order antenna
+# check against 200).
+set eco_diode_drivers {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Output-port registers on clk that are clocked far ahead of the registers'
 # mean arrival get clock buffers ahead of them. Sign-off holds port registers
@@ -16,9 +36,165 @@ set eco_port_early 0.3
 set eco_port_aim 0.15
 set eco_port_skip {pnl_* scan_out*}
 
+# Branch balancing on clk
+# The routed tree puts the gated banks (the vector tables, the corner-turn
+# columns, the register file) and the frame-store channel trees ahead of the
+# ungated core registers: run f6 read 2.82 to 3.05 ns at the gates' banks,
+# 2.93 to 3.68 ns in the channels and 3.05 to 3.85 ns on the ungated tree,
+# a spread of 1.02 ns outside the panel branch against the specification's
+# 0.8 ns. Each branch below a clock gate or a channel tree's root whose
+# earliest register is more than eco_branch_spread ahead of the latest
+# register gets clock buffers ahead of its root, as many as that spread asks
+# and as the branch's latest register and the setup slack of the paths that
+# its registers launch allow, less eco_branch_setup_keep. Hold on the paths
+# that the delayed registers capture is repaired by the same round's delay
+# cells and the next round.
+set eco_branch_spread 0.7
+set eco_branch_setup_keep 0.1
+set eco_branch_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# register clock pins at or below an instance's output, through clock buffers
+# and clock gates
+proc eco_branch_registers {inst} {
+  global eco_branch_masters
+  set pins {}
+  set nets [list [[$inst getFirstOutput] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set output [$load getFirstOutput]
+      if {$output ne "NULL" && ($master in [concat $::cts_root_buffer $::cts_buffers] || $master in $eco_branch_masters)} {
+        lappend nets [$output getNet]
+      } elseif {![[$load getMaster] isBlock] && [$load findITerm CLK] eq $iterm} {
+        lappend pins [get_pins [$load getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+# A cell named as its net is renamed, as the route stage does, since
+# extraction otherwise misses the net.
+proc eco_rename {buffers} {
+  foreach buffer $buffers {
+    $buffer rename [$buffer getName]_cell
+  }
+}
+
+proc eco_balance_branches {} {
+  global db_block eco_branch_spread eco_branch_setup_keep eco_branch_masters panel_delay_cell panel_stage_delay
+  set panel [eco_branch_registers [$db_block findInst $panel_delay_cell]]
+  set panel_names [lmap pin $panel {get_full_name $pin}]
+  set latest 0.0
+  set latest_pin ""
+  # the registers of the clock report: rising-edge registers on clk
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] || [get_full_name $pin] in $panel_names ||
+        "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  set floor [expr {$latest - $eco_branch_spread}]
+  puts [format "eco: latest register on clk outside the panel branch %.3f ns at %s, branches aimed at %.3f ns or later" $latest $latest_pin $floor]
+  # roots: clock gates on the clk tree, and the channel trees
+  set roots {}
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] in $eco_branch_masters} {
+      set clock_pin [get_pins [$inst getName]/CLK]
+      if {"clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+        lappend roots $inst
+      }
+    }
+  }
+  # a channel tree's root is its one buffer on the top level
+  # (clock_CHANNEL_LEVEL_GROUP, written by the clock stage, with _cell added by
+  # the route stage where the name is a net's too)
+  set channel_top {}
+  foreach inst [$db_block getInsts] {
+    if {[regexp {^clock_(channel_\d+)_(\d+)_(\d+)(_cell)?$} [$inst getName] -> channel level group]} {
+      if {![dict exists $channel_top $channel] || $level > [lindex [dict get $channel_top $channel] 0]} {
+        dict set channel_top $channel [list $level $inst]
+      }
+    }
+  }
+  dict for {channel entry} $channel_top {
+    lappend roots [lindex $entry 1]
+  }
+  set trims {}
+  foreach inst $roots {
+    set pins [eco_branch_registers $inst]
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set early [tcl::mathfunc::min {*}$arrivals]
+    set late [tcl::mathfunc::max {*}$arrivals]
+    if {$early >= $floor} {
+      continue
+    }
+    set setup 1e9
+    foreach pin $pins {
+      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set slack [get_property $output slack_max]
+        if {$slack ne "" && $slack < $setup} {
+          set setup $slack
+        }
+      }
+    }
+    set room [expr {min($floor - $early + 0.04, $latest - $late, $setup - $eco_branch_setup_keep)}]
+    set stages [expr {int(floor($room / $panel_stage_delay))}]
+    puts [format "eco: branch %s, %d registers %.3f to %.3f ns, setup slack from them %.3f ns, %d clock buffers ahead" \
+      [$inst getName] [llength $pins] $early $late $setup $stages]
+    if {$stages > 0} {
+      set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+      lappend trims [list $input $stages]
+    }
+  }
+  set serial 0
+  foreach trim $trims {
+    lassign $trim input stages
+    while {[$db_block findInst clock_trim_[incr serial]_1_cell] ne "NULL"} {}
+    eco_rename [chain_ahead_of trim_$serial $input $stages]
+  }
+  puts "eco: [llength $trims] branches delayed"
+}
+
 proc eco_block_edits {} {
-  global eco_port_early eco_port_aim eco_port_skip panel_stage_delay db_block
+  global eco_port_early eco_port_aim eco_port_skip panel_stage_delay db_block eco_clock_sink_slew
+  global panel_delay_cell
   set db_block [ord::get_db_block]
+  # the panel branch is matched to pnl_clk and stays as it is
+  set panel_names [lmap pin [eco_branch_registers [$db_block findInst $panel_delay_cell]] {get_full_name $pin}]
+  set slow_sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $eco_clock_sink_slew && [get_full_name $pin] ni $panel_names} {
+      lappend slow_sinks [list [sta::sta_to_db_pin $pin] [get_full_name $pin] $slew]
+    }
+  }
+  set serial 0
+  foreach sink $slow_sinks {
+    lassign $sink iterm name slew
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    while {[$db_block findInst clock_sink_[incr serial]_1_cell] ne "NULL"} {}
+    eco_rename [chain_ahead_of sink_$serial $iterm 1]
+    puts [format "eco: clock sink %s at %.3f ns of slew, a clock buffer beside it" $name $slew]
+  }
+  puts "eco: [llength $slow_sinks] clock sinks over $eco_clock_sink_slew ns of slew"
+  eco_balance_branches
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {

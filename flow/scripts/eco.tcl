@@ -35,6 +35,8 @@ write_slack_summary $out/reports/$::env(ECO_OUT_SPEF)_before.txt
 
 # the block's own changes
 set eco_changed 0
+set eco_repair_design_options {}
+set eco_diode_drivers {}
 source flow/$block/eco.tcl
 
 # Repair moves and adds cells: their nets lose their wires and are routed
@@ -129,7 +131,7 @@ proc eco_delay_hold {margin} {
 
   # slew and capacitance left by the routed wires, before the delay cells
   if {$::eco_repair_design} {
-    repair_design
+    repair_design {*}$::eco_repair_design_options
   }
 
   # the block's own edits, on the same reroute
@@ -169,11 +171,14 @@ proc eco_delay_hold {margin} {
   # A delay cell's small drain counts as no protection in the kit's antenna
   # deck, so a macro input behind one gets a diode at the pin (run f5: the
   # A_ADDR[6] input of frame macro 3 at a ratio of 216, behind such a cell).
+  # The ECO's own delay cells always count; a block can name more drivers in
+  # eco_diode_drivers, such as the hold stage's delay cells.
   set diodes 0
   set serial 0
   set diode_master [[ord::get_db] findMaster $::antenna_diode]
   foreach inst [$block getInsts] {
-    if {![string match eco_hold_* [$inst getName]] || [$inst getFirstOutput] eq "NULL"} {
+    if {!([string match eco_hold_* [$inst getName]] || [[$inst getMaster] getName] in $::eco_diode_drivers) ||
+        [$inst getFirstOutput] eq "NULL"} {
       continue
     }
     set net [[$inst getFirstOutput] getNet]
