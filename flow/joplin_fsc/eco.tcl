@@ -5,12 +5,13 @@ set eco_hold_margin 0.06
 set eco_hold_method delay
 
 # Routed wires came out up to 20% over the global route's capacitance (run
-# e1), so the ECO round also repairs slew and capacitance. It repairs with a
-# margin, since sign-off's extraction read one gather pin 0.5% over the limit
-# that the flow's own extraction had just met (run f6: _13581_/Y at 301.5 fF
-# against 300 fF), and the ECO's own new wires move a net by a few percent.
+# e1), so the ECO round also repairs slew and capacitance. repair_design
+# sees only pin loads here, so nets that the extraction reads within 10% of
+# their driver's capacitance limit are split as well (run f6: _13581_/Y at
+# 301.5 fF at sign-off against 300 fF, on a 1.1 mm wire; trial t2 showed
+# that repair_design with a margin left it as it was).
 set eco_repair_design 1
-set eco_repair_design_options {-slew_margin 10 -cap_margin 10}
+set eco_cap_margin 0.1
 
 # A clock sink left on a tree net that also feeds the buffers of far
 # registers hangs on a long wire (run f6: scan_chain0_lockup4/GATE_N on

@@ -37,6 +37,8 @@ write_slack_summary $out/reports/$::env(ECO_OUT_SPEF)_before.txt
 set eco_changed 0
 set eco_repair_design_options {}
 set eco_diode_drivers {}
+set eco_cap_margin ""
+set eco_split_buffer sg13g2_buf_4
 source flow/$block/eco.tcl
 
 # Repair moves and adds cells: their nets lose their wires and are routed
@@ -105,6 +107,97 @@ proc eco_repair_hold {margin} {
   eco_route $before
 }
 
+# Capacitance on the extracted wires
+# repair_design here sees no wire parasitics (EST-0027: it falls back to
+# wire-load models), so a net that the extraction reads over its driver's
+# limit less the margin is split by a buffer halfway between its driver and
+# its loads, which takes over every load (run f6: _13581_/Y drove 1.1 mm
+# and read 301.5 fF at sign-off against 300 fF). The limits are the slow
+# Liberty's max_capacitance of each output pin, or its default.
+proc liberty_cap_limits {file} {
+  set stream [open $file]
+  set default ""
+  set limits {}
+  set cell ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      set default $value
+    } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      continue
+    } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell/$pin $value
+    }
+  }
+  close $stream
+  if {$default eq ""} {
+    utl::error FLW 73 "$file gives no default_max_capacitance"
+  }
+  return [list $default $limits]
+}
+
+proc eco_split_loaded_nets {margin} {
+  global eco_split_buffer
+  lassign [liberty_cap_limits [cell_lib slow]] default limits
+  set block [ord::get_db_block]
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {![$master isCore]} {
+      continue
+    }
+    set key [$master getName]/[[$driver getMTerm] getName]
+    set limit [expr {[dict exists $limits $key] ? [dict get $limits $key] : $default}]
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set cap 0.0
+    foreach scene [sta::scenes] {
+      set cap [expr {max($cap, [$sta_net capacitance $scene max] * 1e12)}]
+    }
+    if {$cap > (1.0 - $margin) * $limit} {
+      lappend splits [list $net $driver $cap $limit]
+    }
+  }
+  set serial 0
+  foreach split $splits {
+    lassign $split net driver cap limit
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($driver_x + $x / [llength $loads]) / 2}]
+    set y [expr {($driver_y + $y / [llength $loads]) / 2}]
+    while {[$block findInst eco_split_[incr serial]] ne "NULL"} {}
+    insert_buffer -buffer_cell $eco_split_buffer -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_split_$serial -net_name eco_split_net_$serial
+    puts [format "eco: %s drives %.1f fF against %.1f fF, split by a buffer halfway" [$net getName] [expr {$cap * 1000}] [expr {$limit * 1000}]]
+  }
+  puts "eco: [llength $splits] nets over [expr {round((1.0 - $margin) * 100)}]% of their driver's capacitance limit"
+}
+
 # Each endpoint short of the margin gets one delay cell at its pin, chosen by
 # the shortfall. Repair under incremental global routing reroutes after every
 # buffer, which on a large block takes about a minute a buffer.
@@ -132,6 +225,9 @@ proc eco_delay_hold {margin} {
   # slew and capacitance left by the routed wires, before the delay cells
   if {$::eco_repair_design} {
     repair_design {*}$::eco_repair_design_options
+  }
+  if {$::eco_cap_margin ne ""} {
+    eco_split_loaded_nets $::eco_cap_margin
   }
 
   # the block's own edits, on the same reroute
