@@ -4,7 +4,7 @@
 # balancing delays the register file's clock, which the SPI registers reach
 # in shift mode through the test clock mux ahead of the tree (trial t2:
 # hold -0.048 ns at the fast corner from held_data to word). The rounds
-# before it run in the flow's constraints (func).
+# before it run in the flow's constraints (func); this one repairs hold only.
 ECO_SHIFT_BLOCKS := joplin_fsc
 
 define route_rules
@@ -34,7 +34,7 @@ build/$(1)/eco.sha: build/$(1)/8_route.odb FORCE
 build/$(1)/8_1_eco.odb: build/$(1)/eco.sha
 	$$(call run_stage,$(1),CORNERS="slow fast" ECO_IN=8_route.odb ECO_SPEF=route ECO_OUT=8_1_eco_1.odb ECO_OUT_SPEF=eco1 $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco_1,8_1)
 	$$(call run_stage,$(1),CORNERS="slow fast" ECO_IN=8_1_eco_1.odb ECO_SPEF=eco1 ECO_OUT=8_1_eco_2.odb ECO_OUT_SPEF=eco2 $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco_2,8_2)
-	$(if $(filter $(1),$(ECO_SHIFT_BLOCKS)),$$(call run_stage,$(1),CORNERS="slow fast" SIGNOFF_MODE=shift ECO_IN=8_1_eco_2.odb ECO_SPEF=eco2 ECO_OUT=8_1_eco.odb ECO_OUT_SPEF=eco3 $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco_3,8_3),cp build/$(1)/8_1_eco_2.odb build/$(1)/8_1_eco.odb)
+	$(if $(filter $(1),$(ECO_SHIFT_BLOCKS)),$$(call run_stage,$(1),CORNERS="slow fast" SIGNOFF_MODE=shift ECO_HOLD_ONLY=1 ECO_IN=8_1_eco_2.odb ECO_SPEF=eco2 ECO_OUT=8_1_eco.odb ECO_OUT_SPEF=eco3 $$(OPENROAD) -no_init -exit flow/scripts/eco.tcl,eco_3,8_3),cp build/$(1)/8_1_eco_2.odb build/$(1)/8_1_eco.odb)
 
 build/$(1)/final.sha: build/$(1)/8_1_eco.odb FORCE
 	@$$(call hash,$$@,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/reports.tcl $$($(1)_load) build/$(1)/8_1_eco.odb $$($(1)_sdc))

@@ -39,6 +39,7 @@ set eco_repair_design_options {}
 set eco_diode_drivers {}
 set eco_cap_margin ""
 set eco_split_buffer sg13g2_buf_4
+set eco_hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
 source flow/$block/eco.tcl
 
 # Repair moves and adds cells: their nets lose their wires and are routed
@@ -222,17 +223,23 @@ proc eco_delay_hold {margin} {
   global_route -start_incremental
   set block [ord::get_db_block]
 
-  # slew and capacitance left by the routed wires, before the delay cells
-  if {$::eco_repair_design} {
-    repair_design {*}$::eco_repair_design_options
-  }
-  if {$::eco_cap_margin ne ""} {
-    eco_split_loaded_nets $::eco_cap_margin
-  }
+  # A round in another mode than the flow's (ECO_HOLD_ONLY) repairs hold
+  # only: the edits below judge clock arrivals, which that mode's clock muxes
+  # change (trial t3 in shift mode read the pixel registers' test clock at
+  # 4.24 ns and would have delayed 249 branches).
+  if {!$::eco_hold_only} {
+    # slew and capacitance left by the routed wires, before the delay cells
+    if {$::eco_repair_design} {
+      repair_design {*}$::eco_repair_design_options
+    }
+    if {$::eco_cap_margin ne ""} {
+      eco_split_loaded_nets $::eco_cap_margin
+    }
 
-  # the block's own edits, on the same reroute
-  if {[llength [info procs eco_block_edits]]} {
-    eco_block_edits
+    # the block's own edits, on the same reroute
+    if {[llength [info procs eco_block_edits]]} {
+      eco_block_edits
+    }
   }
 
   set inserted 0
