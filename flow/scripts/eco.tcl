@@ -288,6 +288,21 @@ proc eco_delay_hold {margin} {
     if {$net eq "NULL"} {
       continue
     }
+    # A net behind another driver that already has a diode keeps it alone,
+    # since every round would add one more (trial t4: eight diodes on the
+    # 0.8 mm A_BIST_MEN net of frame macros 5 and 6 behind a hold-stage
+    # delay cell, whose slew then read 0.678 ns against the pins' 0.595 ns).
+    if {![string match eco_hold_* [$inst getName]]} {
+      set has_diode 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+          set has_diode 1
+        }
+      }
+      if {$has_diode} {
+        continue
+      }
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
         set box [$iterm getBBox]
