@@ -1,19 +1,19 @@
 name,figure,value
 joplin_fsc,bench_plane_load_cycles,1438
 joplin_fsc,bench_row_latency_cycles,0
-joplin_fsc,cell_area_um2,756937
+joplin_fsc,cell_area_um2,773368
 joplin_fsc,core_area_um2,1.20937e+07
 joplin_fsc,die_area_um2,1.75393e+07
 joplin_fsc,excepted_endpoints,1304
 joplin_fsc,exceptions,20
-joplin_fsc,hold_slack_ns,0.07071
+joplin_fsc,hold_slack_ns,0.066271
 joplin_fsc,max_delays_ns,62.856
 joplin_fsc,period_ns,11.428
-joplin_fsc,power_mw,52.0493
-joplin_fsc,setup_slack_ns,0.167137
+joplin_fsc,power_mw,56.951
+joplin_fsc,setup_slack_ns,0.167033
 joplin_fsc,synth_cells,16569
 joplin_fsc,timed_endpoints,47681
-joplin_fsc,wire_length_um,2.95103e+06
+joplin_fsc,wire_length_um,2.97187e+06
 motion_est,bench_plane_load_cycles,1438
 motion_est,bench_row_latency_cycles,0
 motion_est,cell_area_um2,456019
