@@ -339,7 +339,7 @@ The clip (``joplin_fsc_keepout_clip.gds``, top cell
 50 um, which takes in the core ring and the inner 15 um of the pads, where
 the monitor pins are. It keeps die coordinates and the cell hierarchy. Inside
 the region it holds the straps, their cuts and the top-metal fill, and also
-Activ and GatPoly fill (56,387 and 23,530 um2 in run f5), because the chip's
+Activ and GatPoly fill (56,387 and 23,530 um2 in runs f5 and f7), because the chip's
 fill keeps only the metals out of the region. The monitor's layout needs that
 fill kept away from its devices.
 
@@ -576,39 +576,39 @@ off.
      - ``LEVEL.gds``
      - ``flow/scripts/gds.py`` with ``fill.py``, and at the chip
        ``sealring.sh``
-     - run f5
+     - run f7
    * - ``LEVEL/LEVEL.lef``
      - ``LEVEL.abstract``, slow session
      - ``flow/scripts/abstract.tcl``
-     - run f5
+     - run f7
    * - ``LEVEL/LEVEL_CORNER.lib``
      - ``LEVEL.abstract``, one session a corner
      - ``flow/scripts/abstract.tcl``
-     - run f5
+     - run f7
    * - ``LEVEL/LEVEL.v``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl``
-     - run f5
+     - run f7
    * - ``LEVEL/LEVEL_CORNER.spef``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl`` with ``extract.tcl``
-     - run f5
+     - run f7
    * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
      - ``handoff``, one session a mode
      - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
-     - run f5
+     - run f7
    * - ``keepout/joplin_fsc_keepout.lef``, ``joplin_fsc_keepout.txt``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_abstract.tcl``
-     - run f5
+     - run f7
    * - ``keepout/joplin_fsc_keepout_clip.gds``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_clip.py``
-     - run f5
+     - run f7
    * - ``keepout/joplin_fsc_keepout.png``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_picture.py``
-     - run f5
+     - run f7
 
 The chip's GDS holds the partition merged, the pad ring, seal ring and fill.
 The partition's GDS holds its own fill up to TopMetal1 and leaves TopMetal2
@@ -620,55 +620,51 @@ with the capacitance scaled by 1.12 and 0.88 for the slow and fast ones.
 Open limits
 ===========
 
-The design is not signed off. The first item below is sign-off's verdict,
-and each other one stands with its figure in the project's pending list and
-is still run. The figures are from runs f5 and f6, as their records give
-them.
-
-Sign-off verdict
-----------------
-
-Run f5 (commit 698a73a) gave SIGNOFF PASS at both levels from a clean build
-folder, and its databases are the ones handed off. Run f6, with the clock
-gates, the new pad ring and the channel trees, gave SIGNOFF PASS for the
-partition (commit 855fe94). The chip's f6 sign-off (commit 360f90e) failed
-two single pins, one gate output at 301.5 fF against 300 fF and one scan
-lockup latch's clock slew at 219 ps against 150 ps at the typical corner,
-both to be fixed by ECO; its DRC and LVS pass.
-
-Clock skew on ``clk``
----------------------
-
-The project's clock report holds the chip's register spread on ``clk`` to
-0.8 ns. Run f6 measured 1.218 ns at the slow corner and 0.526 ns at the fast
-one (f5 1.688 and 0.833 ns). The late end is the delayed panel branch, the
-early end a gated register-file bank; without the panel branch and the
-test-mode domains the slow spread is 1.019 ns. Setup and hold are met at
-sign-off in every mode and corner.
-
-Panel data-to-clock skew
-------------------------
-
-The limit of 0.8 ns is met in run f6 (0.768 ns slow, 0.564 ns fast), and was
-missed in f5 at the slow corner (0.824 ns). The design targets for the
-spread of the skews (0.54 ns slow, 0.78 ns fast) are not met (0.791 and
-0.825 ns). The flex has 0.1 ns of the budget, as the pad list gives it.
+Both levels are signed off at release 1.0 (commit 60e42a9, run f7: SIGNOFF
+PASS for ``motion_est`` and ``joplin_fsc`` from one ``make signoff`` in a
+fresh clone, and the release runs after it). The items below are the
+project's own checks and design targets that are not met, each with its
+figure from run f7; the process-order antenna item stands in the project's
+pending list.
 
 Antennas in process order
 -------------------------
 
-The project's antenna check, which counts a diode only once the layers built
-so far join it, found one net at the chip in run f5: the ``A_ADDR[6]`` input
-of frame macro 3, at a ratio of 216.2 against 200, behind a hold delay cell
-that the ECO had inserted. The kit's deck does not count such a cell's small
-drain as protection, while the router does. From run f6 on, every frame-macro
-input on a net over 150 um and every macro input behind a hold delay cell
-gets a diode; f6 still has one net at 200.7. The partition passes.
+The project's antenna check, which counts a diode only once the layers
+built so far join it, finds one gate at the chip: inside frame macro 3,
+under its ``A_BIST_ADDR[3]`` pin, at a ratio of 201.6 against 200 (f6
+200.7). The macro's LEF gives that pin 10.63 um2 of Metal2 inside the macro
+and joins its gate only at Metal3, so the router's own check reads the pin
+at 1.37 on Metal2; in the GDS the macro's Metal2 alone brings the gate to
+about 197. The net's diode stands outside the macros' 20 um halo and is
+joined above Metal2. The kit's antenna deck, which sign-off runs, passes.
+The partition passes. The earlier nets (f5: ``A_ADDR[6]`` behind an ECO
+delay cell at 216.2) were cleared by diodes at frame-macro inputs on long
+nets and behind delay cells.
+
+Panel data-to-clock skew
+------------------------
+
+The limit of 0.8 ns is met (0.768 ns slow, 0.564 ns fast). The design
+targets for the spread of the skews (0.54 ns slow, 0.78 ns fast) are not
+met (0.791 and 0.825 ns). The flex has 0.1 ns of the budget, as the pad
+list gives it.
+
+Clock skew on ``clk``
+---------------------
+
+The project's clock report holds the register spread on ``clk`` to 0.8 ns
+in each skew group. Run f7 measured 0.796 ns at the slow corner and 0.353 ns
+at the fast one over the core registers, and 0.271 and 0.120 ns over the
+panel branch (f6, one group: 1.218 and 0.526 ns). The chip's ECO delays the
+early gated branches and one channel tree by clock buffers, which costs
+4.9 mW of clock power; the ungated tree alone spans 0.796 ns, so the limit
+is met by 4 ps.
 
 Cell count
 ----------
 
 With the register banks behind clock gates, synthesis gives 26,493 cells
-without ABC's buffers (15,670 at the chip and 10,823 in the partition, run
-f6), under the 32,000 of the plan, which the specification now replaces by
+without ABC's buffers (15,670 at the chip and 10,823 in the partition, runs
+f6 and f7), under the 32,000 of the plan, which the specification now replaces by
 this figure.

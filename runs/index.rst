@@ -290,7 +290,73 @@ measured before routing.
      - 756,937
      - `Clock gates, new pad ring, channel trees <f6_closure.rst>`_
 
-``signoff.csv`` holds the main figures of the last full sign-off runs, as
-``signoff run --record`` writes them: the partition's from run f6, the
-chip's still from run f3 (run f5 was made without ``--record``, and the
-chip's f6 run failed, so it recorded nothing).
+   * - t2
+     - ca155af
+     - joplin_fsc
+     - ECO trial on f6's route (branch balancing, sink buffer), GDS, partial sign-off
+     - +0.167 (slow)
+     - 0.000
+     - -0.048 (shift, fast)
+     - --
+     - --
+     - 772,856
+     - `Chip ECO trials <e2_chip_eco.rst>`_
+   * - t3
+     - 9fec247
+     - joplin_fsc
+     - ECO trial, stopped in its shift-mode round
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Chip ECO trials <e2_chip_eco.rst>`_
+   * - t4
+     - 20a7837
+     - joplin_fsc
+     - ECO trial, GDS, partial sign-off (slew at two macro pins)
+     - +0.167 (slow)
+     - 0.000
+     - +0.057
+     - --
+     - --
+     - 775,014
+     - `Chip ECO trials <e2_chip_eco.rst>`_
+   * - t5
+     - 60e42a9
+     - joplin_fsc
+     - ECO trial, GDS, partial sign-off (slack, electrical, clocks pass)
+     - +0.167 (slow)
+     - 0.000
+     - +0.066
+     - --
+     - --
+     - --
+     - `Chip ECO trials <e2_chip_eco.rst>`_
+   * - f7
+     - 60e42a9
+     - motion_est
+     - clean ``make signoff``, SIGNOFF PASS; release run
+     - +1.589 (slow)
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     - 456,019
+     - `Release run <f7_release.rst>`_
+   * - f7
+     - 60e42a9
+     - joplin_fsc
+     - clean ``make signoff``, SIGNOFF PASS; release run
+     - +0.167 (slow)
+     - 0.000
+     - +0.066
+     - 0
+     - 0 (density included); LVS clean
+     - 773,368
+     - `Release run <f7_release.rst>`_
+
+``signoff.csv`` holds the main figures of run f7 for both levels, as
+``signoff run --record`` wrote them (commit b16dc6f); the release runs
+compare against them.
