@@ -633,12 +633,13 @@ Antennas in process order
 The project's antenna check, which counts a diode only once the layers
 built so far join it, finds one gate at the chip: inside frame macro 3,
 under its ``A_BIST_ADDR[3]`` pin, at a ratio of 201.6 against 200 (f6
-200.7). The macro's LEF gives that pin 10.63 um2 of Metal2 inside the macro
-and joins its gate only at Metal3, so the router's own check reads the pin
-at 1.37 on Metal2; in the GDS the macro's Metal2 alone brings the gate to
-about 197. The net's diode stands outside the macros' 20 um halo and is
-joined above Metal2. The kit's antenna deck, which sign-off runs, passes.
-The partition passes. The earlier nets (f5: ``A_ADDR[6]`` behind an ECO
+200.7). By the deck's reading and the router's, the macro's own Metal2
+brings that gate to about 199.4 before any wire of the chip's (its LEF
+declares 10.63 um2 of Metal2 on the pin and joins the gate only at Metal3,
+so the router never checks Metal2 there). A diode joined on Metal2 at the
+pin would clear it, but no cell may stand within the macros' 20 um halo.
+The kit's antenna deck, which sign-off runs, passes; the run f7 record
+gives the trace. The partition passes. The earlier nets (f5: ``A_ADDR[6]`` behind an ECO
 delay cell at 216.2) were cleared by diodes at frame-macro inputs on long
 nets and behind delay cells.
 

@@ -115,15 +115,23 @@ Own checks on the f7 databases (``make checks``, run by ``make signoff``)::
 
 The one failing own check is the process-order antenna check at the chip:
 one gate inside frame macro 3, under its ``A_BIST_ADDR[3]`` pin, at 201.6
-against 200 (f6 200.7). The deck reads Metal2 at 200.7 times the gate's area
-with no diode joined at that step. The macro's own LEF gives that pin
-10.63 um2 of Metal2 inside the macro, and the gate is joined only at Metal3
-in the LEF's antenna model, so the router's check reads the pin at a ratio
-of 1.37 on Metal2 and sees nothing to repair. The net's diode from global
-routing stands 32 um away, since no cell may stand within the macros'
-20 um halo, and is joined above Metal2. The kit's antenna deck, which
-sign-off runs, passes the chip. The trace is in ``runs/e2_chip_eco.rst``; the
-item stays open in ``signoff/pending``.
+against 200 (f6 200.7). On trial t4, whose route at that pin f7 repeats,
+the deck gives the parts: Metal2 200.73, Metal1 0.91, Via1 and Via2 0.36
+each, and no diode joined. The marker's two gate polygons measure
+0.2009 um2, the gate area that the macro's LEF gives (0.20085 um2), so
+about 40 um2 of Metal2 is joined to the gate. The router's check, run on
+the t5 database with the gate area added on Metal2 (an edit of the model in
+a scratch session, not a flow change), reads the chip's own Metal2 at that
+pin as a ratio of 1.37 (0.28 um2). Derived from these two readings, the macro's own Metal2 alone stands at about 199.4 on this pin,
+against the 10.63 um2 of Metal2 that its LEF declares; and since the LEF
+joins the gate only at Metal3, the router never checks Metal2 there. Any
+wire of the chip's on Metal2 at that pin tips it over 200 unless a diode is
+joined on Metal2, and no cell may stand within the macros' 20 um halo: the
+net's diode from global routing stands 32 um away and is joined above
+Metal2. A fix needs a diode at that pin inside the halo (a narrower halo on
+the macros' pin edge), a floorplan change that this release does not make.
+The kit's antenna deck, which sign-off runs, passes the chip. The item stays
+open in ``signoff/pending``.
 
 Release runs
 ============

@@ -49,11 +49,12 @@ Open, each in `signoff/pending` or below with its figure and cause:
 
 - Antennas in process order (the project's own check, stricter than the
   kit's deck that sign-off runs and passes): one gate inside frame macro 3,
-  under its `A_BIST_ADDR[3]` pin, at a ratio of 201.6 against 200. The
-  macro's own Metal2 on that pin brings it to about 197 before any wire of
-  the chip's, the router's check reads the pin at 1.37 from the macro's LEF,
-  and the net's diode stands outside the macros' 20 um halo, joined above
-  Metal2. Not fixed.
+  under its `A_BIST_ADDR[3]` pin, at a ratio of 201.6 against 200. By the
+  deck's and the router's readings, the macro's own Metal2 brings that gate
+  to about 199.4 before any wire of the chip's; its LEF joins the gate only
+  at Metal3, so the router never checks Metal2 there, and no diode can stand
+  within the macros' 20 um halo to join it on Metal2. Not fixed; a narrower
+  halo on the pin edge would be the fix.
 - The panel skew's design targets for the spread of the skews (0.54 ns
   slow, 0.78 ns fast) are not met (0.791 and 0.825 ns); the limit of 0.8 ns
   on every skew is.
