@@ -408,8 +408,8 @@ the core's.
 The 3% static IR-drop limit is shared between the levels because their drops
 add. The top is held to 2.0%, from the core supply pads to every top cell and
 to the partition's pins, and the partition to 1.0% from its own pins. In run
-f3 sign-off measured 0.78% at the top and 0.039% in the partition on the
-workload's power (82.51 mW and 17.35 mW).
+f7 sign-off measured 0.40% at the top and 0.042% in the partition on the
+workload's power (56.95 mW and 10.74 mW).
 
 The grid's TopMetal1 and TopMetal2 straps are 4.0 um wide at a pitch of
 75.6 um for each net, and the core ring is 10 um wide on both layers. Every
@@ -496,10 +496,12 @@ swaps the scan inputs of two flops in different chains and shows that the
 check fails. ``SCAN_STAGE`` selects the netlists (``5_place`` by default,
 ``final`` for sign-off).
 
-The chain lengths below are those of run f3 (2,887 flops in each whole
-chain, as in f1 and f2), with the partition's segments of run f1 and the
-shift lengths of the simulation in run f2. Chain 3 holds the ``pnl_clk``
-divider, whose falling-edge flop adds no shift cycle.
+The chain lengths below are those of run f7 (``reports/scan_chains.txt`` of
+the chip) with the shift lengths of its scan shift simulation. With the
+clock gates, every gated bank is a clock segment of its own, so the chains
+hold more lockup latches (30, 74, 89 and 108) and the stitcher balances them
+within 4.1% rather than to the flop. Chain 3 holds the ``pnl_clk`` divider,
+whose falling-edge flop adds no shift cycle.
 
 .. list-table::
    :header-rows: 1
@@ -517,21 +519,21 @@ divider, whose falling-edge flop adds no shift cycle.
      - 2,887
    * - 1
      - 1,195
-     - 1,692
-     - 2,887
-     - 2,887
+     - 1,769
+     - 2,964
+     - 2,964
    * - 2
      - 1,195
-     - 1,692
-     - 2,887
-     - 2,887
+     - 1,660
+     - 2,855
+     - 2,855
    * - 3
      - 1,195
-     - 1,692
-     - 2,887
-     - 2,886
+     - 1,647
+     - 2,842
+     - 2,841
 
-One load therefore takes 2,887 cycles, 115.5 us at 25 MHz. Each chain
+One load therefore takes 2,964 cycles, 118.6 us at 25 MHz. Each chain
 starts with its partition segment, then runs through the top's segments in
 the order of ``reports/scan_chains.txt``, with a lockup latch wherever the
 clock net changes between rising-edge segments.
