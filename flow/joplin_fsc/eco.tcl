@@ -13,6 +13,11 @@ set eco_hold_method delay
 set eco_repair_design 1
 set eco_cap_margin 0.1
 
+# The same for slew at the frame macros' inputs: a net whose extracted slew at
+# an SRAM input is within 10% of the SRAM's 0.5952 ns is split (run f8:
+# A_DIN[42] of frame macro 5 at 0.72 ns, the next input at 0.52 ns).
+set eco_macro_slew_margin 0.1
+
 # A clock sink left on a tree net that also feeds the buffers of far
 # registers hangs on a long wire (run f6: scan_chain0_lockup4/GATE_N on
 # clknet_5_0_0_clk_core_regs, whose four far buffers span 1.6 mm, 0.36 ns of

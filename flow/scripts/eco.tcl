@@ -38,6 +38,7 @@ set eco_changed 0
 set eco_repair_design_options {}
 set eco_diode_drivers {}
 set eco_cap_margin ""
+set eco_macro_slew_margin ""
 set eco_split_buffer sg13g2_buf_4
 set eco_hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
 source flow/$block/eco.tcl
@@ -170,6 +171,15 @@ proc eco_split_loaded_nets {margin} {
       lappend splits [list $net $driver $cap $limit]
     }
   }
+  eco_split_nets $splits
+  puts "eco: [llength $splits] nets over [expr {round((1.0 - $margin) * 100)}]% of their driver's capacitance limit"
+}
+
+# Each net in splits ({net driver ...}) gets a buffer halfway between its
+# driver and its loads, which takes over every load.
+proc eco_split_nets {splits} {
+  global eco_split_buffer
+  set block [ord::get_db_block]
   set serial 0
   foreach split $splits {
     lassign $split net driver cap limit
@@ -194,9 +204,72 @@ proc eco_split_loaded_nets {margin} {
     insert_buffer -buffer_cell $eco_split_buffer -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_split_$serial -net_name eco_split_net_$serial
-    puts [format "eco: %s drives %.1f fF against %.1f fF, split by a buffer halfway" [$net getName] [expr {$cap * 1000}] [expr {$limit * 1000}]]
+    puts "eco: [$net getName] split by a buffer halfway"
   }
-  puts "eco: [llength $splits] nets over [expr {round((1.0 - $margin) * 100)}]% of their driver's capacitance limit"
+}
+
+# Slew at the SRAMs' inputs on the extracted wires
+# The same blindness of repair_design leaves a long net into a macro input
+# over the macro's slew limit (run f8: one register, whose data the frame
+# macros share, drove frame macro 5's A_DIN[42] over 330 um of wire to
+# 0.72 ns at the slow corner, against the SRAM's 0.5952 ns). A net whose slew at an
+# SRAM input is within the margin of the smallest max_transition of that
+# SRAM's slow Liberty is split as above.
+proc liberty_min_transition {file} {
+  set stream [open $file]
+  set limit ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(default_)?max_transition\s*:\s*"?([0-9.eE+-]+)"?} $line -> default value]} {
+      if {$limit eq "" || $value < $limit} {
+        set limit $value
+      }
+    }
+  }
+  close $stream
+  if {$limit eq ""} {
+    utl::error FLW 74 "$file gives no max_transition"
+  }
+  return $limit
+}
+
+proc eco_split_slow_macro_nets {margin} {
+  global macro_masters
+  set limits {}
+  foreach master $macro_masters {
+    dict set limits $master [liberty_min_transition [sram_lib $master slow]]
+  }
+  set splits {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $limits $master]} {
+      continue
+    }
+    set limit [dict get $limits $master]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] ||
+          [dict exists $nets [$net getName]]} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        utl::error FLW 75 "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > (1.0 - $margin) * $limit} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        dict set nets [$net getName] 1
+        lappend splits [list $net $driver]
+        puts [format "eco: %s/%s at %.3f ns of slew against %.4f ns" [$inst getName] [[$iterm getMTerm] getName] $slew $limit]
+      }
+    }
+  }
+  eco_split_nets $splits
+  puts "eco: [llength $splits] nets over [expr {round((1.0 - $margin) * 100)}]% of an SRAM input's slew limit"
 }
 
 # Each endpoint short of the margin gets one delay cell at its pin, chosen by
@@ -234,6 +307,9 @@ proc eco_delay_hold {margin} {
     }
     if {$::eco_cap_margin ne ""} {
       eco_split_loaded_nets $::eco_cap_margin
+    }
+    if {$::eco_macro_slew_margin ne ""} {
+      eco_split_slow_macro_nets $::eco_macro_slew_margin
     }
 
     # the block's own edits, on the same reroute
@@ -288,20 +364,19 @@ proc eco_delay_hold {margin} {
     if {$net eq "NULL"} {
       continue
     }
-    # A net behind another driver that already has a diode keeps it alone,
-    # since every round would add one more (trial t4: eight diodes on the
-    # 0.8 mm A_BIST_MEN net of frame macros 5 and 6 behind a hold-stage
-    # delay cell, whose slew then read 0.678 ns against the pins' 0.595 ns).
-    if {![string match eco_hold_* [$inst getName]]} {
-      set has_diode 0
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
-          set has_diode 1
-        }
+    # A net that already has a diode keeps it alone, since every round would
+    # add one more (trial t4: eight diodes on the 0.8 mm A_BIST_MEN net of
+    # frame macros 5 and 6 behind a hold-stage delay cell, whose slew then
+    # read 0.678 ns against the pins' 0.595 ns; run f8: the delay cells of
+    # the first round had three diodes each after the third).
+    set has_diode 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+        set has_diode 1
       }
-      if {$has_diode} {
-        continue
-      }
+    }
+    if {$has_diode} {
+      continue
     }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
