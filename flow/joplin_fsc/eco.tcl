@@ -167,13 +167,276 @@ proc eco_balance_branches {} {
       lappend trims [list $input $stages]
     }
   }
+  # Leaves: a clock buffer on clk that drives registers itself and whose
+  # registers all sit ahead of the floor is delayed the same way, unless a
+  # root above it was delayed in this round (the next round sees the new
+  # arrivals). The gated and channel branches alone left an ungated register
+  # 0.85 ns ahead of the latest at the slow corner in run f8
+  # (u_core.u_gather.out_data[29] at 3.005 ns against 3.854 ns).
+  set taken [dict create]
+  foreach trim $trims {
+    foreach pin [eco_branch_registers [[lindex $trim 0] getInst]] {
+      dict set taken [get_full_name $pin] 1
+    }
+  }
+  set leaves 0
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ni [concat $::cts_root_buffer $::cts_buffers]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set drives_register 0
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && ![[$load getMaster] isBlock] && [$load findITerm CLK] eq $iterm} {
+        set drives_register 1
+        break
+      }
+    }
+    if {!$drives_register} {
+      continue
+    }
+    set input_pin [get_pins [$inst getName]/A]
+    if {"clk" ni [lmap clock [get_property $input_pin clocks] {get_name $clock}]} {
+      continue
+    }
+    set pins [eco_branch_registers $inst]
+    set names [lmap pin $pins {get_full_name $pin}]
+    set skip 0
+    foreach name $names {
+      if {[dict exists $taken $name] || $name in $panel_names} {
+        set skip 1
+        break
+      }
+    }
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    if {$skip || [llength $arrivals] == 0 || "" in $arrivals} {
+      continue
+    }
+    set early [tcl::mathfunc::min {*}$arrivals]
+    set late [tcl::mathfunc::max {*}$arrivals]
+    if {$early >= $floor} {
+      continue
+    }
+    set setup 1e9
+    foreach pin $pins {
+      foreach output_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set slack [get_property $output_pin slack_max]
+        if {$slack ne "" && $slack < $setup} {
+          set setup $slack
+        }
+      }
+    }
+    set room [expr {min($floor - $early + 0.04, $latest - $late, $setup - $eco_branch_setup_keep)}]
+    set stages [expr {int(floor($room / $panel_stage_delay))}]
+    puts [format "eco: leaf %s, %d registers %.3f to %.3f ns, setup slack from them %.3f ns, %d clock buffers ahead" \
+      [$inst getName] [llength $pins] $early $late $setup $stages]
+    if {$stages > 0} {
+      lappend trims [list [$inst findITerm A] $stages]
+      incr leaves
+      foreach name $names {
+        dict set taken $name 1
+      }
+    }
+  }
   set serial 0
   foreach trim $trims {
     lassign $trim input stages
     while {[$db_block findInst clock_trim_[incr serial]_1_cell] ne "NULL"} {}
     eco_rename [chain_ahead_of trim_$serial $input $stages]
   }
-  puts "eco: [llength $trims] branches delayed"
+  puts "eco: [expr {[llength $trims] - $leaves}] branches and $leaves leaves delayed"
+}
+
+# Panel data ports that lead pnl_clk at their pads by more than this get a
+# weaker cell as their pad's driver. The clock stage matches the panel branch
+# on placement parasitics; routed wires then spread the ports' skews from
+# -0.857 to +0.018 ns at the slow corner in run f8, against the
+# specification's 0.8 ns. A port's driver becomes the strongest of the
+# candidates that brings its earliest skew within the aim at the slow
+# corner, or the one that comes nearest; none is taken that makes the port
+# later than the latest port before the change, so the panel's setup
+# slack, which the latest port sets, stays as it was. The driver is resized
+# in place, so the routed parasitics of its nets stay as they were read.
+set eco_panel_aim 0.74
+set eco_panel_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+
+# arrival of each transition at a pad pin from one clock, counted from the
+# clock's ideal edge, as {corner transition side} -> ns, late paths the
+# latest and early paths the earliest
+proc eco_pad_latencies {pin clock_name} {
+  set clock [sta::find_clock $clock_name]
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    foreach side {max min} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^])} $tag -> path_corner name mark]} {
+          continue
+        }
+        if {$name ne $clock_name || [string match "*(genclk)*" $tag]} {
+          continue
+        }
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set latency [sta::time_sta_ui [expr {[$path arrival] - [$clock time $edge]}]]
+        set key [list $path_corner $transition $side]
+        if {![dict exists $found $key]} {
+          dict set found $key $latency
+        } elseif {$side eq "max"} {
+          dict set found $key [expr {max([dict get $found $key], $latency)}]
+        } else {
+          dict set found $key [expr {min([dict get $found $key], $latency)}]
+        }
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+
+proc eco_pad_pin {port} {
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]] -filter "ref_name =~ sg13g2_IOPad*"]
+  return [get_pins [get_full_name $pad]/pad]
+}
+
+# a port's earliest and latest skew against pnl_clk, as corner ->
+# {earliest latest}, late against late, at the first corner only. In this
+# session of two corners the divided clock's arrivals at its pad read about
+# 3 ns late at the fast corner and on early paths (trial t7: 6.78 ns late
+# latency at fast against 3.4 ns of the data, where the check's own session
+# of one corner reads a skew of -0.6 ns), so only the slow corner's late
+# paths, where the check reads the earliest skew, are judged here; at the
+# fast corner the check reads the skews 0.2 ns inside the limit (run f8).
+proc eco_port_skews {port clock_latency} {
+  global corners
+  sta::worst_slack_cmd max
+  set data [eco_pad_latencies [eco_pad_pin $port] clk]
+  set result {}
+  foreach corner [lindex $corners 0] {
+    set skews {}
+    foreach transition {rise fall} {
+      foreach side {max} {
+        foreach edge {rise fall} {
+          set data_key [list $corner $transition $side]
+          set clock_key [list $corner $edge $side]
+          if {[dict exists $data $data_key] && [dict exists $clock_latency $clock_key]} {
+            lappend skews [expr {[dict get $data $data_key] - [dict get $clock_latency $clock_key]}]
+          }
+        }
+      }
+    }
+    if {[llength $skews] == 0} {
+      return {}
+    }
+    dict set result $corner [list [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+  }
+  return $result
+}
+
+proc eco_panel_spread {} {
+  global db_block corners panel_ports panel_clock_port eco_panel_aim eco_panel_cells panel_stage_delay
+  sta::worst_slack_cmd max
+  set clock_latency [eco_pad_latencies [eco_pad_pin $panel_clock_port] pnl_clk_divided]
+  set skews {}
+  foreach port [get_ports $panel_ports] {
+    set name [get_name $port]
+    set port_skews [eco_port_skews $name $clock_latency]
+    if {[dict size $port_skews] != 1} {
+      puts "eco: panel port $name has no skew at every corner, left as it is"
+      continue
+    }
+    dict set skews $name $port_skews
+  }
+  set judged [lindex $corners 0]
+  foreach corner $judged {
+    set latest($corner) -1e9
+    set earliest($corner) 1e9
+    dict for {name port_skews} $skews {
+      lassign [dict get $port_skews $corner] early late
+      set latest($corner) [expr {max($latest($corner), $late)}]
+      set earliest($corner) [expr {min($earliest($corner), $early)}]
+    }
+    puts [format "eco: panel skews at %s from %.3f to %.3f ns" $corner $earliest($corner) $latest($corner)]
+  }
+  set serial 0
+  set changed 0
+  dict for {name port_skews} $skews {
+    set short 0.0
+    foreach corner $judged {
+      set short [expr {max($short, -$eco_panel_aim - [lindex [dict get $port_skews $corner] 0])}]
+    }
+    if {$short <= 0} {
+      continue
+    }
+    set driver [get_cells -of_objects [pad_driver $name]]
+    set original [get_property $driver ref_name]
+    set db_driver [[sta::sta_to_db_pin [pad_driver $name]] getInst]
+    if {[$db_driver findITerm CLK] ne "NULL"} {
+      # The port's register drives its pad itself: its clock gets tree
+      # buffers ahead of it instead, as many as the shortfall asks and as the
+      # latest port allows. The next round reads the result on routed wires.
+      lassign [dict get $port_skews $judged] early late
+      set stages [expr {min(int(ceil($short / $panel_stage_delay)), int(floor(($latest($judged) - $late) / $panel_stage_delay)))}]
+      if {$stages < 1} {
+        puts [format "eco: panel port %s short of the aim by %.3f ns, its register has no room before the latest port" $name $short]
+        continue
+      }
+      set chain panel_port_[string map {[ _ ] _} $name]
+      set round 0
+      while {[$db_block findInst clock_${chain}_[incr round]_1_cell] ne "NULL"} {}
+      eco_rename [chain_ahead_of ${chain}_$round [$db_driver findITerm CLK] $stages]
+      incr changed
+      puts [format "eco: panel port %s short of the aim by %.3f ns, %d clock buffers ahead of its register %s" \
+        $name $short $stages [get_full_name $driver]]
+      continue
+    }
+    set best ""
+    set best_short $short
+    # only cells weaker than the driver as it stands
+    set candidates $eco_panel_cells
+    set position [lsearch -exact $eco_panel_cells $original]
+    if {$position >= 0} {
+      set candidates [lrange $eco_panel_cells [expr {$position + 1}] end]
+    }
+    foreach master_name $candidates {
+      replace_cell $driver [lindex [get_lib_cells */$master_name] 0]
+      set trial [eco_port_skews $name $clock_latency]
+      set fits 1
+      set left 0.0
+      foreach corner $judged {
+        lassign [dict get $trial $corner] early late
+        if {$late > $latest($corner)} {
+          set fits 0
+        }
+        set left [expr {max($left, -$eco_panel_aim - $early)}]
+      }
+      puts [format "eco: panel port %s driven by %s: %s" $name $master_name \
+        [join [lmap corner $judged {format "%s %.3f to %.3f ns" $corner {*}[dict get $trial $corner]}] ", "]]
+      if {$fits && $left < $best_short} {
+        set best $master_name
+        set best_short $left
+      }
+      if {$fits && $left <= 0} {
+        break
+      }
+    }
+    replace_cell $driver [lindex [get_lib_cells */$original] 0]
+    if {$best eq ""} {
+      puts [format "eco: panel port %s short of the aim by %.3f ns, no weaker driver fits" $name $short]
+      continue
+    }
+    replace_cell $driver [lindex [get_lib_cells */$best] 0]
+    incr changed
+    puts [format "eco: panel port %s short of the aim by %.3f ns, its pad driver %s from %s to %s" \
+      $name $short [get_full_name $driver] $original $best]
+  }
+  puts "eco: $changed panel ports delayed"
 }
 
 proc eco_block_edits {} {
@@ -182,6 +445,7 @@ proc eco_block_edits {} {
   set db_block [ord::get_db_block]
   # the panel branch is matched to pnl_clk and stays as it is
   set panel_names [lmap pin [eco_branch_registers [$db_block findInst $panel_delay_cell]] {get_full_name $pin}]
+  eco_panel_spread
   set slow_sinks {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
