@@ -142,4 +142,7 @@ the recorded figures (b16dc6f)::
    signoff run signoff/motion_est.toml --release -j 4 --out build/signoff_release/motion_est
    signoff run signoff/joplin_fsc.toml --release -j 8 --out build/signoff_release/joplin_fsc
 
-RELEASE_LINES
+These release runs never finished: the machine that held the f7 build
+folder was replaced while they ran, and every build folder with it. Runs
+f8 to f11 followed on replaced machines (records ``runs/f8_new_machine.rst``
+and ``runs/f11_signoff.rst``).

@@ -1,0 +1,82 @@
+=====================================================================
+f10 and f11: panel port ECO, SIGNOFF PASS at both levels
+=====================================================================
+
+Both runs are one ``make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"``
+in a fresh clone with an empty build folder, on the same machine. Run f9
+(commit 75466a8) was lost with its machine before it ended; f10 repeated it.
+
+Run f10, commit 75466a8, 09:10 to about 10:50::
+
+   SIGNOFF PASS motion_est: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL joplin_fsc (not signed off): 29 passed; failed: mutants
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   slow: PANEL FAIL: -0.837 ns exceeds 0.8 ns
+
+The electrical failure of f8 did not come back. The own checks passed
+except the panel skew at the slow corner and the process-order antenna
+check (12 markers in 6 rules). Flat timing and the register spread passed
+on this layout.
+
+The new mutation survivor is ``u_search.line`` not cleared when a search
+starts (``rtl/motion_est_search.sv``, line 143). Repeated by hand on f10's
+mutated bench, it passes every bench run, so no run restarts a search
+after a flush in its row phase. In f7 and f8 the same RTL and bench passed
+the mutation check at 26 of 30; f10's mutation check ran on a machine
+loaded with two trials beside the run, and its proofs are limited in CPU
+time. A bench case for this mutant is not yet in.
+
+ECO change (commit 51162ab). Panel data ports that lead ``pnl_clk`` by more
+than 0.74 ns at the slow corner get a weaker pad driver or clock buffers
+ahead of their register, never later than the latest port, so the panel's
+setup slack stays as it was. Clock leaves whose registers all sit ahead of
+the spread floor are delayed like the gated branches (none needed in f10
+or f11). Trial t7, the new ECO on a copy of f10's routed chip at eight
+threads, changed 12 ports in the first round and one in the second.
+
+Run f11, commit 51162ab, started 10:53; up to the routed database it
+repeats f10::
+
+   SIGNOFF PASS motion_est: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS joplin_fsc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f10
+     - f11
+   * - Panel skew slow, earliest and latest (ns, limit 0.8)
+     - -0.837, +0.024
+     - -0.731, +0.010
+   * - Panel skew fast, earliest and latest (ns)
+     - -0.598, +0.256
+     - -0.571, +0.251
+   * - Spread slow and fast (design targets 0.54, 0.78)
+     - 0.861, 0.854
+     - 0.741, 0.823
+   * - Chip setup and hold slack, sign-off (ns)
+     - +0.158, +0.072
+     - +0.172, +0.072
+   * - Chip workload power (mW)
+     - 53.67
+     - 53.75
+   * - Chip cell area (um2)
+     - 765,920
+     - 766,220
+
+Own checks on f11: panel skew, clock report, flat timing in all six
+sessions, utilization (52.1% and 51.1%), four-state, scan shift (2887 2996
+2833 2831), bonding, keep-out and clock gating (75.1% and 81.2%) pass. The
+process-order antenna check fails at the chip with 12 markers in 6 rules,
+the item in ``signoff/pending``.
+
+Not done: the release runs (``signoff run --release`` at each level) on
+f11's databases, ``make handoff`` on them, and the layout picture of f11.
+The README's table still gives f7's figures where this record gives none.
+
+Trial t8 put a setup margin of 0.3 ns into global-route repair (for f8's
+flat-timing miss). At global route it raised the chip's internal setup
+slack from -0.014 to +0.328 ns for 35 resized cells and 48 buffers; it was
+stopped before routing and is not in the flow, since f10 and f11 pass flat
+timing without it.

@@ -12,31 +12,32 @@ chip runs on one 87.5 MHz core clock on IHP SG13G2, with 95 pads for a
 
 ![Routed chip, run f7](runs/joplin_fsc_final.png)
 
-The picture is the routed chip of run f7, the release run (commit 60e42a9):
-the eight frame macros in the west half with their two channels, the
-partition in the south-east, the keep-out for the process monitor in the
-north-east corner, and the pad ring.
+The picture is the routed chip of run f7 (commit 60e42a9): the eight frame
+macros in the west half with their two channels, the partition in the
+south-east, the keep-out for the process monitor in the north-east corner,
+and the pad ring.
 
-## Release 1.0
+## Sign-off status
 
-Release 1.0 is commit 60e42a9, with the sign-off figures that its run
-recorded in commit b16dc6f. From a fresh clone with an empty build folder,
-one `make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"` (run f7) gave:
+Release 1.0 is not yet declared: its release runs have not been made. The
+latest clean run is f11, at commit 51162ab, from a fresh clone with an
+empty build folder, one `make signoff THREADS=8 SIGNOFF_ARGS="-j 6
+--record"`:
 
     SIGNOFF PASS motion_est: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS joplin_fsc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-and the release runs that followed in the same clone, `signoff run
-signoff/motion_est.toml --release` and `signoff run signoff/joplin_fsc.toml
---release`, gave:
+Every own check passed on f11's databases except the process-order antenna
+check at the chip (below). Chip setup +0.172 ns and hold +0.072 ns in the
+worst mode and corner, workload power 53.75 mW, panel skew -0.731 ns slow
+and -0.571 ns fast (record `runs/f11_signoff.rst`). The release runs of f7
+were lost with their machine, and the results do not repeat across
+machines, so the figures in the table below that name f7 are those of an
+earlier layout. Still to do: `signoff run --release` at both levels after a
+clean `make signoff`, `make handoff` from that run, and the table and
+picture from it.
 
-RELEASE_VERDICTS
-
-Both levels are signed off at the release commit: setup +0.167 ns and hold
-+0.066 ns in the chip's worst mode and corner, DRC (with density) and LVS
-clean at both levels. The f7 databases are the hand-off (`make handoff`).
-
-Closed with this release: the clock gates over every register bank with a
+Closed by the runs so far: the clock gates over every register bank with a
 load enable (75.1% of the chip's flops, 81.2% of the partition's), the pad
 ring matched to the package's 25 leads a side with a checked bonding
 diagram, the chip's register spread on `clk` within 0.8 ns at both corners
