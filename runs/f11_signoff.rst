@@ -24,7 +24,18 @@ mutated bench, it passes every bench run, so no run restarts a search
 after a flush in its row phase. In f7 and f8 the same RTL and bench passed
 the mutation check at 26 of 30; f10's mutation check ran on a machine
 loaded with two trials beside the run, and its proofs are limited in CPU
-time. A bench case for this mutant is not yet in.
+time. Reading the RTL shows that it changes no output for any input:
+``line`` is left non-zero only by a flush in the row phase, every flush
+clears ``prev_valid``, and the only search that can then start at the
+wrong line is row 0 of the next frame, whose vectors are forced to zero.
+The early end of that search falls thousands of cycles before the next
+job. The interface section of the specification defines those zero
+vectors, and the bench already checks them. No bench case can catch this
+mutant. The sign-off proof starts from zeros and has about a minute, which
+is too short for a proof that needs several frames of control history.
+Which of the other four survivors (``drop_count`` saturation, ``bist_en``
+in ``wr_ready``, ``load_abort`` in the span scheduler, ``est_bist_running``)
+a new case could catch has not been checked.
 
 ECO change (commit 51162ab). Panel data ports that lead ``pnl_clk`` by more
 than 0.74 ns at the slow corner get a weaker pad driver or clock buffers
