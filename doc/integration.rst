@@ -408,8 +408,8 @@ the core's.
 The 3% static IR-drop limit is shared between the levels because their drops
 add. The top is held to 2.0%, from the core supply pads to every top cell and
 to the partition's pins, and the partition to 1.0% from its own pins. In run
-f7 sign-off measured 0.40% at the top and 0.042% in the partition on the
-workload's power (56.95 mW and 10.74 mW).
+f11 sign-off measured 0.36% at the top and 0.042% in the partition on the
+workload's power (53.75 mW and 10.74 mW).
 
 The grid's TopMetal1 and TopMetal2 straps are 4.0 um wide at a pitch of
 75.6 um for each net, and the core ring is 10 um wide on both layers. Every
@@ -496,11 +496,11 @@ swaps the scan inputs of two flops in different chains and shows that the
 check fails. ``SCAN_STAGE`` selects the netlists (``5_place`` by default,
 ``final`` for sign-off).
 
-The chain lengths below are those of run f7 (``reports/scan_chains.txt`` of
+The chain lengths below are those of run f11 (``reports/scan_chains.txt`` of
 the chip) with the shift lengths of its scan shift simulation. With the
 clock gates, every gated bank is a clock segment of its own, so the chains
-hold more lockup latches (30, 74, 89 and 108) and the stitcher balances them
-within 4.1% rather than to the flop. Chain 3 holds the ``pnl_clk`` divider,
+hold more lockup latches (32, 75, 89 and 104) and the stitcher balances them
+within 5.5% rather than to the flop. Chain 3 holds the ``pnl_clk`` divider,
 whose falling-edge flop adds no shift cycle.
 
 .. list-table::
@@ -519,21 +519,21 @@ whose falling-edge flop adds no shift cycle.
      - 2,887
    * - 1
      - 1,195
-     - 1,769
-     - 2,964
-     - 2,964
+     - 1,801
+     - 2,996
+     - 2,996
    * - 2
      - 1,195
-     - 1,660
-     - 2,855
-     - 2,855
+     - 1,638
+     - 2,833
+     - 2,833
    * - 3
      - 1,195
-     - 1,647
-     - 2,842
-     - 2,841
+     - 1,637
+     - 2,832
+     - 2,831
 
-One load therefore takes 2,964 cycles, 118.6 us at 25 MHz. Each chain
+One load therefore takes 2,996 cycles, 119.8 us at 25 MHz. Each chain
 starts with its partition segment, then runs through the top's segments in
 the order of ``reports/scan_chains.txt``, with a lockup latch wherever the
 clock net changes between rising-edge segments.
@@ -578,39 +578,39 @@ off.
      - ``LEVEL.gds``
      - ``flow/scripts/gds.py`` with ``fill.py``, and at the chip
        ``sealring.sh``
-     - run f7
+     - f11 release run
    * - ``LEVEL/LEVEL.lef``
      - ``LEVEL.abstract``, slow session
      - ``flow/scripts/abstract.tcl``
-     - run f7
+     - f11 release run
    * - ``LEVEL/LEVEL_CORNER.lib``
      - ``LEVEL.abstract``, one session a corner
      - ``flow/scripts/abstract.tcl``
-     - run f7
+     - f11 release run
    * - ``LEVEL/LEVEL.v``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl``
-     - run f7
+     - f11 release run
    * - ``LEVEL/LEVEL_CORNER.spef``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl`` with ``extract.tcl``
-     - run f7
+     - f11 release run
    * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
      - ``handoff``, one session a mode
      - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
-     - run f7
+     - f11 release run
    * - ``keepout/joplin_fsc_keepout.lef``, ``joplin_fsc_keepout.txt``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_abstract.tcl``
-     - run f7
+     - f11 release run
    * - ``keepout/joplin_fsc_keepout_clip.gds``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_clip.py``
-     - run f7
+     - f11 release run
    * - ``keepout/joplin_fsc_keepout.png``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_picture.py``
-     - run f7
+     - f11 release run
 
 The chip's GDS holds the partition merged, the pad ring, seal ring and fill.
 The partition's GDS holds its own fill up to TopMetal1 and leaves TopMetal2

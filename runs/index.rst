@@ -337,7 +337,7 @@ measured before routing.
    * - f7
      - 60e42a9
      - motion_est
-     - clean ``make signoff``, SIGNOFF PASS; release run
+     - clean ``make signoff``, SIGNOFF PASS; its release runs were lost with the machine
      - +1.589 (slow)
      - 0.000
      - +0.055
@@ -348,7 +348,7 @@ measured before routing.
    * - f7
      - 60e42a9
      - joplin_fsc
-     - clean ``make signoff``, SIGNOFF PASS; release run
+     - clean ``make signoff``, SIGNOFF PASS; its release runs were lost with the machine
      - +0.167 (slow)
      - 0.000
      - +0.066
@@ -357,6 +357,73 @@ measured before routing.
      - 773,368
      - `Release run <f7_release.rst>`_
 
-``signoff.csv`` holds the main figures of run f7 for both levels, as
-``signoff run --record`` wrote them (commit b16dc6f); the release runs
+   * - f8
+     - 28945e2
+     - motion_est
+     - clean ``make signoff`` on a replaced machine, SIGNOFF PASS
+     - +1.591 (slow)
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - 456,035
+     - `The f7 flow on a replaced machine <f8_new_machine.rst>`_
+   * - f8
+     - 28945e2
+     - joplin_fsc
+     - clean ``make signoff``, SIGNOFF FAIL (electrical: SRAM input slew 0.7192 ns)
+     - +0.071 (slow)
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 774,756
+     - `The f7 flow on a replaced machine <f8_new_machine.rst>`_
+   * - f10
+     - 75466a8
+     - motion_est
+     - clean ``make signoff``, SIGNOFF PASS
+     - +1.579 (slow)
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - 456,078
+     - `Panel port ECO, SIGNOFF PASS at both levels <f11_signoff.rst>`_
+   * - f10
+     - 75466a8
+     - joplin_fsc
+     - clean ``make signoff``, SIGNOFF FAIL (mutants 25 of 30); panel skew -0.837 ns slow
+     - +0.158 (slow)
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 765,920
+     - `Panel port ECO, SIGNOFF PASS at both levels <f11_signoff.rst>`_
+   * - f11
+     - 51162ab
+     - motion_est
+     - clean ``make signoff``, SIGNOFF PASS
+     - +1.579 (slow)
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - 456,078
+     - `Panel port ECO, SIGNOFF PASS at both levels <f11_signoff.rst>`_
+   * - f11
+     - 51162ab
+     - joplin_fsc
+     - clean ``make signoff``, SIGNOFF PASS; panel skew -0.731 ns slow
+     - +0.172 (slow)
+     - 0.000
+     - +0.072
+     - 0
+     - 0 (density included); LVS clean
+     - 766,216
+     - `Panel port ECO, SIGNOFF PASS at both levels <f11_signoff.rst>`_
+
+``signoff.csv`` holds the main figures of run f11 for both levels, as
+``signoff run --record`` wrote them (commit c1e9f80); the release runs
 compare against them.

@@ -56,7 +56,7 @@ collect() {
 }
 
 rm -f build/ci/*.status
-background signoff_chip signoff run signoff/joplin_fsc.toml --only ${CI_CHIP_CHECKS:-lock,design,bench,coverage,mutants} -j ${CI_SIGNOFF_CORES:-6} --out build/ci/signoff_joplin_fsc
+background signoff_chip signoff run signoff/joplin_fsc.toml --only ${CI_CHIP_CHECKS:-lock,design,bench,coverage} -j ${CI_SIGNOFF_CORES:-6} --out build/ci/signoff_joplin_fsc
 chip_job=$!
 background signoff_partition signoff run signoff/motion_est.toml --only lock,design --out build/ci/signoff_motion_est
 partition_job=$!
@@ -73,6 +73,11 @@ step bonding make bonding
 step bonding_selftest make bonding-selftest
 collect signoff_chip $chip_job
 collect signoff_partition $partition_job
+
+# The chip's mutants run last, on a machine that the flow no longer loads,
+# because a mutant whose equivalence proof runs out of time counts as a
+# survivor.
+step mutants_chip signoff run signoff/joplin_fsc.toml --only mutants -j ${CI_MUTANT_CORES:-8} --out build/ci/mutants_joplin_fsc
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"

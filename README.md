@@ -115,21 +115,27 @@ is copied into the repository.
     make ci
 
 This runs, and counts, the CI steps of `scripts/ci.sh`: `signoff run --only
-lock,design,bench,coverage,mutants` on the chip and `--only lock,design` on
-the partition, both beside the flow, the flow through placement of both
-levels (`make ci-flow`, with the chip placed on views of the partition's
-clock tree), `signoff run --early` on each placed level, the floorplan and
-scan check (`make check-floorplan`), the four-state check (`make
-four-state`), the scan shift simulation (`make scan-shift`) and the bonding
-check (`make bonding`), each of the last four with its self-test on a broken
-input. It ends with a line `ci: N passed, N failed`. The chip's RTL checks
-are the longest step: with every register bank behind a clock gate, the
-bench runs about three times slower than before (the workload run 4.7 s
-against 1.6 s). Running them beside the flow keeps the whole CI near that
-step's time. The CI run recorded for commit 70394e5 (a clean checkout,
-empty HOME) passed in 1,220 s (20.3 minutes, against the aim of 20); from a clean clone at fe3c4fd on a machine busy with the f6 build
-it took 31 minutes. The commits since then change the ECO stage, the clock
-report and documents, none of which CI runs.
+lock,design,bench,coverage` on the chip and `--only lock,design` on the
+partition, both beside the flow, the flow through placement of both levels
+(`make ci-flow`, with the chip placed on views of the partition's clock
+tree), `signoff run --early` on each placed level, the floorplan and scan
+check (`make check-floorplan`), the four-state check (`make four-state`),
+the scan shift simulation (`make scan-shift`) and the bonding check (`make
+bonding`), each of the last four with its self-test on a broken input, and
+last `signoff run --only mutants` on the chip. It ends with a line `ci: N
+passed, N failed`.
+
+The chip's mutants run after the flow because their equivalence proofs are
+limited in time: a proof that runs out counts its mutant as a survivor.
+Four of the 30 mutants drawn over all modules survive every bench run (a
+16-bit counter's saturation, and three that change no output that a bench
+can reach), and a fifth is caught only by its proof, so the check passes at
+exactly its bar of 26 when that proof finishes. A CI run that checked the
+mutants beside the flow on a busy machine failed at 25 of 30. The bench,
+with every register bank behind a clock gate, runs about three times slower
+than before (the workload run 4.7 s against 1.6 s). The CI run recorded for
+commit 70394e5 (a clean checkout, empty HOME) passed in 1,220 s (20.3
+minutes, against the aim of 20).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
 partition and then the chip, and then the project's own checks on the final
