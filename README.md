@@ -131,7 +131,8 @@ Four of the 30 mutants drawn over all modules survive every bench run (a
 16-bit counter's saturation, and three that change no output that a bench
 can reach), and a fifth is caught only by its proof, so the check passes at
 exactly its bar of 26 when that proof finishes. A CI run that checked the
-mutants beside the flow on a busy machine failed at 25 of 30. The bench,
+mutants beside the flow failed one of the check's two items, as run f10 did
+at 25 of 30 on a machine loaded with trials beside it. The bench,
 with every register bank behind a clock gate, runs about three times slower
 than before (the workload run 4.7 s against 1.6 s). The CI run recorded for
 commit 70394e5 (a clean checkout, empty HOME) passed in 1,220 s (20.3
