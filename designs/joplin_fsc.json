@@ -78,7 +78,8 @@
       "+test=r8",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=drops"
     ],
     "timescale": "1ns/1ps"
   },

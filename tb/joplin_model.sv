@@ -407,6 +407,10 @@ package joplin_model;
     bit synced;
     bit median_en;
     int aborts;
+    // DROP_COUNT from early ends alone, saturating at 0xFFFF; frames refused at their first pixel are not in it
+    bit [15:0] drop_count;
+    bit light;
+    video_frame sketch;
 
     function new();
       current = null;
@@ -414,6 +418,9 @@ package joplin_model;
       synced = 0;
       median_en = 1;
       aborts = 0;
+      drop_count = 0;
+      light = 0;
+      sketch = null;
     endfunction
 
     // rst_n: no count, no frame in progress, projections invalid
@@ -425,6 +432,18 @@ package joplin_model;
       previous = null;
       synced = 0;
       median_en = 1;
+      drop_count = 0;
+    endfunction
+
+    // Light framing keeps no frame: every frame reuses one sketch, and step() reports no frame to the
+    // buffer model. It suits runs whose frames never complete.
+    function void go_light();
+      light = 1;
+      if (sketch == null) sketch = new(-1);
+    endfunction
+
+    function void clear_drops();
+      drop_count = 0;
     endfunction
 
     function int current_count();
@@ -455,6 +474,7 @@ package joplin_model;
         f = current;
         f.ended_early = 1;
         aborts++;
+        if (drop_count != 16'hFFFF) drop_count++;
         previous = null;
         current = null;
       end
@@ -483,9 +503,16 @@ package joplin_model;
       if (vs_rise) begin
         ended = end_early();
         if (ended != null) events |= 4;
-        index = frames.size();
-        current = new(index);
-        frames.push_back(current);
+        if (light) begin
+          current = sketch;
+          current.count = 0;
+          current.full = 0;
+          current.ended_early = 0;
+        end else begin
+          index = frames.size();
+          current = new(index);
+          frames.push_back(current);
+        end
         synced = 1;
       end
       if (hs_rise && in_progress() && (current.count % IMG_W) != 0) begin
@@ -509,6 +536,11 @@ package joplin_model;
           current = null;
           events |= 2;
         end
+      end
+      if (light) begin
+        started = null;
+        ended = null;
+        completed = null;
       end
       return events;
     endfunction

@@ -325,6 +325,13 @@ module joplin_tb;
             end
           end
         end
+        4: begin
+          // one-pixel frames, each ended by the next vid_vs edge, and a last edge without a pixel
+          if (plan_p % 2 == 1) vset(1'b0, 1'b0, 1'b0, 16'h0000);
+          else vset(1'b1, 1'b0, plan_count > 2, 16'(plan_p));
+          plan_p++;
+          plan_count--;
+        end
         default: begin
           vset(1'b0, 1'b0, 1'b0, 16'h0000);
           if (plan_count > 0) plan_count--;
@@ -342,6 +349,15 @@ module joplin_tb;
     plan_phase = 2;
     plan_count = n;
     plan_y = 0;
+    plan_active = 1'b1;
+    @(plan_done);
+  endtask
+
+  // frames of one pixel at two vid_pclk cycles each; every one of them ends early
+  task automatic send_drops(int frames);
+    plan_count = 2 * frames + 2;
+    plan_p = 0;
+    plan_phase = 4;
     plan_active = 1'b1;
     @(plan_done);
   endtask
@@ -443,6 +459,7 @@ module joplin_tb;
       A_TICK_LEN: tick_len = data;
       A_REPEAT_WAIT: repeat_wait = data;
       A_VID_TIMEOUT: vid_timeout = data;
+      A_DROP_COUNT: framer.clear_drops();
       A_BIST_CTRL: begin
         if (data[0] && !bist_active) begin
           bist_active = 1'b1;
@@ -1503,6 +1520,54 @@ module joplin_tb;
     end
   endtask
 
+  // DROP_COUNT saturation
+  // Every frame is accepted into an empty buffer and ends early, so early ends are all the drops. The pixel
+  // clock runs at its 25 MHz limit, and a drop takes two of its cycles.
+  bit drops_quiet = 1'b0;
+
+  always @(posedge clk) begin
+    if (drops_quiet && {pnl_valid, pnl_row, pnl_plane, pnl_show, led_en, irq} !== '0)
+      fail($sformatf("panel or irq active with no complete frame: valid %b row %b plane %b show %b led %b irq %b",
+                     pnl_valid, pnl_row, pnl_plane, pnl_show, led_en, irq));
+  end
+
+  task automatic expect_drops(int frames, int count, string what);
+    send_drops(frames);
+    video_idle(8);
+    if (framer.drop_count != 16'(count))
+      fail($sformatf("%s: model counts 0x%04h drops, expected 0x%04h", what, framer.drop_count, 16'(count)));
+    expect_reg(A_DROP_COUNT, framer.drop_count, what);
+    expect_reg(A_IRQ_STATUS, 1 << IRQ_DROP, {what, ": IRQ_STATUS"});
+    expect_reg(A_STATUS, 0, {what, ": STATUS"}, 16'h00FF);
+  endtask
+
+  task automatic run_drops();
+    pclk_half_ns = 20.0;
+    framer.go_light();
+    // irq rises on any status bit but DROP
+    reg_write(A_IRQ_ENABLE, 16'h000F & ~(16'h0001 << IRQ_DROP));
+    expect_reg(A_DROP_COUNT, 0, "DROP_COUNT after rst_n");
+    drops_quiet = 1'b1;
+
+    // A lone vid_vs edge goes first, because the chip discards a pixel that comes with the first vid_vs edge
+    // after rst_n, where the model takes it into the frame. Later edges find the framing armed.
+    send_drops(0);
+
+    expect_drops(65534, 16'hFFFE, "DROP_COUNT one short of saturation");
+    expect_drops(1, 16'hFFFF, "DROP_COUNT at saturation");
+    expect_drops(3, 16'hFFFF, "DROP_COUNT held at saturation");
+
+    // any write clears
+    reg_write(A_DROP_COUNT, 16'h5A5A);
+    if (framer.drop_count != 0) fail("model: DROP_COUNT not cleared by a write");
+    expect_reg(A_DROP_COUNT, 0, "DROP_COUNT after write clear");
+    expect_drops(1, 1, "DROP_COUNT after a clear and one drop");
+
+    expect_reg(A_FRAME_COUNT, 0, "FRAME_COUNT after one-pixel frames");
+    drops_quiet = 1'b0;
+    note($sformatf("%0d frames ended early; DROP_COUNT 0xFFFE, 0xFFFF, 0xFFFF, then 0 and 1 after a clear", framer.aborts));
+  endtask
+
   // random start state, then every reset together
   task automatic run_random();
     int r;
@@ -1593,6 +1658,7 @@ module joplin_tb;
       "resets": run_resets();
       "random": run_random();
       "vectors": run_vectors();
+      "drops": run_drops();
       "model": model_selftest();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
