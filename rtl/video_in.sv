@@ -179,9 +179,9 @@ module video_in
   logic        busy_last;
 
   // The frame ends at the first of these, in this order: timeout or bist
-  // start, vid_vs edge, vid_hs edge, pixel. An abort and a pixel never leave
-  // in one cycle, so an entry that aborts keeps its later flags for the next
-  // cycle.
+  // start, vid_vs edge, vid_hs edge, pixel. A vid_vs edge or an abort and a
+  // pixel never leave in one cycle, so such an entry keeps its pixel for the
+  // next cycle, when the edge has armed the framing and cleared the count.
   logic        timeout;
   logic        bist_rise;
   logic        stop_now;
@@ -234,7 +234,7 @@ module video_in
         end
       end
 
-      if (entry_de & ~vs_abort & ~hs_abort) begin
+      if (entry_de & ~entry_vs & ~hs_abort) begin
         keep_de = 1'b0;
         if (armed) begin
           take_pixel = 1'b1;
