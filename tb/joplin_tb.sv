@@ -276,6 +276,7 @@ module joplin_tb;
   int     plan_stop_line = -1;
   int     plan_stop_x = 0;
   int     plan_stop_mode = STOP_NONE;
+  bit     plan_vs_pixel = 1'b0;
   int     plan_y = 0;
   int     plan_p = 0;
   int     plan_count = 0;
@@ -291,6 +292,13 @@ module joplin_tb;
   always @(negedge vid_pclk) begin
     int x;
     if (plan_active) begin
+      // vs on pixel 0
+      if (plan_phase == 0 && plan_vs_pixel) begin
+        plan_phase = 1;
+        plan_y = 0;
+        plan_p = 0;
+      end
+
       case (plan_phase)
         0: begin
           vset(1'b1, 1'b0, 1'b0, 16'h0000);
@@ -313,7 +321,8 @@ module joplin_tb;
               plan_phase = 3;
               plan_count = (plan_stop_mode == STOP_HS || plan_stop_mode == STOP_IDLE) ? 4 : 0;
             end else begin
-              vset(1'b0, plan_hblank == 0 && x == 0, 1'b1, scene_pixel(plan_kind, x, plan_y, plan_k));
+              vset(plan_vs_pixel && plan_y == 0 && x == 0, plan_hblank == 0 && x == 0, 1'b1,
+                   scene_pixel(plan_kind, x, plan_y, plan_k));
             end
           end
           if (plan_phase == 1) begin
@@ -363,15 +372,16 @@ module joplin_tb;
   endtask
 
   // one frame: vs, then 128 lines of hs, blanking and 256 pixels, then vblank idle cycles;
-  // stops early at (stop_line, stop_x) if asked
+  // stops early at (stop_line, stop_x) if asked; with vs_pixel, vs comes with pixel 0 instead
   task automatic send_frame(int kind, int k, int vblank, int hblank = 2, int stop_line = -1, int stop_x = 0,
-                            int stop_mode = STOP_NONE, int stop_cycles = 0);
+                            int stop_mode = STOP_NONE, int stop_cycles = 0, bit vs_pixel = 1'b0);
     plan_kind = kind;
     plan_k = k;
     plan_hblank = hblank;
     plan_stop_line = stop_line;
     plan_stop_x = stop_x;
     plan_stop_mode = stop_mode;
+    plan_vs_pixel = vs_pixel;
     plan_count = (vblank < 1) ? 1 : vblank;
     plan_phase = 0;
     plan_active = 1'b1;
@@ -383,6 +393,15 @@ module joplin_tb;
       pclk_run = 1'b1;
       video_idle(4);
     end
+  endtask
+
+  // a full frame whose first pixel comes on the vid_vs edge
+  task automatic send_frame_vs_pixel(int kind, int k, int vblank, int hblank = 2);
+    int index;
+    index = framer.frames.size();
+    send_frame(kind, k, vblank, hblank, -1, 0, STOP_NONE, 0, 1'b1);
+    if (!framer.frames[index].full || framer.frames[index].pixel[0][0] != scene_pixel(kind, 0, 0, k))
+      fail($sformatf("bench: frame %0d does not start with the pixel on its vid_vs edge", index));
   endtask
 
   // framing model at the pins
@@ -1153,9 +1172,9 @@ module joplin_tb;
     expect_reg(A_DROP_COUNT, 1, "DROP_COUNT after timeout");
     expect_reg(A_STATUS, 0, "STATUS after timeout");
     reg_write(A_IRQ_STATUS, 16'h0002);
-    // next frame is taken and shown
+    // next frame, with pixel 0 on its vid_vs edge, is taken and shown
     fork
-      send_frame(SCENE_WORK, 1, 1);
+      send_frame_vs_pixel(SCENE_WORK, 1, 1);
       begin
         while (framer.pixels_of(1) < 30 * 256) poll();
         expect_reg(A_STATUS, 16'h0001, "STATUS while a frame arrives", 16'h001F);
@@ -1333,10 +1352,12 @@ module joplin_tb;
   endtask
 
   // per-block motion with the median filter on, then off; a long repeat wait starts each display with its frame
+  // Frames 0, 1 and 4 bring pixel 0 on their vid_vs edge, frame 4 its vid_hs edge too: after rst_n, after a complete
+  // frame and after a line sync in mid-line, where the framing is not armed.
   task automatic run_vectors();
     setup_display(100, 50, 100, 2000, 4);
-    send_frame(SCENE_BLOCKS, 0, 200);
-    send_frame(SCENE_BLOCKS, 1, 200);
+    send_frame_vs_pixel(SCENE_BLOCKS, 0, 200);
+    send_frame_vs_pixel(SCENE_BLOCKS, 1, 200);
     expect_block_vectors(1, 1'b1, "median on");
 
     // the next frame goes in once frame 1 is on display, so that no buffer is filling or complete
@@ -1354,15 +1375,18 @@ module joplin_tb;
     send_frame(SCENE_BLOCKS, 2, 200);
     expect_block_vectors(2, 1'b0, "median off");
     wait_shown(2, 300000, "block motion without median");
+    expect_reg(A_FRAME_COUNT, 3, "FRAME_COUNT after three full frames");
+    expect_reg(A_DROP_COUNT, 0, "DROP_COUNT after three full frames");
 
     // a frame that ends three pixels short gives no vectors and no vector-done, so the next one is shown unmoved
     send_frame(SCENE_BLOCKS, 3, 0, 2, IMG_H - 1, IMG_W - 3, STOP_HS);
     if (!framer.frames[3].ended_early) fail("bench: frame cut in its last line not ended");
-    send_frame(SCENE_BLOCKS, 4, 200);
+    send_frame_vs_pixel(SCENE_BLOCKS, 4, 200, 0);
     wait_shown(4, 300000, "frame after one cut in its last line");
     expect_zero_vectors(4, "frame after one cut in its last line");
     expect_would_move(3, 2, "frame cut in its last line");
     expect_reg(A_DROP_COUNT, 1, "DROP_COUNT after a frame cut in its last line");
+    expect_reg(A_FRAME_COUNT, 4, "FRAME_COUNT after a frame cut in its last line");
     wait_display_idle(200000);
     for (int k = 0; k < 5; k++)
       if (k != 3 && framer.frames[k].shown_count == 0) fail($sformatf("vectors: frame %0d never shown", k));
@@ -1548,10 +1572,6 @@ module joplin_tb;
     reg_write(A_IRQ_ENABLE, 16'h000F & ~(16'h0001 << IRQ_DROP));
     expect_reg(A_DROP_COUNT, 0, "DROP_COUNT after rst_n");
     drops_quiet = 1'b1;
-
-    // A lone vid_vs edge goes first, because the chip discards a pixel that comes with the first vid_vs edge
-    // after rst_n, where the model takes it into the frame. Later edges find the framing armed.
-    send_drops(0);
 
     expect_drops(65534, 16'hFFFE, "DROP_COUNT one short of saturation");
     expect_drops(1, 16'hFFFF, "DROP_COUNT at saturation");
