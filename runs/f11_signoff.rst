@@ -82,9 +82,59 @@ sessions, utilization (52.1% and 51.1%), four-state, scan shift (2887 2996
 process-order antenna check fails at the chip with 12 markers in 6 rules,
 the item in ``signoff/pending``.
 
-Not done: the release runs (``signoff run --release`` at each level) on
-f11's databases, ``make handoff`` on them, and the layout picture of f11.
-The README's table still gives f7's figures where this record gives none.
+Release runs on f11
+===================
+
+In f11's clone, on its databases, ``signoff run signoff/motion_est.toml
+--release -j 6`` and ``signoff run signoff/joplin_fsc.toml --release -j 6``
+ran side by side from 15:31, with bench simulations of new test cases and,
+from 16:29, the flow of run f12 on the same machine::
+
+   SIGNOFF PASS motion_est: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL joplin_fsc (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Every other check of the chip passed at the release bars, the record check
+among them (17 of 17 figures against ``signoff.csv``). The five survivors
+of the draw over all modules are f11's four and mutant 10 (``bist_en`` in
+``wr_ready``), which f11's own sign-off run had proved equivalent. Its proof
+did not finish on the loaded machine, as in run f10, so the check passes
+only when that proof does. The chip is not released from f11.
+
+The cure is a better bench, not a quieter machine. Survivor 9, the
+saturation of the 16-bit ``DROP_COUNT``, is reachable: a new bench run
+(``drops``) sends 65,539 one-pixel frames, each ended early by the next
+``vid_vs`` edge, and reads the register at 0xFFFE, 0xFFFF, 0xFFFF, 0 after a
+clear and 1. On a copy of the RTL with the mutation it fails::
+
+   BENCH FAIL DROP_COUNT held at saturation: register 0x03 read 0x0002, expected 0xffff
+
+The other three (16, 20, 29) were read against the RTL and change no output
+that a bench can reach: mutant 16 lets one scheduler slot through on the
+first cycle of a BIST run, whose reads the memory test owns and whose words
+the cleared later stages drop; mutant 20 ends the estimator's BIST tracking
+early, which the top memory test (20,480 cycles against the estimator's
+5,120) always covers; mutant 29 is traced above.
+
+Writing the ``drops`` run found an RTL fault. A pixel that came on the same
+``vid_pclk`` edge as a ``vid_vs`` edge was lost whenever the framing was not
+armed (after reset, after a complete frame, after a line-sync early end or
+a timeout); the interface specification makes it pixel 0 of the new frame.
+Commit 0c624b0 keeps such a pixel for the next cycle, and the bench now
+sends pixel 0 on the ``vid_vs`` edge after reset, after a complete frame and
+after a line sync in mid-line (run ``vectors``) and after a timeout (run
+``r3``). With the old ``video_in`` the new checks fail::
+
+   vectors: BENCH FAIL panel word matches no allowed frame: [frame 0: plane 15 ... row 0 word 0: got 83f793ed, expected 3f7bb64a]
+   r3:      BENCH FAIL STATUS while a frame arrives: register 0x02 read 0x0000, expected 0x0001
+   drops:   BENCH FAIL DROP_COUNT one short of saturation: register 0x03 read 0xfffd, expected 0xfffe
+
+Only the first failure of each run was seen, so the cases after a complete
+frame and after a line sync were not shown failing on their own, and why
+``r3`` fails at STATUS rather than at its frame count was not traced.
+
+``make handoff`` was not run on f11, since the chip is not released from
+it; the layout pictures in ``runs/`` are f11's final DEF.
 
 Trial t8 put a setup margin of 0.3 ns into global-route repair (for f8's
 flat-timing miss). At global route it raised the chip's internal setup
