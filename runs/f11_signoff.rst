@@ -109,8 +109,8 @@ clear and 1. On a copy of the RTL with the mutation it fails::
 
    BENCH FAIL DROP_COUNT held at saturation: register 0x03 read 0x0002, expected 0xffff
 
-The other three (16, 20, 29) were read against the RTL and change no output
-that a bench can reach: mutant 16 lets one scheduler slot through on the
+The other three (16, 20, 29) appear, by reading the RTL only (no proof or
+simulation), to change no output that a bench can reach: mutant 16 lets one scheduler slot through on the
 first cycle of a BIST run, whose reads the memory test owns and whose words
 the cleared later stages drop; mutant 20 ends the estimator's BIST tracking
 early, which the top memory test (20,480 cycles against the estimator's
