@@ -10,38 +10,45 @@ vector of its own block, scaled to the plane's time within the frame. The
 chip runs on one 87.5 MHz core clock on IHP SG13G2, with 95 pads for a
 100-pin LQFP.
 
-![Routed chip, run f7](runs/joplin_fsc_final.png)
+![Routed chip, run f11](runs/joplin_fsc_final.png)
 
-The picture is the routed chip of run f7 (commit 60e42a9): the eight frame
+The picture is the routed chip of run f11 (commit 51162ab): the eight frame
 macros in the west half with their two channels, the partition in the
 south-east, the keep-out for the process monitor in the north-east corner,
 and the pad ring.
 
 ## Sign-off status
 
-Release 1.0 is not yet declared: its release runs have not been made. The
-latest clean run is f11, at commit 51162ab, from a fresh clone with an
-empty build folder, one `make signoff THREADS=8 SIGNOFF_ARGS="-j 6
---record"`:
+Release 1.0 is not declared. The latest clean run is f11, at commit
+51162ab, from a fresh clone with an empty build folder, one `make signoff
+THREADS=8 SIGNOFF_ARGS="-j 6 --record"`:
 
     SIGNOFF PASS motion_est: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS joplin_fsc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+Its release runs (`signoff run --release` at each level, on f11's
+databases) gave:
+
+    SIGNOFF PASS motion_est: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL joplin_fsc (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+The chip's mutation check caught 25 of the 30 mutants drawn over all
+modules against a bar of 26: f11's own sign-off had proved one survivor
+equivalent, and that proof did not finish on a loaded machine. A new bench
+run now catches the saturation of `DROP_COUNT`, one of the survivors, and
+writing it found an RTL fault in the video input (a pixel on the same edge
+as `vid_vs` was lost when the framing was not armed), fixed at commit
+0c624b0 with bench cases of its own. Run f12 rebuilds the chip from that
+commit. Record: `runs/f11_signoff.rst`.
+
 Every own check passed on f11's databases except the process-order antenna
-check at the chip (below). Chip setup +0.172 ns and hold +0.072 ns in the
-worst mode and corner, workload power 53.75 mW, panel skew -0.731 ns slow
-and -0.571 ns fast (record `runs/f11_signoff.rst`). The release runs of f7
-were lost with their machine, and the results do not repeat across
-machines, so the figures in the table below that name f7 are those of an
-earlier layout. Still to do: `signoff run --release` at both levels after a
-clean `make signoff`, `make handoff` from that run, and the table and
-picture from it.
+check at the chip (below).
 
 Closed by the runs so far: the clock gates over every register bank with a
 load enable (75.1% of the chip's flops, 81.2% of the partition's), the pad
 ring matched to the package's 25 leads a side with a checked bonding
 diagram, the chip's register spread on `clk` within 0.8 ns at both corners
-(0.796 ns slow, 0.353 ns fast, with the panel branch judged as a skew group
+(0.739 ns slow, 0.336 ns fast, with the panel branch judged as a skew group
 of its own), the panel data-to-clock skew within 0.8 ns at both corners,
 the keep-out abstract with its check, and the views and documents of the
 hand-off.
@@ -50,56 +57,59 @@ Open, each in `signoff/pending` or below with its figure and cause:
 
 - Antennas in process order (the project's own check, stricter than the
   kit's deck that sign-off runs and passes): one gate inside frame macro 3,
-  under its `A_BIST_ADDR[3]` pin, at a ratio of 201.6 against 200. By the
-  deck's and the router's readings, the macro's own Metal2 brings that gate
-  to about 199.4 before any wire of the chip's; its LEF joins the gate only
-  at Metal3, so the router never checks Metal2 there, and no diode can stand
-  within the macros' 20 um halo to join it on Metal2. Not fixed; a narrower
-  halo on the pin edge would be the fix.
+  45 um below its `A_BIST_ADDR[3]` pin, at a ratio of 209.4 against 200
+  through Metal3 (f7: 201.6). The macro's own Metal2 brings that gate near
+  200 before any wire of the chip's; its LEF joins the gate only at Metal3,
+  so the router never checks Metal2 there, and no diode can stand within
+  the macros' 20 um halo to join it on Metal2. Not fixed; a narrower halo
+  on the pin edge would be the fix.
 - The panel skew's design targets for the spread of the skews (0.54 ns
-  slow, 0.78 ns fast) are not met (0.791 and 0.825 ns); the limit of 0.8 ns
+  slow, 0.78 ns fast) are not met (0.741 and 0.823 ns); the limit of 0.8 ns
   on every skew is.
-- The register spread at slow passes by 4 ps: the ungated tree alone spans
-  0.796 ns, and the ECO that balances the gated branches costs 4.9 mW of
-  clock power (8.7 to 13.6 mW).
+- Three of the chip's mutants drawn over all modules survive every bench
+  run and, by reading the RTL, change no output that a bench can reach; a
+  fourth is caught only by its equivalence proof when that proof finishes.
 
-The RTL was frozen at commit 4d41ed4 and changed after it once, to put the
-register banks behind clock gates as the specification's scan and clock
-gating section requires; the outline stayed fixed.
+The RTL was frozen at commit 4d41ed4 and changed after it twice: to put the
+register banks behind clock gates, as the specification's scan and clock
+gating section requires, and to fix the video input's pixel on a `vid_vs`
+edge (commit 0c624b0); the outline stayed fixed.
 
 ## Targets and results
 
+Figures of run f11 (commit 51162ab, `make signoff` and the own checks).
+
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS at both levels | f7, 60e42a9 |
-| Core clock, slow corner with 5% OCV and 0.35 ns uncertainty, chip | 11.428 ns | +0.167 ns slow, +0.252 typical, +0.336 fast in func and bist (sign-off, includes the panel outputs) | f7, 60e42a9 |
-| Core clock, partition, every mode and corner | 11.428 ns | +1.589 ns (sign-off) | f7, 60e42a9 |
-| Hold, every mode and corner | 0 ns | partition +0.055 ns, chip +0.066 ns (sign-off) | f7, 60e42a9 |
-| Panel outputs 4.5 ns setup / 1.0 ns hold against `pnl_clk` | met | met (sign-off slack with the panel ports' budgets) | f7, 60e42a9 |
-| Panel data-to-clock skew at the pads | 0.8 ns | 0.768 ns slow, 0.564 ns fast; spread 0.791 and 0.825 ns against design targets of 0.54 and 0.78 ns (not met) | f7, 60e42a9 |
-| Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f7, 60e42a9 |
-| Register spread on `clk` (clock report) | 0.8 ns | chip 0.796 ns slow, 0.353 ns fast; panel group 0.271 and 0.120 ns; partition met | f7, 60e42a9 |
-| Core utilization (cells + macros over core less keep-out) | 52% | 52.1% chip, 51.1% partition | f7, 60e42a9 |
-| Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um (locked goals pass) | f7, 60e42a9 |
-| Keep-out 350 x 350 um, no cells, no Metal1 to Metal5 | met | met (floorplan check; keep-out check on the abstract and the GDS clip) | f7, 60e42a9 |
-| DRC, LVS, antennas | clean | clean at both levels (sign-off); process-order antenna check: one chip gate at 201.6 (not met) | f7, 60e42a9 |
-| Density, seal ring, fill | met | density rules pass on the chip GDS with seal ring and own fill (sign-off drc) | f7, 60e42a9 |
-| Workload power | reported | chip 56.95 mW (clock 13.61 mW), partition 10.74 mW (clock 4.44 mW) | f7, 60e42a9 |
-| Static IR drop | 2.0% top, 1.0% partition | chip 0.40%, partition 0.042% | f7, 60e42a9 |
-| Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f7, 60e42a9 |
-| Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f7, 60e42a9 |
-| Cells after synthesis (planned 26,493 from RTL freeze with clock gates) | 1.5 times the plan | 15,670 chip and 10,823 partition | f7, 60e42a9 |
-| Flops behind a clock gate | chip 74%, partition 80% (specification) | chip 75.1%, partition 81.2% (final netlists) | f7, 60e42a9 |
-| Pads bonded to the 100-pin LQFP, rules of the pad list | met | longest wire 2.69 mm, widest angle 41.7 degrees, no crossing | f7, 60e42a9 |
-| Scan: four chains balanced within 10% | met | shift lengths 2,887, 2,964, 2,855 and 2,841 bits; shift simulation passes on the final netlists | f7, 60e42a9 |
-| Bench on the RTL | pass | pass at both levels | f7, 60e42a9 |
-| Coverage, lines and branches | 90% | chip 99.7% and 98.6%; partition 98.9% and 99.2% | f7, 60e42a9 |
-| Mutants caught, all modules and control logic | 85% and 70% | chip 86.7% and 85%; partition 86.7% and 70% | f7, 60e42a9 |
-| Gate-level simulation | pass | pass at both levels, synthesized and final netlists | f7, 60e42a9 |
-| No control output unknown after reset (Icarus, synthesized netlists) | pass | pass | f7, 60e42a9 |
+| Sign-off verdict | SIGNOFF PASS | `make signoff`: PASS at both levels; release bars: partition PASS, chip FAIL (mutants 25 of 30) | f11, 51162ab |
+| Core clock, slow corner with 5% OCV and 0.35 ns uncertainty, chip | 11.428 ns | +0.172 ns slow, +0.250 typical, +0.342 fast in func and bist (sign-off, includes the panel outputs) | f11, 51162ab |
+| Core clock, partition, every mode and corner | 11.428 ns | +1.579 ns (sign-off) | f11, 51162ab |
+| Hold, every mode and corner | 0 ns | partition +0.054 ns, chip +0.072 ns (sign-off) | f11, 51162ab |
+| Panel outputs 4.5 ns setup / 1.0 ns hold against `pnl_clk` | met | met (sign-off slack with the panel ports' budgets) | f11, 51162ab |
+| Panel data-to-clock skew at the pads | 0.8 ns | 0.731 ns slow, 0.571 ns fast; spread 0.741 and 0.823 ns against design targets of 0.54 and 0.78 ns (not met) | f11, 51162ab |
+| Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f11, 51162ab |
+| Register spread on `clk` (clock report) | 0.8 ns | chip 0.739 ns slow, 0.336 ns fast; panel group 0.248 and 0.109 ns; partition 0.357 and 0.176 ns | f11, 51162ab |
+| Core utilization (cells + macros over core less keep-out) | 52% | 52.1% chip, 51.1% partition | f11, 51162ab |
+| Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um (locked goals pass) | f11, 51162ab |
+| Keep-out 350 x 350 um, no cells, no Metal1 to Metal5 | met | met (floorplan check; keep-out check on the abstract and the GDS clip) | f11, 51162ab |
+| DRC, LVS, antennas | clean | clean at both levels (sign-off); process-order antenna check: one chip gate at 209.4 (not met) | f11, 51162ab |
+| Density, seal ring, fill | met | density rules pass on the chip GDS with seal ring and own fill (sign-off drc) | f11, 51162ab |
+| Workload power | reported | chip 53.75 mW (clock 10.38 mW), partition 10.74 mW (clock 4.44 mW) | f11, 51162ab |
+| Static IR drop | 2.0% top, 1.0% partition | chip 0.36%, partition 0.042% | f11, 51162ab |
+| Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f11, 51162ab |
+| Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f11, 51162ab |
+| Cells after synthesis (planned 26,493 from RTL freeze with clock gates) | 1.5 times the plan | 15,670 chip and 10,821 partition | f11, 51162ab |
+| Flops behind a clock gate | chip 74%, partition 80% (specification) | chip 75.1%, partition 81.2% (final netlists) | f11, 51162ab |
+| Pads bonded to the 100-pin LQFP, rules of the pad list | met | longest wire 2.692 mm, widest angle 41.7 degrees, no crossing | f11, 51162ab |
+| Scan: four chains balanced within 10% | met | shift lengths 2,887, 2,996, 2,833 and 2,831 bits; shift simulation passes on the final netlists | f11, 51162ab |
+| Bench on the RTL | pass | pass at both levels | f11, 51162ab |
+| Coverage, lines and branches | 90% | chip 99.7% and 98.6%; partition 98.9% and 99.2% | f11, 51162ab |
+| Mutants caught, all modules and control logic | 85% and 70% | chip 86.7% and 85%, and 83.3% in the release run (not met); partition 86.7% and 70% | f11, 51162ab |
+| Gate-level simulation | pass | pass at both levels, synthesized and final netlists | f11, 51162ab |
+| No control output unknown after reset (Icarus, synthesized netlists) | pass | pass | f11, 51162ab |
 
-Record: `runs/f7_release.rst`; the chip's ECO trials before it:
-`runs/e2_chip_eco.rst`. The runs, with their records, are in
+Records: `runs/f11_signoff.rst` (f10, f11 and the release runs on f11),
+`runs/f8_new_machine.rst`; the runs, with their records, are in
 `runs/index.rst`.
 
 ## Tools
@@ -127,10 +137,11 @@ passed, N failed`.
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.
-Four of the 30 mutants drawn over all modules survive every bench run (a
-16-bit counter's saturation, and three that change no output that a bench
-can reach), and a fifth is caught only by its proof, so the check passes at
-exactly its bar of 26 when that proof finishes. A CI run that checked the
+Three of the 30 mutants drawn over all modules survive every bench run and,
+by reading the RTL, change no output that a bench can reach, and a fourth
+is caught only by its proof. The `drops` run, which takes `DROP_COUNT` to
+saturation, catches a fifth that the earlier bench let through, so the check
+no longer rests on that proof. A CI run that checked the
 mutants beside the flow failed one of the check's two items, as run f10 did
 at 25 of 30 on a machine loaded with trials beside it. The bench,
 with every register bank behind a clock gate, runs about three times slower
