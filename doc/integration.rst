@@ -578,39 +578,39 @@ off.
      - ``LEVEL.gds``
      - ``flow/scripts/gds.py`` with ``fill.py``, and at the chip
        ``sealring.sh``
-     - f11 release run
+     - run f11
    * - ``LEVEL/LEVEL.lef``
      - ``LEVEL.abstract``, slow session
      - ``flow/scripts/abstract.tcl``
-     - f11 release run
+     - run f11
    * - ``LEVEL/LEVEL_CORNER.lib``
      - ``LEVEL.abstract``, one session a corner
      - ``flow/scripts/abstract.tcl``
-     - f11 release run
+     - run f11
    * - ``LEVEL/LEVEL.v``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl``
-     - f11 release run
+     - run f11
    * - ``LEVEL/LEVEL_CORNER.spef``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl`` with ``extract.tcl``
-     - f11 release run
+     - run f11
    * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
      - ``handoff``, one session a mode
      - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
-     - f11 release run
+     - run f11
    * - ``keepout/joplin_fsc_keepout.lef``, ``joplin_fsc_keepout.txt``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_abstract.tcl``
-     - f11 release run
+     - run f11
    * - ``keepout/joplin_fsc_keepout_clip.gds``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_clip.py``
-     - f11 release run
+     - run f11
    * - ``keepout/joplin_fsc_keepout.png``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_picture.py``
-     - f11 release run
+     - run f11
 
 The chip's GDS holds the partition merged, the pad ring, seal ring and fill.
 The partition's GDS holds its own fill up to TopMetal1 and leaves TopMetal2
@@ -622,20 +622,21 @@ with the capacitance scaled by 1.12 and 0.88 for the slow and fast ones.
 Open limits
 ===========
 
-Both levels are signed off at release 1.0 (commit 60e42a9, run f7: SIGNOFF
-PASS for ``motion_est`` and ``joplin_fsc`` from one ``make signoff`` in a
-fresh clone, and the release runs after it). The items below are the
-project's own checks and design targets that are not met, each with its
-figure from run f7; the process-order antenna item stands in the project's
-pending list.
+Run f11 (commit 51162ab) gave SIGNOFF PASS for ``motion_est`` and
+``joplin_fsc`` from one ``make signoff`` in a fresh clone. At the release
+bars the partition passed and the chip failed its mutation check (25 of 30
+against 26), so release 1.0 is not declared; the README gives the state of
+the later runs. The items below are the project's own checks and design
+targets that are not met, each with its figure from run f11; they stand in
+the project's pending list.
 
 Antennas in process order
 -------------------------
 
 The project's antenna check, which counts a diode only once the layers
 built so far join it, finds one gate at the chip: inside frame macro 3,
-under its ``A_BIST_ADDR[3]`` pin, at a ratio of 201.6 against 200 (f6
-200.7). By the deck's reading and the router's, the macro's own Metal2
+45 um below its ``A_BIST_ADDR[3]`` pin, at a ratio of 209.4 against 200
+through Metal3 (f6 200.7, f7 201.6). By the deck's reading and the router's, the macro's own Metal2
 brings that gate to about 199.4 before any wire of the chip's (its LEF
 declares 10.63 um2 of Metal2 on the pin and joins the gate only at Metal3,
 so the router never checks Metal2 there). A diode joined on Metal2 at the
@@ -648,21 +649,20 @@ nets and behind delay cells.
 Panel data-to-clock skew
 ------------------------
 
-The limit of 0.8 ns is met (0.768 ns slow, 0.564 ns fast). The design
+The limit of 0.8 ns is met (0.731 ns slow, 0.571 ns fast). The design
 targets for the spread of the skews (0.54 ns slow, 0.78 ns fast) are not
-met (0.791 and 0.825 ns). The flex has 0.1 ns of the budget, as the pad
+met (0.741 and 0.823 ns). The flex has 0.1 ns of the budget, as the pad
 list gives it.
 
 Clock skew on ``clk``
 ---------------------
 
 The project's clock report holds the register spread on ``clk`` to 0.8 ns
-in each skew group. Run f7 measured 0.796 ns at the slow corner and 0.353 ns
-at the fast one over the core registers, and 0.271 and 0.120 ns over the
-panel branch (f6, one group: 1.218 and 0.526 ns). The chip's ECO delays the
-early gated branches and one channel tree by clock buffers, which costs
-4.9 mW of clock power; the ungated tree alone spans 0.796 ns, so the limit
-is met by 4 ps.
+in each skew group. Run f11 measured 0.739 ns at the slow corner and
+0.336 ns at the fast one over the core registers, and 0.248 and 0.109 ns
+over the panel branch (f6, one group: 1.218 and 0.526 ns). The chip's ECO
+delays the early gated branches and one channel tree by clock buffers; the
+chip's clock power was 10.38 mW on the workload in f11.
 
 Cell count
 ----------
