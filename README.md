@@ -145,9 +145,13 @@ no longer rests on that proof. A CI run that checked the
 mutants beside the flow failed one of the check's two items, as run f10 did
 at 25 of 30 on a machine loaded with trials beside it. The bench,
 with every register bank behind a clock gate, runs about three times slower
-than before (the workload run 4.7 s against 1.6 s). The CI run recorded for
-commit 70394e5 (a clean checkout, empty HOME) passed in 1,220 s (20.3
-minutes, against the aim of 20).
+than before (the workload run 4.7 s against 1.6 s). A CI run from a clean clone of
+commit 4fcf8b1 with an empty HOME, on a machine busy with run f12, passed
+all 14 steps in 2,846 s (47 minutes, against the aim of 20): the flow
+through placement took 536 s, the chip's bench and coverage 958 s beside
+it, and the chip's mutants 1,888 s after the other steps, catching 27 of 30
+and 17 of 20. The CI run recorded for commit 70394e5, on a quiet machine
+and with the mutants beside the flow, passed in 1,220 s.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
 partition and then the chip, and then the project's own checks on the final
