@@ -262,6 +262,13 @@ proc eco_balance_branches {} {
 # slack, which the latest port sets, stays as it was. The driver is resized
 # in place, so the routed parasitics of its nets stay as they were read.
 set eco_panel_aim 0.74
+
+# Panel data that lag pnl_clk by more than this at the slow corner leave the
+# panel's 4.5 ns setup short (run f12: +0.423 ns lag gave -0.243 ns), so the
+# pnl_clk register's clock then waits behind tree buffers, as far as the
+# earliest port allows.
+set eco_panel_late_aim 0.10
+set eco_panel_chain_stage 0.10
 set eco_panel_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 
 # arrival of each transition at a pad pin from one clock, counted from the
@@ -339,8 +346,10 @@ proc eco_port_skews {port clock_latency} {
   return $result
 }
 
-proc eco_panel_spread {} {
-  global db_block corners panel_ports panel_clock_port eco_panel_aim eco_panel_cells panel_stage_delay
+# skews of every panel port against pnl_clk at the judged corner, with the
+# earliest and latest of them
+proc eco_panel_skews {} {
+  global corners panel_ports panel_clock_port
   sta::worst_slack_cmd max
   set clock_latency [eco_pad_latencies [eco_pad_pin $panel_clock_port] pnl_clk_divided]
   set skews {}
@@ -353,16 +362,49 @@ proc eco_panel_spread {} {
     }
     dict set skews $name $port_skews
   }
+  set corner [lindex $corners 0]
+  set latest -1e9
+  set earliest 1e9
+  dict for {name port_skews} $skews {
+    lassign [dict get $port_skews $corner] early late
+    set latest [expr {max($latest, $late)}]
+    set earliest [expr {min($earliest, $early)}]
+  }
+  puts [format "eco: panel skews at %s from %.3f to %.3f ns" $corner $earliest $latest]
+  return [list $clock_latency $skews $earliest $latest]
+}
+
+proc eco_panel_spread {} {
+  global db_block corners panel_ports panel_clock_port eco_panel_aim eco_panel_cells panel_stage_delay
+  global eco_panel_late_aim eco_panel_chain_stage eco_clock_sink_slew
   set judged [lindex $corners 0]
-  foreach corner $judged {
-    set latest($corner) -1e9
-    set earliest($corner) 1e9
-    dict for {name port_skews} $skews {
-      lassign [dict get $port_skews $corner] early late
-      set latest($corner) [expr {max($latest($corner), $late)}]
-      set earliest($corner) [expr {min($earliest($corner), $early)}]
+  lassign [eco_panel_skews] clock_latency skews earliest($judged) latest($judged)
+
+  # Late data: the pnl_clk register's clock waits behind tree buffers. The
+  # buffers are counted at the chain's measured 0.10 ns a stage (run f11),
+  # since timing here does not see new cells until the next round extracts
+  # them, and a pnl_clk sink that is still slow is left to that round.
+  set register [port_register $panel_clock_port]
+  set clock_pin [$register findITerm CLK]
+  set clock_slew [get_property [get_pins "[$register getName]/[[$clock_pin getMTerm] getName]"] slew_max]
+  set late_short [expr {$latest($judged) - $eco_panel_late_aim}]
+  if {$late_short > 0} {
+    set stages [expr {min(int(ceil($late_short / $eco_panel_chain_stage)),
+                          int(floor(($earliest($judged) + $eco_panel_aim) / $eco_panel_chain_stage)))}]
+    if {$clock_slew > $eco_clock_sink_slew} {
+      puts [format "eco: panel data lag pnl_clk by %.3f ns, its register's clock slew %.3f ns is repaired first" \
+        $latest($judged) $clock_slew]
+    } elseif {$stages < 1} {
+      puts [format "eco: panel data lag pnl_clk by %.3f ns, no room before the earliest port" $latest($judged)]
+    } else {
+      set round 0
+      while {[$db_block findInst clock_panel_clock_[incr round]_1_cell] ne "NULL"} {}
+      eco_rename [chain_ahead_of panel_clock_$round $clock_pin $stages]
+      puts [format "eco: panel data lag pnl_clk by %.3f ns, %d clock buffers ahead of %s" \
+        $latest($judged) $stages [$register getName]]
+      # the early ports are judged again in the next round
+      return
     }
-    puts [format "eco: panel skews at %s from %.3f to %.3f ns" $corner $earliest($corner) $latest($corner)]
   }
   set serial 0
   set changed 0
