@@ -424,6 +424,29 @@ measured before routing.
      - 766,216
      - `Panel port ECO, SIGNOFF PASS at both levels <f11_signoff.rst>`_
 
+   * - f12
+     - 4fcf8b1
+     - motion_est
+     - clean ``make signoff``, SIGNOFF PASS; release run SIGNOFF PASS
+     - +1.589 (slow)
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     - 456,019
+     - `Video input fix, panel setup short <f12_signoff.rst>`_
+   * - f12
+     - 4fcf8b1
+     - joplin_fsc
+     - clean ``make signoff``, SIGNOFF FAIL (slack: panel output setup -0.213 ns at slow)
+     - -0.213 (slow, ``pnl_data``)
+     - -3.577 (``pnl_data``)
+     - F12_HOLD
+     - 0
+     - F12_DRC
+     - F12_AREA
+     - `Video input fix, panel setup short <f12_signoff.rst>`_
+
 ``signoff.csv`` holds the main figures of run f11 for both levels, as
 ``signoff run --record`` wrote them (commit c1e9f80); the release runs
 compare against them.
