@@ -564,7 +564,9 @@ again at each corner.
 
 In the table, LEVEL is ``joplin_fsc`` or ``motion_est`` and CORNER is
 ``slow``, ``typ`` or ``fast``. The run is entered when the views are handed
-off.
+off. The views were last written from run f7, whose build folder was lost
+with its machine; the next hand-off writes them again from the release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -578,39 +580,39 @@ off.
      - ``LEVEL.gds``
      - ``flow/scripts/gds.py`` with ``fill.py``, and at the chip
        ``sealring.sh``
-     - run f11
+     - run f7
    * - ``LEVEL/LEVEL.lef``
      - ``LEVEL.abstract``, slow session
      - ``flow/scripts/abstract.tcl``
-     - run f11
+     - run f7
    * - ``LEVEL/LEVEL_CORNER.lib``
      - ``LEVEL.abstract``, one session a corner
      - ``flow/scripts/abstract.tcl``
-     - run f11
+     - run f7
    * - ``LEVEL/LEVEL.v``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl``
-     - run f11
+     - run f7
    * - ``LEVEL/LEVEL_CORNER.spef``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl`` with ``extract.tcl``
-     - run f11
+     - run f7
    * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
      - ``handoff``, one session a mode
      - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
-     - run f11
+     - run f7
    * - ``keepout/joplin_fsc_keepout.lef``, ``joplin_fsc_keepout.txt``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_abstract.tcl``
-     - run f11
+     - run f7
    * - ``keepout/joplin_fsc_keepout_clip.gds``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_clip.py``
-     - run f11
+     - run f7
    * - ``keepout/joplin_fsc_keepout.png``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_picture.py``
-     - run f11
+     - run f7
 
 The chip's GDS holds the partition merged, the pad ring, seal ring and fill.
 The partition's GDS holds its own fill up to TopMetal1 and leaves TopMetal2

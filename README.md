@@ -19,30 +19,34 @@ and the pad ring.
 
 ## Sign-off status
 
-Release 1.0 is not declared. The latest clean run is f11, at commit
-51162ab, from a fresh clone with an empty build folder, one `make signoff
-THREADS=8 SIGNOFF_ARGS="-j 6 --record"`:
+Release 1.0 is not declared, and the chip is not signed off at the latest
+commit. The runs behind that:
 
-    SIGNOFF PASS motion_est: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS joplin_fsc: 30 passed; not applicable: frozen, rebuilt, faults, record
-
-Its release runs (`signoff run --release` at each level, on f11's
-databases) gave:
-
-    SIGNOFF PASS motion_est: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL joplin_fsc (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
-
-The chip's mutation check caught 25 of the 30 mutants drawn over all
-modules against a bar of 26: f11's own sign-off had proved one survivor
-equivalent, and that proof did not finish on a loaded machine. A new bench
-run now catches the saturation of `DROP_COUNT`, one of the survivors, and
-writing it found an RTL fault in the video input (a pixel on the same edge
-as `vid_vs` was lost when the framing was not armed), fixed at commit
-0c624b0 with bench cases of its own. Run f12 rebuilds the chip from that
-commit. Record: `runs/f11_signoff.rst`.
+- Run f11 (commit 51162ab), one `make signoff THREADS=8 SIGNOFF_ARGS="-j 6
+  --record"` from a fresh clone with an empty build folder, gave SIGNOFF
+  PASS at both levels. Its release runs gave SIGNOFF PASS for `motion_est`
+  and SIGNOFF FAIL for `joplin_fsc` on the mutation check (25 of 30 against
+  26): f11's own sign-off had proved one survivor equivalent, and that
+  proof did not finish on a loaded machine. Record `runs/f11_signoff.rst`.
+- A new bench run, `drops`, now catches the saturation of `DROP_COUNT`, one
+  of those survivors. Writing it found an RTL fault in the video input (a
+  pixel on the same edge as `vid_vs` was lost when the framing was not
+  armed), fixed at commit 0c624b0 with bench cases of its own.
+- Run f12 (commit 4fcf8b1, the same flow) gave SIGNOFF PASS for
+  `motion_est`, and again at the release bars, and F12_CHIP_VERDICT for
+  `joplin_fsc`: the panel outputs missed their setup by 0.213 ns at the
+  slow corner, because the clock stage built no matching chain ahead of the
+  `pnl_clk` register on this layout. The chip ECO now delays that register's
+  clock when the data lag (commit 3bd9c35); trial t9 of it on f12's routed
+  chip passed sign-off's slack, corners, electrical and clocks checks
+  (setup +0.061 ns, hold +0.083 ns) and flat timing in all six sessions.
+  Record `runs/f12_signoff.rst`.
+- Still to do: one clean `make signoff` at the current commit, the release
+  runs on it, and `make handoff` from it.
 
 Every own check passed on f11's databases except the process-order antenna
-check at the chip (below).
+check at the chip (below). The table gives f11's figures, the last run
+that passed `make signoff` at both levels.
 
 Closed by the runs so far: the clock gates over every register bank with a
 load enable (75.1% of the chip's flops, 81.2% of the partition's), the pad
@@ -50,8 +54,9 @@ ring matched to the package's 25 leads a side with a checked bonding
 diagram, the chip's register spread on `clk` within 0.8 ns at both corners
 (0.739 ns slow, 0.336 ns fast, with the panel branch judged as a skew group
 of its own), the panel data-to-clock skew within 0.8 ns at both corners,
-the keep-out abstract with its check, and the views and documents of the
-hand-off.
+the keep-out abstract with its check, and the scripts and documents of the
+hand-off (`make handoff` last ran on f7, whose build folder was lost with
+its machine).
 
 Open, each in `signoff/pending` or below with its figure and cause:
 
