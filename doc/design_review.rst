@@ -129,8 +129,9 @@ same way.
        sides, leaving 50 on north and east.
      - Floorplan check script (pad sides)
 
-On the current design the ten testbench runs pass (sign-off bench check at
-both levels), and the floorplan check passes on the placed databases. On the
+On the current design the eleven testbench runs of the chip pass (sign-off
+bench check of run f12), and the floorplan check passes on the placed
+databases. On the
 routed chip of run f3 the panel skew script reads 0.731 ns at the slow corner
 and 0.591 ns at the fast one, so R4's 0.8 ns is met (f2 had missed it at slow
 with 0.863 ns), and the 0.3 ns target is not. Sign-off's worst setup slack in
