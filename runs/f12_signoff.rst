@@ -140,7 +140,16 @@ Own checks on f12's databases, from ``make signoff``::
    UTIL PASS: motion_est utilization 51.1%, joplin_fsc utilization 52.0%
    FOUR-STATE PASS: no control output unknown in 3000 cycles after reset
    SCAN-SHIFT PASS: 3000 bits through each chain, shift lengths 2887 2900 2887 2873
-   OWN_CHECKS_REST
+   motion_est: ANTENNA PASS: no marker in 31 rules
+   joplin_fsc: ANTENNA PASS: no marker in 31 rules
+   BONDING PASS: 95 wires, longest 2.692 mm, widest 41.7 deg, closest 63.2 um, 0 crossings
+   keep-out check on the abstract and the GDS clip: every item passes
+   CLOCK_GATING PASS motion_est: share 81.2%; CLOCK_GATING PASS joplin_fsc: share 75.1%
+
+The process-order antenna check passes at the chip for the first time: on
+this layout the frame-macro gate that read 209.4 in f11 and 201.6 in f7
+has no marker. Its margin depends on the chip's wiring at that pin, so the
+item stays pending until a signed-off run passes it.
 
 A CI run from a clean clone of 4fcf8b1 with an empty HOME passed all 14
 steps on the same machine while f12 ran (2,846 s); its chip mutants caught
