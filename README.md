@@ -67,7 +67,8 @@ Open, each in `signoff/pending` or below with its figure and cause:
   200 before any wire of the chip's; its LEF joins the gate only at Metal3,
   so the router never checks Metal2 there, and no diode can stand within
   the macros' 20 um halo to join it on Metal2. Not fixed; a narrower halo
-  on the pin edge would be the fix.
+  on the pin edge would be the fix. Run f12's layout, which did not sign
+  off, had no marker.
 - The panel skew's design targets for the spread of the skews (0.54 ns
   slow, 0.78 ns fast) are not met (0.741 and 0.823 ns); the limit of 0.8 ns
   on every skew is.
