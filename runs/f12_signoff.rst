@@ -22,7 +22,7 @@ Verdicts
 ``make signoff``::
 
    SIGNOFF PASS motion_est: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   JOPLIN_FSC_VERDICT
+   SIGNOFF FAIL joplin_fsc (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
 
 Release run of the partition, on f12's databases (``signoff run
 signoff/motion_est.toml --release -j 6``, started at 18:02 beside the
@@ -151,11 +151,18 @@ this layout the frame-macro gate that read 209.4 in f11 and 201.6 in f7
 has no marker. Its margin depends on the chip's wiring at that pin, so the
 item stays pending until a signed-off run passes it.
 
-A CI run from a clean clone of 4fcf8b1 with an empty HOME passed all 14
-steps on the same machine while f12 ran (2,846 s); its chip mutants caught
-27 of 30 over all modules (the ``drops`` run catches the ``DROP_COUNT``
-saturation; mutant 10 was set aside by rule this time) and 17 of 20 in
-control logic.
+Every other check of the chip passed, DRC, LVS, gate-level simulation,
+bench (eleven runs), coverage (99.7% of lines, 98.6% of branches) and
+mutants among them. The mutation check caught 26 of 30 over all modules:
+mutant 10's proof did not finish on the loaded machine, as in f11's
+release run, and the ``drops`` run's catch of the ``DROP_COUNT``
+saturation kept the check at its bar. Chip workload power 55.46 mW (clock
+12.15 mW), static IR drop 0.39%, cell area 760,705 um2, hold +0.083 ns.
+
+Two CI runs from clean clones with an empty HOME passed all 14 steps on
+the same machine while f12 ran: commit 4fcf8b1 in 2,846 s and commit
+c66cbb7 in 3,040 s. Their chip mutants caught 27 of 30 over all modules
+(mutant 10 set aside by rule) and 17 of 20 in control logic.
 
 Not done: a run with the ECO fix through sign-off, the chip's release run
 and ``make handoff``. They are the next run's work.

@@ -441,10 +441,10 @@ measured before routing.
      - clean ``make signoff``, SIGNOFF FAIL (slack: panel output setup -0.213 ns at slow)
      - -0.213 (slow, ``pnl_data``)
      - -3.577 (``pnl_data``)
-     - F12_HOLD
+     - +0.083
      - 0
-     - F12_DRC
-     - F12_AREA
+     - 0 (density included); LVS clean
+     - 760,705
      - `Video input fix, panel setup short <f12_signoff.rst>`_
 
 ``signoff.csv`` holds the main figures of run f11 for both levels, as

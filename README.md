@@ -33,8 +33,8 @@ commit. The runs behind that:
   pixel on the same edge as `vid_vs` was lost when the framing was not
   armed), fixed at commit 0c624b0 with bench cases of its own.
 - Run f12 (commit 4fcf8b1, the same flow) gave SIGNOFF PASS for
-  `motion_est`, and again at the release bars, and F12_CHIP_VERDICT for
-  `joplin_fsc`: the panel outputs missed their setup by 0.213 ns at the
+  `motion_est`, and again at the release bars, and SIGNOFF FAIL for
+  `joplin_fsc` (29 passed; failed: slack): the panel outputs missed their setup by 0.213 ns at the
   slow corner, because the clock stage built no matching chain ahead of the
   `pnl_clk` register on this layout. The chip ECO now delays that register's
   clock when the data lag (commit 3bd9c35); trial t9 of it on f12's routed
@@ -151,12 +151,14 @@ no longer rests on that proof. A CI run that checked the
 mutants beside the flow failed one of the check's two items, as run f10 did
 at 25 of 30 on a machine loaded with trials beside it. The bench,
 with every register bank behind a clock gate, runs about three times slower
-than before (the workload run 4.7 s against 1.6 s). A CI run from a clean clone of
-commit 4fcf8b1 with an empty HOME, on a machine busy with run f12, passed
-all 14 steps in 2,846 s (47 minutes, against the aim of 20): the flow
-through placement took 536 s, the chip's bench and coverage 958 s beside
-it, and the chip's mutants 1,888 s after the other steps, catching 27 of 30
-and 17 of 20. The CI run recorded for commit 70394e5, on a quiet machine
+than before (the workload run 4.7 s against 1.6 s). CI runs from clean clones of
+commits 4fcf8b1 and c66cbb7 with an empty HOME, on a machine busy with run
+f12, passed all 14 steps in 2,846 s and 3,040 s (47 and 51 minutes,
+against the aim of 20). In the first, the flow through placement took
+536 s, the chip's bench and coverage 958 s beside it, and the chip's
+mutants 1,888 s after the other steps, catching 27 of 30 and 17 of 20. Run
+f12's sign-off, with the proof unfinished on its loaded machine, caught 26
+of 30. The CI run recorded for commit 70394e5, on a quiet machine
 and with the mutants beside the flow, passed in 1,220 s.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the
