@@ -76,8 +76,8 @@ collect signoff_partition $partition_job
 
 # The chip's mutants run last, on a machine that the flow no longer loads,
 # because a mutant whose equivalence proof runs out of time counts as a
-# survivor.
-step mutants_chip signoff run signoff/joplin_fsc.toml --only mutants -j ${CI_MUTANT_CORES:-8} --out build/ci/mutants_joplin_fsc
+# survivor. Nothing else runs then, so they take every core.
+step mutants_chip signoff run signoff/joplin_fsc.toml --only mutants -j ${CI_MUTANT_CORES:-$(nproc)} --out build/ci/mutants_joplin_fsc
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
