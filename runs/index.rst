@@ -446,6 +446,17 @@ measured before routing.
      - 0 (density included); LVS clean
      - 760,705
      - `Video input fix, panel setup short <f12_signoff.rst>`_
+   * - m2
+     - 9b9d9ad
+     - joplin_fsc
+     - RTL, survivors of run f12's mutation check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Survivors of the chip's mutation check <m2_chip_survivors.rst>`_
 
 ``signoff.csv`` holds the main figures of run f11 for both levels, as
 ``signoff run --record`` wrote them (commit c1e9f80); the release runs
