@@ -72,9 +72,14 @@ Open, each in `signoff/pending` or below with its figure and cause:
 - The panel skew's design targets for the spread of the skews (0.54 ns
   slow, 0.78 ns fast) are not met (0.741 and 0.823 ns); the limit of 0.8 ns
   on every skew is.
-- Three of the chip's mutants drawn over all modules survive every bench
-  run and, by reading the RTL, change no output that a bench can reach; a
-  fourth is caught only by its equivalence proof when that proof finishes.
+- Four of the chip's mutants drawn over all modules and three drawn over
+  control logic survive every bench run. Record `runs/m2_chip_survivors.rst`
+  traces each of them to the pins and repeats the bench with it applied by
+  hand: six change no output, and one (111) changes an output only where
+  the RTL departs from the interface specification.
+- With `CTRL.DISP_EN` clear, a frame that starts before the previous
+  accepted frame's vectors are done overwrites that frame's shadow vectors
+  (the same record, "Open fault"). Not fixed, and not covered by the bench.
 
 The RTL was frozen at commit 4d41ed4 and changed after it twice: to put the
 register banks behind clock gates, as the specification's scan and clock
@@ -143,9 +148,9 @@ passed, N failed`.
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.
-Three of the 30 mutants drawn over all modules survive every bench run and,
-by reading the RTL, change no output that a bench can reach, and a fourth
-is caught only by its proof. The `drops` run, which takes `DROP_COUNT` to
+Four of the 30 mutants drawn over all modules survive every bench run,
+one of them (mutant 10) replaced only when its proof finishes, and none of
+the four changes an output (record `runs/m2_chip_survivors.rst`). The `drops` run, which takes `DROP_COUNT` to
 saturation, catches a fifth that the earlier bench let through, so the check
 no longer rests on that proof. A CI run that checked the
 mutants beside the flow failed one of the check's two items, as run f10 did
