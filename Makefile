@@ -168,3 +168,37 @@ four-state-selftest:
 	else \
 	  grep "FOUR-STATE" build/four_state_bad.log; echo "four-state check failed the broken netlist, as it must"; \
 	fi
+
+# bench runs that fail on a known RTL fault, outside sign-off's bench runs and CI
+# Each run prints MISS while it fails as expected and FIXED once it passes, and
+# the target fails while any miss remains, so that it never reads as a pass.
+.PHONY: bench-misses
+BENCH_MISSES ?= shadow
+BENCH_MISSES_DIR := build/bench_misses
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
+  2048x64_c2_bm_bist.v 512x64_c2_bm_bist.v core_behavioral_bm_bist.v)
+bench_files := $(shell $(PYTHON_EXE) -c "import json; d = json.load(open('designs/joplin_fsc.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+$(BENCH_MISSES_DIR)/obj/bench: designs/joplin_fsc.json tests/bench/cells.sv $(SRAM_MODELS) $(bench_files)
+	@mkdir -p $(BENCH_MISSES_DIR)
+	@echo "bench-misses: building the chip bench"
+	@nice -n 10 verilator --binary --timing -j 3 --top-module joplin_tb --Mdir $(BENCH_MISSES_DIR)/obj -o bench \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" +define+FUNCTIONAL \
+	  tests/bench/cells.sv $(SRAM_MODELS) $(bench_files) > $(BENCH_MISSES_DIR)/build.log 2>&1 \
+	  || { grep -m 10 "%Error" $(BENCH_MISSES_DIR)/build.log || tail -10 $(BENCH_MISSES_DIR)/build.log; \
+	       echo "bench-misses: the bench does not build"; exit 1; }
+
+bench-misses: $(BENCH_MISSES_DIR)/obj/bench
+	@status=0; for test in $(BENCH_MISSES); do \
+	  log=$(BENCH_MISSES_DIR)/$$test.log; \
+	  nice -n 10 $(BENCH_MISSES_DIR)/obj/bench +test=$$test > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log; then \
+	    echo "FIXED $$test: passes"; \
+	  elif grep -q "^BENCH FAIL" $$log; then \
+	    echo "MISS $$test: $$(grep -m 1 '^BENCH FAIL' $$log)"; status=1; \
+	  else \
+	    echo "ERROR $$test: no verdict, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -1404,6 +1404,22 @@ module joplin_tb;
     wait_display_idle(200000);
   endtask
 
+  // Display off, frame 1 starts before frame 0's vectors are done and stops by the pixel timeout at line 50. Frame 0
+  // is then the only complete frame, and being the first since rst_n it must be shown with zero vectors.
+  task automatic run_shadow();
+    setup_display(100, 50, 100, 16, 4);
+    reg_write(A_CTRL, CTRL_RESET & ~(16'h0001 << CTRL_DISP_EN));
+    send_frame(SCENE_PAN, 0, 250);
+    send_frame(SCENE_PAN, 1, 0, 2, 50, 0, STOP_IDLE);
+    video_idle(2000);
+    expect_reg(A_STATUS, 16'h0002, "STATUS with frame 0 complete and frame 1 ended", 16'h000F);
+
+    reg_write(A_CTRL, CTRL_RESET);
+    wait_shown(0, 200000, "frame 0 after the display is enabled");
+    expect_zero_vectors(0, "first frame after rst_n");
+    wait_display_idle(200000);
+  endtask
+
   task automatic run_resets();
     bit [15:0] data;
     bit [15:0] unused;
@@ -1675,6 +1691,7 @@ module joplin_tb;
       "bist": run_bist();
       "r8": run_r8();
       "vblank": run_vblank();
+      "shadow": run_shadow();
       "resets": run_resets();
       "random": run_random();
       "vectors": run_vectors();

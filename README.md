@@ -79,7 +79,11 @@ Open, each in `signoff/pending` or below with its figure and cause:
   the RTL departs from the interface specification.
 - With `CTRL.DISP_EN` clear, a frame that starts before the previous
   accepted frame's vectors are done overwrites that frame's shadow vectors
-  (the same record, "Open fault"). Not fixed, and not covered by the bench.
+  (the same record, "Open fault"). Not fixed. The bench run `shadow` shows
+  it and is left out of sign-off's bench runs and CI. `make bench-misses`
+  builds the bench in Verilator and runs each such known miss, printing
+  MISS with its first failure while it fails and FIXED once it passes, and
+  fails while any miss remains.
 
 The RTL was frozen at commit 4d41ed4 and changed after it twice: to put the
 register banks behind clock gates, as the specification's scan and clock
@@ -202,7 +206,7 @@ from the router's view of the partition's abstract.
 | `flow/` | Tcl flow: `flow/scripts/` one script per stage, `flow/<block>/` setup, floorplan, grid, clock and ECO files |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `scripts/` | the project's own checks (floorplan and scan, panel skew, clock report, flat timing, utilization, antennas in process order) and the CI steps |
-| `tests/` | self-test cases of those checks, and the scan shift simulation |
+| `tests/` | self-test cases of those checks, the scan shift simulation, and the cell models of `make bench-misses` |
 | `runs/` | run table, run records and pictures |
 
 `make joplin_fsc.final` builds the partition to its final database and
