@@ -177,7 +177,7 @@ BENCH_MISSES ?= shadow
 BENCH_MISSES_DIR := build/bench_misses
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
   2048x64_c2_bm_bist.v 512x64_c2_bm_bist.v core_behavioral_bm_bist.v)
-bench_files := $(shell $(PYTHON_EXE) -c "import json; d = json.load(open('designs/joplin_fsc.json')); print(' '.join(d['files'] + d['bench']['files']))")
+bench_files := $(shell python3 -c "import json; d = json.load(open('designs/joplin_fsc.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
 $(BENCH_MISSES_DIR)/obj/bench: designs/joplin_fsc.json tests/bench/cells.sv $(SRAM_MODELS) $(bench_files)
 	@mkdir -p $(BENCH_MISSES_DIR)
