@@ -277,4 +277,16 @@ vectors::
 
 The interface specification states both that such a frame is accepted and
 that the shadow table only ever holds the vectors of one frame, so the fix
-needs a decision there first. It is not fixed, and no bench run covers it.
+needs a decision there first.
+
+The fault needs both buffers free of a shown frame, which holds only while
+no display frame has started since ``rst_n`` or a BIST run. Once a buffer
+is shown it leaves the state empty only when the other becomes shown, so a
+frame that starts while the other buffer is filling finds no empty buffer
+and is dropped (``frame_accept`` in ``rtl/sequencer.sv``). With
+``CTRL.DISP_EN`` set and nothing shown, the earlier frame is shown in the
+cycle after it completes, before the new frame's first median. This scope
+comes from reading the sequencer and was not simulated.
+
+It is not fixed. The bench run ``shadow`` shows it and stays out of
+sign-off's bench runs and CI; ``make bench-misses`` runs it.

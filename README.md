@@ -77,9 +77,12 @@ Open, each in `signoff/pending` or below with its figure and cause:
   traces each of them to the pins and repeats the bench with it applied by
   hand: six change no output, and one (111) changes an output only where
   the RTL departs from the interface specification.
-- With `CTRL.DISP_EN` clear, a frame that starts before the previous
-  accepted frame's vectors are done overwrites that frame's shadow vectors
-  (the same record, "Open fault"). Not fixed. The bench run `shadow` shows
+- With `CTRL.DISP_EN` clear and no frame shown since `rst_n` or a BIST
+  run, a frame that starts before the previous accepted frame's vectors are
+  done overwrites that frame's shadow vectors, so the first frame shown can
+  carry another frame's vectors in its upper block rows (the same record,
+  "Open fault"). Not fixed: the interface specification needs a decision
+  first, and the fix is an RTL change with a new layout run. The bench run `shadow` shows
   it and is left out of sign-off's bench runs and CI. `make bench-misses`
   builds the bench in Verilator and runs each such known miss, printing
   MISS with its first failure while it fails and FIXED once it passes, and
