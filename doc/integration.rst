@@ -666,6 +666,21 @@ over the panel branch (f6, one group: 1.218 and 0.526 ns). The chip's ECO
 delays the early gated branches and one channel tree by clock buffers; the
 chip's clock power was 10.38 mW on the workload in f11.
 
+Shadow vectors before the first display frame
+---------------------------------------------
+
+With ``CTRL.DISP_EN`` clear and no frame shown since ``rst_n`` or a BIST
+run, a frame whose first pixel comes before the previous accepted frame's
+``vec_done`` is accepted into the other buffer, and its medians then
+overwrite the shadow vectors of the earlier frame, which is complete and
+waits to be shown. The first frame shown after ``CTRL.DISP_EN`` is set can
+then carry the later frame's vectors in its upper block rows. Once a frame
+has been shown, or with ``CTRL.DISP_EN`` set, the sequencer cannot reach
+this state. Software avoids it by setting ``CTRL.DISP_EN`` before the first
+frame arrives, or by a video reset before setting it. The bench run
+``shadow`` (``make bench-misses``) shows the fault; the RTL is not fixed in
+this revision.
+
 Cell count
 ----------
 
