@@ -676,8 +676,8 @@ overwrite the shadow vectors of the earlier frame, which is complete and
 waits to be shown. The first frame shown after ``CTRL.DISP_EN`` is set can
 then carry the later frame's vectors in its upper block rows. Once a frame
 has been shown, or with ``CTRL.DISP_EN`` set, the sequencer cannot reach
-this state. Software avoids it by setting ``CTRL.DISP_EN`` before the first
-frame arrives, or by a video reset before setting it. The bench run
+this state, so software avoids it by setting ``CTRL.DISP_EN`` before the
+first frame arrives (from reading the sequencer, not simulated). The bench run
 ``shadow`` (``make bench-misses``) shows the fault; the RTL is not fixed in
 this revision.
 
