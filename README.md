@@ -155,6 +155,9 @@ passed, N failed`.
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.
+With nothing else left running, they use every core (`nproc`, 15 on this
+machine kind, against 8 in the runs below); no CI run with that setting
+has been timed yet.
 Four of the 30 mutants drawn over all modules survive every bench run,
 one of them (mutant 10) replaced only when its proof finishes, and none of
 the four changes an output (record `runs/m2_chip_survivors.rst`). The `drops` run, which takes `DROP_COUNT` to
