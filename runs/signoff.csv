@@ -1,30 +1,30 @@
 name,figure,value
 joplin_fsc,bench_plane_load_cycles,1438
 joplin_fsc,bench_row_latency_cycles,0
-joplin_fsc,cell_area_um2,766216
+joplin_fsc,cell_area_um2,760776
 joplin_fsc,core_area_um2,1.20937e+07
 joplin_fsc,die_area_um2,1.75393e+07
-joplin_fsc,excepted_endpoints,1312
+joplin_fsc,excepted_endpoints,1304
 joplin_fsc,exceptions,20
-joplin_fsc,hold_slack_ns,0.072236
+joplin_fsc,hold_slack_ns,0.083461
 joplin_fsc,max_delays_ns,62.856
 joplin_fsc,period_ns,11.428
-joplin_fsc,power_mw,53.7468
-joplin_fsc,setup_slack_ns,0.171669
-joplin_fsc,synth_cells,16569
-joplin_fsc,timed_endpoints,47678
-joplin_fsc,wire_length_um,2.98e+06
+joplin_fsc,power_mw,55.4853
+joplin_fsc,setup_slack_ns,0.060607
+joplin_fsc,synth_cells,16534
+joplin_fsc,timed_endpoints,47681
+joplin_fsc,wire_length_um,2.97293e+06
 motion_est,bench_plane_load_cycles,1438
 motion_est,bench_row_latency_cycles,0
-motion_est,cell_area_um2,456078
+motion_est,cell_area_um2,456019
 motion_est,core_area_um2,1.48016e+06
 motion_est,die_area_um2,1.53267e+06
 motion_est,excepted_endpoints,0
 motion_est,exceptions,6
-motion_est,hold_slack_ns,0.054358
+motion_est,hold_slack_ns,0.055173
 motion_est,period_ns,11.428
-motion_est,power_mw,10.7372
-motion_est,setup_slack_ns,1.57893
+motion_est,power_mw,10.7362
+motion_est,setup_slack_ns,1.58931
 motion_est,synth_cells,11072
 motion_est,timed_endpoints,30411
-motion_est,wire_length_um,931443
+motion_est,wire_length_um,931418
