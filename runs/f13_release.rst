@@ -21,7 +21,7 @@ Verdicts
 ``make signoff``::
 
    SIGNOFF PASS motion_est: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   CHIP_VERDICT
+   SIGNOFF PASS joplin_fsc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Release runs (``signoff run signoff/LEVEL.toml --release -j 6``, in the
 same clone after ``--record`` had written ``runs/signoff.csv``)::
@@ -56,10 +56,10 @@ no endpoint.
      - f13
    * - Chip setup slack, sign-off, slow (ns)
      - -0.213 (``pnl_data[9]``)
-     - CHIP_SETUP
+     - +0.061 (panel outputs)
    * - Chip hold slack, sign-off (ns)
      - +0.083
-     - CHIP_HOLD
+     - +0.083
    * - Panel skew slow, earliest and latest (ns, limit 0.8)
      - -0.392, +0.423
      - -0.697, +0.119
@@ -77,7 +77,7 @@ no endpoint.
      - 0.722, 0.314
    * - Chip standard cells, area (um2)
      - 760,705 (sign-off)
-     - CHIP_AREA
+     - 760,776 (sign-off)
 
 Own checks
 ==========
@@ -117,7 +117,12 @@ against design targets of 0.54 and 0.78 ns. Every skew meets the limit of
 Mutation check
 ==============
 
-CHIP_MUTANTS
+The chip's sign-off caught 27 of 30 mutants over all modules and 17 of 20
+in control logic (bars 85% and 70%). Mutant 10 was set aside by the tool's
+rule, without proof, and redrawn; f12's run had left it a survivor when
+its proof did not finish. The survivors are 16, 20 and
+29 over all modules and 90, 94 and 111 in control logic, the same as in
+f12; the record "Survivors of the chip's mutation check" traces each of them to the pins.
 
 The partition's release run caught 26 of 30 mutants over all modules and
 14 of 20 in control logic, both at their bars (85% and 70%).
