@@ -408,8 +408,8 @@ the core's.
 The 3% static IR-drop limit is shared between the levels because their drops
 add. The top is held to 2.0%, from the core supply pads to every top cell and
 to the partition's pins, and the partition to 1.0% from its own pins. In run
-f11 sign-off measured 0.36% at the top and 0.042% in the partition on the
-workload's power (53.75 mW and 10.74 mW).
+f13 sign-off measured 0.39% at the top and 0.042% in the partition on the
+workload's power (55.49 mW and 10.74 mW).
 
 The grid's TopMetal1 and TopMetal2 straps are 4.0 um wide at a pitch of
 75.6 um for each net, and the core ring is 10 um wide on both layers. Every
@@ -496,11 +496,11 @@ swaps the scan inputs of two flops in different chains and shows that the
 check fails. ``SCAN_STAGE`` selects the netlists (``5_place`` by default,
 ``final`` for sign-off).
 
-The chain lengths below are those of run f11 (``reports/scan_chains.txt`` of
+The chain lengths below are those of run f13 (``reports/scan_chains.txt`` of
 the chip) with the shift lengths of its scan shift simulation. With the
 clock gates, every gated bank is a clock segment of its own, so the chains
-hold more lockup latches (32, 75, 89 and 104) and the stitcher balances them
-within 5.5% rather than to the flop. Chain 3 holds the ``pnl_clk`` divider,
+hold more lockup latches (32, 82, 88 and 99) and the stitcher balances them
+within 0.9%. Chain 3 holds the ``pnl_clk`` divider,
 whose falling-edge flop adds no shift cycle.
 
 .. list-table::
@@ -519,21 +519,21 @@ whose falling-edge flop adds no shift cycle.
      - 2,887
    * - 1
      - 1,195
-     - 1,801
-     - 2,996
-     - 2,996
+     - 1,705
+     - 2,900
+     - 2,900
    * - 2
      - 1,195
-     - 1,638
-     - 2,833
-     - 2,833
+     - 1,692
+     - 2,887
+     - 2,887
    * - 3
      - 1,195
-     - 1,637
-     - 2,832
-     - 2,831
+     - 1,679
+     - 2,874
+     - 2,873
 
-One load therefore takes 2,996 cycles, 119.8 us at 25 MHz. Each chain
+One load therefore takes 2,900 cycles, 116.0 us at 25 MHz. Each chain
 starts with its partition segment, then runs through the top's segments in
 the order of ``reports/scan_chains.txt``, with a lockup latch wherever the
 clock net changes between rising-edge segments.
@@ -564,9 +564,8 @@ again at each corner.
 
 In the table, LEVEL is ``joplin_fsc`` or ``motion_est`` and CORNER is
 ``slow``, ``typ`` or ``fast``. The run is entered when the views are handed
-off. The views were last written from run f7, whose build folder was lost
-with its machine; the next hand-off writes them again from the release
-run.
+off. The views were last written by ``make handoff`` from the databases of
+run f13 (commit 9b9d9ad), the release run.
 
 .. list-table::
    :header-rows: 1
@@ -580,39 +579,39 @@ run.
      - ``LEVEL.gds``
      - ``flow/scripts/gds.py`` with ``fill.py``, and at the chip
        ``sealring.sh``
-     - run f7
+     - run f13
    * - ``LEVEL/LEVEL.lef``
      - ``LEVEL.abstract``, slow session
      - ``flow/scripts/abstract.tcl``
-     - run f7
+     - run f13
    * - ``LEVEL/LEVEL_CORNER.lib``
      - ``LEVEL.abstract``, one session a corner
      - ``flow/scripts/abstract.tcl``
-     - run f7
+     - run f13
    * - ``LEVEL/LEVEL.v``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl``
-     - run f7
+     - run f13
    * - ``LEVEL/LEVEL_CORNER.spef``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl`` with ``extract.tcl``
-     - run f7
+     - run f13
    * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
      - ``handoff``, one session a mode
      - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
-     - run f7
+     - run f13
    * - ``keepout/joplin_fsc_keepout.lef``, ``joplin_fsc_keepout.txt``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_abstract.tcl``
-     - run f7
+     - run f13
    * - ``keepout/joplin_fsc_keepout_clip.gds``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_clip.py``
-     - run f7
+     - run f13
    * - ``keepout/joplin_fsc_keepout.png``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_picture.py``
-     - run f7
+     - run f13
 
 The chip's GDS holds the partition merged, the pad ring, seal ring and fill.
 The partition's GDS holds its own fill up to TopMetal1 and leaves TopMetal2
@@ -624,47 +623,46 @@ with the capacitance scaled by 1.12 and 0.88 for the slow and fast ones.
 Open limits
 ===========
 
-Run f11 (commit 51162ab) gave SIGNOFF PASS for ``motion_est`` and
-``joplin_fsc`` from one ``make signoff`` in a fresh clone. At the release
-bars the partition passed and the chip failed its mutation check (25 of 30
-against 26), so release 1.0 is not declared; the README gives the state of
-the later runs. The items below are the project's own checks and design
-targets that are not met, each with its figure from run f11; they stand in
-the project's pending list.
+Run f13 (commit 9b9d9ad) gave SIGNOFF PASS for ``motion_est`` and
+``joplin_fsc`` from one ``make signoff`` in a fresh clone, and every own
+check passed on its databases. The README gives the release runs'
+verdicts. The items below are the project's own checks, design targets and
+known faults that stand open, each with its figure; they stand in the
+project's pending list.
 
 Antennas in process order
 -------------------------
 
-The project's antenna check, which counts a diode only once the layers
-built so far join it, finds one gate at the chip: inside frame macro 3,
-45 um below its ``A_BIST_ADDR[3]`` pin, at a ratio of 209.4 against 200
-through Metal3 (f6 200.7, f7 201.6). By the deck's reading and the router's, the macro's own Metal2
-brings that gate to about 199.4 before any wire of the chip's (its LEF
-declares 10.63 um2 of Metal2 on the pin and joins the gate only at Metal3,
-so the router never checks Metal2 there). A diode joined on Metal2 at the
-pin would clear it, but no cell may stand within the macros' 20 um halo.
-The kit's antenna deck, which sign-off runs, passes; the run f7 record
-gives the trace. The partition passes. The earlier nets (f5: ``A_ADDR[6]`` behind an ECO
-delay cell at 216.2) were cleared by diodes at frame-macro inputs on long
-nets and behind delay cells.
+The project's antenna check counts a diode only once the layers built so
+far join it. It passed at both levels in runs f12 and f13. In f11 it found
+one gate at the chip, inside frame macro 3 and 45 um below its
+``A_BIST_ADDR[3]`` pin, at a ratio of 209.4 against 200 through Metal3
+(f6 200.7, f7 201.6). The macro's own Metal2 brings that gate to about
+199.4 before any wire of the chip's (its LEF declares 10.63 um2 of Metal2
+on the pin and joins the gate only at Metal3, so the router never checks
+Metal2 there), so its margin follows the chip's wiring at that pin. A
+diode joined on Metal2 at the pin would make it independent of the
+wiring, but no cell may stand within the macros' 20 um halo. The kit's
+antenna deck, which sign-off runs, passes in every run.
 
 Panel data-to-clock skew
 ------------------------
 
-The limit of 0.8 ns is met (0.731 ns slow, 0.571 ns fast). The design
-targets for the spread of the skews (0.54 ns slow, 0.78 ns fast) are not
-met (0.741 and 0.823 ns). The flex has 0.1 ns of the budget, as the pad
-list gives it.
+The limit of 0.8 ns is met in run f13 (earliest -0.697 ns and latest
++0.119 ns at the slow corner, -0.441 and +0.401 ns at the fast one). The
+design targets for the spread of the skews (0.54 ns slow, 0.78 ns fast)
+are not met (0.816 and 0.842 ns). The flex has 0.1 ns of the budget, as
+the pad list gives it.
 
 Clock skew on ``clk``
 ---------------------
 
 The project's clock report holds the register spread on ``clk`` to 0.8 ns
-in each skew group. Run f11 measured 0.739 ns at the slow corner and
-0.336 ns at the fast one over the core registers, and 0.248 and 0.109 ns
+in each skew group. Run f13 measured 0.722 ns at the slow corner and
+0.314 ns at the fast one over the core registers, and 0.288 and 0.126 ns
 over the panel branch (f6, one group: 1.218 and 0.526 ns). The chip's ECO
 delays the early gated branches and one channel tree by clock buffers; the
-chip's clock power was 10.38 mW on the workload in f11.
+chip's clock power was 12.18 mW on the workload in f13.
 
 Shadow vectors before the first display frame
 ---------------------------------------------

@@ -10,125 +10,117 @@ vector of its own block, scaled to the plane's time within the frame. The
 chip runs on one 87.5 MHz core clock on IHP SG13G2, with 95 pads for a
 100-pin LQFP.
 
-![Routed chip, run f11](runs/joplin_fsc_final.png)
+![Routed chip, run f13](runs/joplin_fsc_final.png)
 
-The picture is the routed chip of run f11 (commit 51162ab): the eight frame
-macros in the west half with their two channels, the partition in the
-south-east, the keep-out for the process monitor in the north-east corner,
-and the pad ring.
+The picture is the routed chip of run f13 (commit 9b9d9ad), drawn from its
+final DEF by `flow/scripts/picture.py`: the eight frame macros in the west
+half with their two channels, the partition in the south-east, the
+keep-out for the process monitor in the north-east corner, and the pad
+ring.
 
 ## Sign-off status
 
-Release 1.0 is not declared, and the chip is not signed off at the latest
-commit. The runs behind that:
+RELEASE_SENTENCE
 
-- Run f11 (commit 51162ab), one `make signoff THREADS=8 SIGNOFF_ARGS="-j 6
-  --record"` from a fresh clone with an empty build folder, gave SIGNOFF
-  PASS at both levels. Its release runs gave SIGNOFF PASS for `motion_est`
-  and SIGNOFF FAIL for `joplin_fsc` on the mutation check (25 of 30 against
-  26): f11's own sign-off had proved one survivor equivalent, and that
-  proof did not finish on a loaded machine. Record `runs/f11_signoff.rst`.
-- A new bench run, `drops`, now catches the saturation of `DROP_COUNT`, one
-  of those survivors. Writing it found an RTL fault in the video input (a
-  pixel on the same edge as `vid_vs` was lost when the framing was not
-  armed), fixed at commit 0c624b0 with bench cases of its own.
-- Run f12 (commit 4fcf8b1, the same flow) gave SIGNOFF PASS for
-  `motion_est`, and again at the release bars, and SIGNOFF FAIL for
-  `joplin_fsc` (29 passed; failed: slack): the panel outputs missed their setup by 0.213 ns at the
-  slow corner, because the clock stage built no matching chain ahead of the
-  `pnl_clk` register on this layout. The chip ECO now delays that register's
-  clock when the data lag (commit 3bd9c35); trial t9 of it on f12's routed
-  chip passed sign-off's slack, corners, electrical and clocks checks
-  (setup +0.061 ns, hold +0.083 ns) and flat timing in all six sessions.
-  Record `runs/f12_signoff.rst`.
-- Still to do: one clean `make signoff` at the current commit, the release
-  runs on it, and `make handoff` from it.
+Run f13 was one `make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"` in a
+fresh clone of commit 9b9d9ad with an empty build folder. It gave SIGNOFF
+PASS for `motion_est` (29 passed) and for `joplin_fsc` (30 passed), and
+every own check passed on its databases: panel data-to-clock skew at both
+corners, the clock report, flat timing in all six mode and corner
+sessions, utilization, the four-state check, the scan shift simulation,
+antennas in process order at both levels, bonding, the keep-out abstract
+and the clock-gating share. The release runs on the same databases
+(`signoff run signoff/LEVEL.toml --release`) gave:
 
-Every own check passed on f11's databases except the process-order antenna
-check at the chip (below). The table gives f11's figures, the last run
-that passed `make signoff` at both levels.
+    SIGNOFF PASS motion_est: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    CHIP_RELEASE_LINE
+
+`make handoff` wrote the views of both levels from f13's databases. Record
+`runs/f13_release.rst`.
 
 Closed by the runs so far: the clock gates over every register bank with a
 load enable (75.1% of the chip's flops, 81.2% of the partition's), the pad
 ring matched to the package's 25 leads a side with a checked bonding
-diagram, the chip's register spread on `clk` within 0.8 ns at both corners
-(0.739 ns slow, 0.336 ns fast, with the panel branch judged as a skew group
-of its own), the panel data-to-clock skew within 0.8 ns at both corners,
-the keep-out abstract with its check, and the scripts and documents of the
-hand-off (`make handoff` last ran on f7, whose build folder was lost with
-its machine).
+diagram, the chip's register spread on `clk` within 0.8 ns at both corners,
+the panel data-to-clock skew within 0.8 ns at both corners (f12's panel
+setup miss fixed by an ECO step that delays the `pnl_clk` register's clock
+when the data lag it), the process-order antenna check at the chip (no
+marker in f12 and f13), the keep-out abstract with its check, and the
+hand-off views.
 
 Open, each in `signoff/pending` or below with its figure and cause:
 
-- Antennas in process order (the project's own check, stricter than the
-  kit's deck that sign-off runs and passes): one gate inside frame macro 3,
-  45 um below its `A_BIST_ADDR[3]` pin, at a ratio of 209.4 against 200
-  through Metal3 (f7: 201.6). The macro's own Metal2 brings that gate near
-  200 before any wire of the chip's; its LEF joins the gate only at Metal3,
-  so the router never checks Metal2 there, and no diode can stand within
-  the macros' 20 um halo to join it on Metal2. Not fixed; a narrower halo
-  on the pin edge would be the fix. Run f12's layout, which did not sign
-  off, had no marker.
 - The panel skew's design targets for the spread of the skews (0.54 ns
-  slow, 0.78 ns fast) are not met (0.741 and 0.823 ns); the limit of 0.8 ns
-  on every skew is.
-- Four of the chip's mutants drawn over all modules and three drawn over
-  control logic survive every bench run. Record `runs/m2_chip_survivors.rst`
-  traces each of them to the pins and repeats the bench with it applied by
-  hand: six change no output, and one (111) changes an output only where
-  the RTL departs from the interface specification.
+  slow, 0.78 ns fast) are not met (0.816 and 0.842 ns in f13); the limit of
+  0.8 ns on every skew is. The ports stand along 4 mm of pad rows, and the
+  pads' rise-to-fall difference alone is 0.44 and 0.68 ns.
+- The process-order antenna check passed in f12 and f13, but the frame
+  macro 3 gate below `A_BIST_ADDR[3]` read 209.4 against 200 in f11: its
+  margin follows the chip's wiring at that pin, and a narrower macro halo
+  on the pin edge, which would let a diode join it on Metal2, is not made.
+  The kit's deck that sign-off runs passes in every run.
 - With `CTRL.DISP_EN` clear and no frame shown since `rst_n` or a BIST
   run, a frame that starts before the previous accepted frame's vectors are
   done overwrites that frame's shadow vectors, so the first frame shown can
-  carry another frame's vectors in its upper block rows (the same record,
-  "Open fault"). Not fixed: the interface specification needs a decision
-  first, and the fix is an RTL change with a new layout run. The bench run `shadow` shows
-  it and is left out of sign-off's bench runs and CI. `make bench-misses`
-  builds the bench in Verilator and runs each such known miss, printing
-  MISS with its first failure while it fails and FIXED once it passes, and
-  fails while any miss remains.
+  carry another frame's vectors in its upper block rows (record
+  `runs/m2_chip_survivors.rst`, "Open fault"). It was found after run f13
+  had started. Not fixed: the interface specification needs a decision
+  first, and the fix is an RTL change with a new layout run. The bench run
+  `shadow` shows it and is left out of sign-off's bench runs and CI. `make
+  bench-misses` builds the bench in Verilator and runs each such known
+  miss, printing MISS with its first failure while it fails and FIXED once
+  it passes, and fails while any miss remains.
+- Three of the chip's mutants drawn over all modules and three drawn over
+  control logic survive every bench run. Record
+  `runs/m2_chip_survivors.rst` traces each of them to the pins and repeats
+  the bench with it applied by hand: five change no output, and one (111)
+  changes an output only where the RTL departs from the interface
+  specification (the fault above). No formal proof was made.
+- CI takes 47 to 51 minutes against an aim of 20 (see below).
 
 The RTL was frozen at commit 4d41ed4 and changed after it twice: to put the
 register banks behind clock gates, as the specification's scan and clock
 gating section requires, and to fix the video input's pixel on a `vid_vs`
-edge (commit 0c624b0); the outline stayed fixed.
+edge (commit 0c624b0); the outline stayed fixed. Commits after 9b9d9ad
+change the bench (run `shadow`), CI and documents only.
 
 ## Targets and results
 
-Figures of run f11 (commit 51162ab, `make signoff` and the own checks).
+Figures of run f13 (commit 9b9d9ad, `make signoff`, the release runs and
+the own checks).
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | `make signoff`: PASS at both levels; release bars: partition PASS, chip FAIL (mutants 25 of 30) | f11, 51162ab |
-| Core clock, slow corner with 5% OCV and 0.35 ns uncertainty, chip | 11.428 ns | +0.172 ns slow, +0.250 typical, +0.342 fast in func and bist (sign-off, includes the panel outputs) | f11, 51162ab |
-| Core clock, partition, every mode and corner | 11.428 ns | +1.579 ns (sign-off) | f11, 51162ab |
-| Hold, every mode and corner | 0 ns | partition +0.054 ns, chip +0.072 ns (sign-off) | f11, 51162ab |
-| Panel outputs 4.5 ns setup / 1.0 ns hold against `pnl_clk` | met | met (sign-off slack with the panel ports' budgets) | f11, 51162ab |
-| Panel data-to-clock skew at the pads | 0.8 ns | 0.731 ns slow, 0.571 ns fast; spread 0.741 and 0.823 ns against design targets of 0.54 and 0.78 ns (not met) | f11, 51162ab |
-| Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f11, 51162ab |
-| Register spread on `clk` (clock report) | 0.8 ns | chip 0.739 ns slow, 0.336 ns fast; panel group 0.248 and 0.109 ns; partition 0.357 and 0.176 ns | f11, 51162ab |
-| Core utilization (cells + macros over core less keep-out) | 52% | 52.1% chip, 51.1% partition | f11, 51162ab |
-| Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um (locked goals pass) | f11, 51162ab |
-| Keep-out 350 x 350 um, no cells, no Metal1 to Metal5 | met | met (floorplan check; keep-out check on the abstract and the GDS clip) | f11, 51162ab |
-| DRC, LVS, antennas | clean | clean at both levels (sign-off); process-order antenna check: one chip gate at 209.4 (not met) | f11, 51162ab |
-| Density, seal ring, fill | met | density rules pass on the chip GDS with seal ring and own fill (sign-off drc) | f11, 51162ab |
-| Workload power | reported | chip 53.75 mW (clock 10.38 mW), partition 10.74 mW (clock 4.44 mW) | f11, 51162ab |
-| Static IR drop | 2.0% top, 1.0% partition | chip 0.36%, partition 0.042% | f11, 51162ab |
-| Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f11, 51162ab |
-| Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f11, 51162ab |
-| Cells after synthesis (planned 26,493 from RTL freeze with clock gates) | 1.5 times the plan | 15,670 chip and 10,821 partition | f11, 51162ab |
-| Flops behind a clock gate | chip 74%, partition 80% (specification) | chip 75.1%, partition 81.2% (final netlists) | f11, 51162ab |
-| Pads bonded to the 100-pin LQFP, rules of the pad list | met | longest wire 2.692 mm, widest angle 41.7 degrees, no crossing | f11, 51162ab |
-| Scan: four chains balanced within 10% | met | shift lengths 2,887, 2,996, 2,833 and 2,831 bits; shift simulation passes on the final netlists | f11, 51162ab |
-| Bench on the RTL | pass | pass at both levels | f11, 51162ab |
-| Coverage, lines and branches | 90% | chip 99.7% and 98.6%; partition 98.9% and 99.2% | f11, 51162ab |
-| Mutants caught, all modules and control logic | 85% and 70% | chip 86.7% and 85%, and 83.3% in the release run (not met); partition 86.7% and 70% | f11, 51162ab |
-| Gate-level simulation | pass | pass at both levels, synthesized and final netlists | f11, 51162ab |
-| No control output unknown after reset (Icarus, synthesized netlists) | pass | pass | f11, 51162ab |
+| Sign-off verdict | SIGNOFF PASS | `make signoff`: PASS at both levels; release bars: partition PASS, CHIP_RELEASE_SHORT | f13, 9b9d9ad |
+| Core clock, slow corner with 5% OCV and 0.35 ns uncertainty, chip | 11.428 ns | +0.061 ns slow, +0.129 typical, +0.201 fast in func and bist (panel outputs); +0.614 ns slow on internal paths (sign-off) | f13, 9b9d9ad |
+| Core clock, partition, every mode and corner | 11.428 ns | +1.589 ns (sign-off) | f13, 9b9d9ad |
+| Hold, every mode and corner | 0 ns | partition +0.055 ns, chip +0.083 ns (sign-off) | f13, 9b9d9ad |
+| Panel outputs 4.5 ns setup / 1.0 ns hold against `pnl_clk` | met | met (sign-off slack with the panel ports' budgets) | f13, 9b9d9ad |
+| Panel data-to-clock skew at the pads | 0.8 ns | 0.697 ns slow, 0.441 ns fast; spread 0.816 and 0.842 ns against design targets of 0.54 and 0.78 ns (not met) | f13, 9b9d9ad |
+| Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f13, 9b9d9ad |
+| Register spread on `clk` (clock report) | 0.8 ns | chip 0.722 ns slow, 0.314 ns fast; panel group 0.288 and 0.126 ns; partition 0.358 and 0.176 ns | f13, 9b9d9ad |
+| Core utilization (cells + macros over core less keep-out) | 52% | 52.0% chip, 51.1% partition | f13, 9b9d9ad |
+| Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um (locked goals pass) | f13, 9b9d9ad |
+| Keep-out 350 x 350 um, no cells, no Metal1 to Metal5 | met | met (floorplan check; keep-out check on the abstract and the GDS clip) | f13, 9b9d9ad |
+| DRC, LVS, antennas | clean | clean at both levels (sign-off); process-order antenna check passes at both levels | f13, 9b9d9ad |
+| Density, seal ring, fill | met | density rules pass on the chip GDS with seal ring and own fill (sign-off drc) | f13, 9b9d9ad |
+| Workload power | reported | chip 55.49 mW (clock 12.18 mW), partition 10.74 mW (clock 4.44 mW) | f13, 9b9d9ad |
+| Static IR drop | 2.0% top, 1.0% partition | chip 0.39%, partition 0.042% | f13, 9b9d9ad |
+| Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f13, 9b9d9ad |
+| Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f13, 9b9d9ad |
+| Cells after synthesis (planned 26,493 from RTL freeze with clock gates) | 1.5 times the plan | 26,460 logic cells: 15,639 chip and 10,821 partition | f13, 9b9d9ad |
+| Flops behind a clock gate | chip 74%, partition 80% (specification) | chip 75.1%, partition 81.2% (final netlists) | f13, 9b9d9ad |
+| Pads bonded to the 100-pin LQFP, rules of the pad list | met | longest wire 2.692 mm, widest angle 41.7 degrees, no crossing | f13, 9b9d9ad |
+| Scan: four chains balanced within 10% | met | shift lengths 2,887, 2,900, 2,887 and 2,873 bits; shift simulation passes on the final netlists | f13, 9b9d9ad |
+| Bench on the RTL | pass | pass at both levels (eleven chip runs); known miss `shadow` fails outside sign-off's runs | f13, 9b9d9ad |
+| Coverage, lines and branches | 90% | chip 99.7% and 98.6%; partition 98.9% and 99.2% | f13, 9b9d9ad |
+| Mutants caught, all modules and control logic | 85% and 70% | chip 90% and 85%; partition 86.7% and 70% | f13, 9b9d9ad |
+| Gate-level simulation | pass | pass at both levels, synthesized and final netlists | f13, 9b9d9ad |
+| No control output unknown after reset (Icarus, synthesized netlists) | pass | pass | f13, 9b9d9ad |
 
-Records: `runs/f11_signoff.rst` (f10, f11 and the release runs on f11),
-`runs/f8_new_machine.rst`; the runs, with their records, are in
-`runs/index.rst`.
+Records: `runs/f13_release.rst` (f13 and its release runs),
+`runs/f12_signoff.rst`, `runs/f11_signoff.rst`; the runs, with their
+records, are in `runs/index.rst`.
 
 ## Tools
 
