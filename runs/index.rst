@@ -446,6 +446,28 @@ measured before routing.
      - 0 (density included); LVS clean
      - 760,705
      - `Video input fix, panel setup short <f12_signoff.rst>`_
+   * - f13
+     - 9b9d9ad
+     - motion_est
+     - clean ``make signoff``, SIGNOFF PASS; release run SIGNOFF PASS
+     - +1.589 (slow)
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     - 456,019
+     - `Clean make signoff and release runs <f13_release.rst>`_
+   * - f13
+     - 9b9d9ad
+     - joplin_fsc
+     - clean ``make signoff``, SIGNOFF PASS; CHIP_INDEX_RELEASE
+     - +0.061 (slow, ``pnl_data``)
+     - 0.000
+     - +0.083
+     - 0
+     - 0 (density included); LVS clean
+     - 760,776
+     - `Clean make signoff and release runs <f13_release.rst>`_
    * - m2
      - 9b9d9ad
      - joplin_fsc
@@ -458,6 +480,6 @@ measured before routing.
      - --
      - `Survivors of the chip's mutation check <m2_chip_survivors.rst>`_
 
-``signoff.csv`` holds the main figures of run f11 for both levels, as
-``signoff run --record`` wrote them (commit c1e9f80); the release runs
-compare against them.
+``signoff.csv`` holds the main figures of run f13 for both levels, as
+``signoff run --record`` wrote them in that run; the release runs compared
+against them.
