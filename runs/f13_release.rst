@@ -126,3 +126,27 @@ f12; the record "Survivors of the chip's mutation check" traces each of them to 
 
 The partition's release run caught 26 of 30 mutants over all modules and
 14 of 20 in control logic, both at their bars (85% and 70%).
+
+Hand-off
+========
+
+``make handoff THREADS=8`` in the same clone, after the chip's sign-off,
+wrote 28 files into ``build/handoff/`` with every keep-out check item
+passing: GDS, LEF, netlist, Liberty and SPEF for each corner and one SDC
+for each mode at both levels, and the keep-out abstract, clip and picture.
+The checksums of the layouts, from ``build/handoff/sha256.txt``::
+
+   d33d9f17bae6ce792560a360a068ee82da899753e542133686ef4c110f62ea25  joplin_fsc/joplin_fsc.gds
+   46579340ec3f8062420d71b3542bc2d14bc90f627a6ba6093d93385fcfcf1aec  motion_est/motion_est.gds
+   3aee28a35c2389ef78fdc1f4db762c5cd9755679c0de7c2ebef660a88fc8b2d0  keepout/joplin_fsc_keepout_clip.gds
+
+Known fault
+===========
+
+While f13 ran, a bench case written from the interface specification
+found that, with ``CTRL.DISP_EN`` clear and no frame shown since
+``rst_n``, a frame that starts before the previous accepted frame's
+vectors are done overwrites that frame's shadow vectors. f13's RTL holds
+the fault, and sign-off's bench runs do not include the case; the record
+"Survivors of the chip's mutation check" describes it, and ``make
+bench-misses`` runs it as a listed miss.
