@@ -149,7 +149,12 @@ The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.
 With nothing else left running, they use every core (`nproc`, 15 on this
 machine kind, against 8 in the runs below); no CI run with that setting
-has been timed yet.
+has been timed yet. A CI run from a clean clone of commit 95fb620 with an
+empty HOME, made beside the chip's release run of f13 and with the
+mutants held to 4 cores (`CI_MUTANT_CORES=4`) to spare that run, passed
+all 14 steps in about 60 minutes: the flow 493 s, the chip's bench and
+coverage 1,045 s beside it, and the chip's mutants 2,551 s, catching 27 of
+30 and 17 of 20.
 Four of the 30 mutants drawn over all modules survive every bench run,
 one of them (mutant 10) replaced only when its proof finishes, and none of
 the four changes an output (record `runs/m2_chip_survivors.rst`). The `drops` run, which takes `DROP_COUNT` to
