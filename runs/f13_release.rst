@@ -24,13 +24,17 @@ Verdicts
    SIGNOFF PASS joplin_fsc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Release runs (``signoff run signoff/LEVEL.toml --release -j 6``, in the
-same clone after ``--record`` had written ``runs/signoff.csv``)::
+same clone)::
 
    SIGNOFF PASS motion_est: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   CHIP_RELEASE_VERDICT
+   SIGNOFF PASS joplin_fsc: 31 passed; not applicable: frozen, rebuilt, faults
 
 The partition's release run started at 23:14 beside the chip's sign-off
-and took 75 minutes. CHIP_RELEASE_TIMING
+and took 75 minutes. The chip's release run started at 00:58, ten minutes
+before the chip's sign-off ended on its LVS check and wrote
+``runs/signoff.csv``. Its record check runs last (03:00) and passed
+17 of 17 figures against that file. The run went on beside ``make
+handoff`` and a CI run, and its density deck alone took 52 minutes.
 
 ECO
 ===

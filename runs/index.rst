@@ -460,7 +460,7 @@ measured before routing.
    * - f13
      - 9b9d9ad
      - joplin_fsc
-     - clean ``make signoff``, SIGNOFF PASS; CHIP_INDEX_RELEASE
+     - clean ``make signoff``, SIGNOFF PASS; release run SIGNOFF PASS
      - +0.061 (slow, ``pnl_data``)
      - 0.000
      - +0.083

@@ -20,7 +20,10 @@ ring.
 
 ## Sign-off status
 
-RELEASE_SENTENCE
+Release 1.0 is declared at commit 9b9d9ad. Its clean `make signoff` (run
+f13) and the release runs on the same databases gave SIGNOFF PASS at both
+levels. It carries one known functional fault, found while f13 ran and
+listed below, which the next revision must fix before tape-out.
 
 Run f13 was one `make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"` in a
 fresh clone of commit 9b9d9ad with an empty build folder. It gave SIGNOFF
@@ -33,7 +36,7 @@ and the clock-gating share. The release runs on the same databases
 (`signoff run signoff/LEVEL.toml --release`) gave:
 
     SIGNOFF PASS motion_est: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    CHIP_RELEASE_LINE
+    SIGNOFF PASS joplin_fsc: 31 passed; not applicable: frozen, rebuilt, faults
 
 `make handoff` wrote the views of both levels from f13's databases. Record
 `runs/f13_release.rst`.
@@ -91,7 +94,7 @@ the own checks).
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | `make signoff`: PASS at both levels; release bars: partition PASS, CHIP_RELEASE_SHORT | f13, 9b9d9ad |
+| Sign-off verdict | SIGNOFF PASS | `make signoff`: PASS at both levels; release bars: partition PASS, chip PASS | f13, 9b9d9ad |
 | Core clock, slow corner with 5% OCV and 0.35 ns uncertainty, chip | 11.428 ns | +0.061 ns slow, +0.129 typical, +0.201 fast in func and bist (panel outputs); +0.614 ns slow on internal paths (sign-off) | f13, 9b9d9ad |
 | Core clock, partition, every mode and corner | 11.428 ns | +1.589 ns (sign-off) | f13, 9b9d9ad |
 | Hold, every mode and corner | 0 ns | partition +0.055 ns, chip +0.083 ns (sign-off) | f13, 9b9d9ad |
