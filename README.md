@@ -79,13 +79,15 @@ Open, each in `signoff/pending` or below with its figure and cause:
   the bench with it applied by hand: five change no output, and one (111)
   changes an output only where the RTL departs from the interface
   specification (the fault above). No formal proof was made.
-- CI takes 47 to 51 minutes against an aim of 20 (see below).
+- CI took 47 to 51 minutes in its last timed runs on a busy machine, and
+  about 60 beside the chip's release run, against an aim of 20 (see below).
 
 The RTL was frozen at commit 4d41ed4 and changed after it twice: to put the
 register banks behind clock gates, as the specification's scan and clock
 gating section requires, and to fix the video input's pixel on a `vid_vs`
 edge (commit 0c624b0); the outline stayed fixed. Commits after 9b9d9ad
-change the bench (run `shadow`), CI and documents only.
+change the bench (run `shadow`), the Makefile (`make bench-misses`), CI
+and documents only.
 
 ## Targets and results
 
