@@ -479,6 +479,17 @@ measured before routing.
      - --
      - --
      - `Survivors of the chip's mutation check <m2_chip_survivors.rst>`_
+   * - x1
+     - 64d0614
+     - joplin_fsc
+     - clean rebuild on another machine, sign-off
+     - -0.142 (panel outputs)
+     - -0.437
+     - +0.082
+     - --
+     - --
+     - 772,896
+     - `Release 1.0 rebuilt on another machine <x1_rebuild_other_machine.rst>`_
 
 ``signoff.csv`` holds the main figures of run f13 for both levels, as
 ``signoff run --record`` wrote them in that run; the release runs compared

@@ -20,6 +20,15 @@ ring.
 
 ## Sign-off status
 
+**Release 1.0 does not sign off from a clean rebuild on another machine.**
+A clean `make signoff` of commit 64d0614 (release 1.0 plus bench and
+documents) on another machine of the same kind gave SIGNOFF FAIL at the
+chip: panel output setup -0.142 ns at the slow corner (`pnl_data[22]`),
+flat timing failing and 10 process-order antenna markers (ratio up to
+201.2). Its margin (+0.061 ns in run f13) was smaller than the difference
+between two valid builds. Record `runs/x1_rebuild_other_machine.rst`.
+Release 1.1 is to fix this at its cause.
+
 Release 1.0 is declared at commit 9b9d9ad. Its clean `make signoff` (run
 f13) and the release runs on the same databases gave SIGNOFF PASS at both
 levels. It carries one known functional fault, found while f13 ran and
