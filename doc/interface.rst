@@ -157,24 +157,30 @@ one of four states.
      - Being displayed
 
 At the first pixel of a frame, the frame is accepted when a buffer is empty
-(buffer 0 first when both are), the other buffer is not complete, and no BIST
-run is active. That buffer becomes filling. Otherwise the frame is dropped and
-counted in ``DROP_COUNT``. Because a complete frame blocks the next one until
-it is shown, the shadow vector table only ever holds the vectors of one
-frame. This matters only while ``CTRL.DISP_EN`` is clear, since otherwise a
-complete buffer is shown as soon as the display frame ends. An
-accepted frame's buffer becomes complete when its last plane word is written
-and the motion estimator has signalled that all its vectors are written, in
-either order. ``FRAME_COUNT`` then counts it and the
+(buffer 0 first when both are), the other buffer is empty or shown, and no
+BIST run is active. ``CTRL.DISP_EN`` takes no part in acceptance. The
+accepted frame's buffer becomes filling. Otherwise the frame is dropped and
+counted in ``DROP_COUNT``. The decision is taken on the buffer states of the
+cycle in which the first pixel enters the core, before that cycle's changes,
+except that a frame in progress that ends early in the same cycle frees its
+buffer first. An accepted frame's buffer becomes complete when its last plane
+word is written and the motion estimator has signalled that all its vectors
+are written, in either order. ``FRAME_COUNT`` then counts it and the
 interrupt status bit ``FRAME`` is set. ``vec_done`` comes at most 4,096
 cycles after the frame's last pixel enters the core.
+
+Acceptance alone governs which frames write vectors. ``rst_n`` and a BIST
+run keep their own counting (see "Register details" and "Where requests
+meet"), and a frame that ends early is counted as given under "Video
+input".
 
 A dropped frame is still processed by the motion estimator, so that its
 projections serve as the previous frame of the next one, unless it ended
 early. A frame that has not yet arrived in full never disturbs the vectors
 or the vector-done signal of an earlier accepted frame. In particular a new
 frame that starts before the previous accepted frame's vectors are done
-(a short vertical blanking) lets that frame complete.
+(a short vertical blanking) lets that frame complete, and is itself
+dropped, since that frame's buffer is still filling.
 
 ``rst_n`` and a BIST run leave both buffers empty.
 
@@ -413,6 +419,25 @@ load of plane 0, shorter than a 60 Hz input frame, and a wait of 3.0 ms that
 covers the difference, so the display locks to a 60 Hz source and drops no
 frames.
 
+Minimum gap between frames
+--------------------------
+
+A frame is accepted only when the other buffer is empty or shown, so with
+``CTRL.DISP_EN`` set the previous accepted frame must have become complete
+and been taken by a display frame start before the next frame's first pixel.
+The previous frame's ``vec_done`` comes at most 4,096 cycles after its last
+pixel enters the core; the buffer is complete from the next cycle and, with
+the sequencer waiting for a frame, shown from the cycle after that. The gap
+from one frame's last pixel to the next frame's first pixel, both counted
+where they enter the core, must therefore be at least 4,100 core cycles
+(46.9 us at 87.5 MHz) for no frame to be dropped, with the previous display
+frame ended by then, as it is at 60 Hz with the default unit times. Below
+that gap, a frame whose first pixel finds the previous frame's buffer still
+filling or complete is dropped and counted in ``DROP_COUNT``; with a short
+vertical blanking every second frame can be dropped and each shown frame
+is repeated as ``REPEAT_WAIT`` allows. The pad list gives the same gap at
+the video pins.
+
 Register details
 ----------------
 
@@ -451,6 +476,30 @@ Where requests meet
    * - Display frame start against a ``vec_done`` in the same cycle
      - The frame is complete from the next cycle. The start takes it if the
        sequencer is still waiting then, else the next display frame does.
+   * - First pixel of a frame in the same cycle as ``vec_done`` of the
+       filling frame
+     - The filling frame is complete from the next cycle. The new frame
+       finds the other buffer filling and is dropped and counted.
+   * - First pixel of a frame in the same cycle as the early end of the
+       frame in progress (a ``vid_vs`` edge, the video reset or the pixel
+       timeout)
+     - The early end frees its buffer first and is counted as a drop. The
+       new frame is accepted into the freed buffer if the other buffer is
+       empty or shown, and is otherwise dropped and counted as well, one
+       count a cycle.
+   * - First pixel of a frame in the same cycle as a BIST start
+     - Dropped and counted, like any first pixel while a run is active.
+       Both buffers become empty.
+   * - First pixel of a frame in the same cycle as ``CTRL.DISP_EN`` being
+       set
+     - ``CTRL.DISP_EN`` takes no part in acceptance: the frame is accepted
+       or dropped on the buffer states of that cycle. A display frame start
+       that follows does not change the decision.
+   * - BIST start after a frame's last plane word and before its
+       ``vec_done``
+     - The buffer becomes empty without a drop: ``DROP_COUNT`` and
+       ``FRAME_COUNT`` are unchanged, and the frame's vectors never reach
+       the active table.
    * - A ``vid_vs`` edge in mid-frame
      - The frame in progress ends early, and the edge starts a new frame.
    * - BIST start while a run is active

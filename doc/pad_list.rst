@@ -298,7 +298,10 @@ in the ``func`` and ``bist`` modes, and the scan timing in ``shift``.
    * - Video
      - ``vid_vs``, ``vid_hs``, ``vid_de``, ``vid_rgb[15:0]``
      - The video source changes them 2 ns to 18 ns after the rising edge of
-       ``vid_pclk``.
+       ``vid_pclk``. From the last pixel of one frame to the first
+       pixel of the next, at least 47 us (4,100 core cycles, the
+       interface specification's section "Minimum gap between frames"),
+       or frames are dropped with ``CTRL.DISP_EN`` set.
    * - Forwarded clock
      - ``pnl_clk``
      - ``clk`` divided by two (22.856 ns). Each edge falls in the middle of
