@@ -124,12 +124,21 @@ if {$mode eq "shift"} {
   # panel output
   # The clock edges fall in the middle of each transfer, so the default
   # half-period relation to the next pnl_clk edge is the intended check and
-  # no multicycle path is set.
+  # no multicycle path is set. The panel's 4.5 ns setup and 1.0 ns hold each
+  # take the 0.1 ns that the pad list gives the flex for its mismatch to
+  # pnl_clk, so that the panel itself sees them.
   set panel_ports [get_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show}]
-  set_output_delay -clock pnl_clk -max 4.5 $panel_ports
-  set_output_delay -clock pnl_clk -max 4.5 -clock_fall -add_delay $panel_ports
-  set_output_delay -clock pnl_clk -min -1.0 -add_delay $panel_ports
-  set_output_delay -clock pnl_clk -min -1.0 -clock_fall -add_delay $panel_ports
+  set_output_delay -clock pnl_clk -max 4.6 $panel_ports
+  set_output_delay -clock pnl_clk -max 4.6 -clock_fall -add_delay $panel_ports
+  set_output_delay -clock pnl_clk -min -1.1 -add_delay $panel_ports
+  set_output_delay -clock pnl_clk -min -1.1 -clock_fall -add_delay $panel_ports
+
+  # pnl_clk is divided on the falling edge of clk, so the pad list's 1% of
+  # duty-cycle error on clk moves its edges by 0.11 ns against the data, in
+  # either direction. It is added to the uncertainty of the paths that
+  # pnl_clk captures.
+  set_clock_uncertainty -setup [expr {0.35 + 0.11}] -from [get_clocks clk] -to [get_clocks pnl_clk]
+  set_clock_uncertainty -hold [expr {0.05 + 0.11}] -from [get_clocks clk] -to [get_clocks pnl_clk]
 
   # static outputs
   # Nothing outside samples these with clk, so they only have to settle at

@@ -3,7 +3,7 @@ module clock_delay (
   output logic clk_delayed
 );
 
-  // matches the clock pad's late falling edge seen by the panel clock divider
+  // root of the panel output branch
   sg13g2_dlygate4sd3_1 delay (
     .A (clk),
     .X (clk_delayed)

@@ -17,8 +17,9 @@ module panel_port (
 );
 
   // output clocks
-  // The output registers run on a delayed clock that tracks the late falling
-  // edge of the clock pad, which drives the panel clock divider.
+  // The clock stage builds one branch from the delay cell for the output
+  // registers and the divider, and gives the registers a few stages more
+  // than the divider, so that they track the clock pad's late falling edge.
   logic clk_out;
   logic clk_fall;
 

@@ -38,7 +38,7 @@ if {[info exists ::env(PANEL_EXTRA)]} {
 set limit_ns 0.8
 # design targets of the specification, section "Panel clock": latest skew and
 # spread of all skews at the corner
-array set target_late {slow 0.30 fast 0.45}
+array set target_late {slow 0.00 fast 0.35}
 array set target_spread {slow 0.54 fast 0.78}
 set data_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show}
 set clock_port pnl_clk

@@ -140,7 +140,7 @@ reason = "chip reset, asynchronous at the pin, released through reset_sync"
 # panel output registers, clocked apart for pin timing
 [[timing.offset]]
 name = ["u_core.u_panel_port.pnl_data*", "u_core.u_panel_port.pnl_valid*", "u_core.u_panel_port.pnl_row*", "u_core.u_panel_port.pnl_plane*", "u_core.u_panel_port.pnl_show*"]
-reason = "the panel output registers run one delay cell after the core clock, so that they track the later falling edge through the clock pad that drives the pnl_clk divider"
+reason = "the panel output registers run on their own branch, three tree stages below the point where the pnl_clk divider takes its clock, so that they track the later falling edge through the clock pad that drives the divider"
 
 # board load on the output pads
 [[timing.macro_pin]]

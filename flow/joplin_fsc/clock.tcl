@@ -43,11 +43,15 @@ set panel_clock_port pnl_clk
 set panel_delay_cell u_core.u_panel_port.output_delay.delay
 set panel_divider_inverter u_core.u_panel_port.divider_clock.inverter
 
-# Data is aimed ahead of pnl_clk at the pads, since the panel's setup side is
-# the tight one and hold has 3 ns to spare. Routing moved the data 0.15 ns
-# further ahead in run f2, and the routed skews spread 0.66 ns around their
-# mean, so this aim gives about -0.71 ns worst skew and +0.17 ns setup.
-set panel_skew_target -0.25
+set panel_tree_buffer sg13g2_buf_16
+set panel_leaf_buffer sg13g2_buf_8
+set panel_leaf_size 4
+set panel_repeater_spacing 600.0
+set panel_divider_lag 3
+set panel_divider_repeaters 2
+set panel_trunk_stage_delay 0.15
+set panel_output_buffer sg13g2_buf_8
+set panel_inset 12.0
 set panel_chain_buffer sg13g2_buf_8
 set panel_stage_delay 0.08
 
@@ -65,7 +69,33 @@ set channel_sinks {}
 
 proc before_clock_tree {} {
   global macro_masters cts_channel_margin channel_sinks
+  global panel_delay_cell panel_divider_inverter panel_sinks panel_divider_pin
   set block_db [ord::get_db_block]
+
+  # panel branch, built after the tree
+  set delay_cell [$block_db findInst $panel_delay_cell]
+  set inverter [$block_db findInst $panel_divider_inverter]
+  if {$delay_cell eq "NULL" || $inverter eq "NULL"} {
+    utl::error FLW 64 "panel delay cell or divider inverter not found"
+  }
+  set panel_sinks {}
+  foreach iterm [[[$delay_cell findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      lappend panel_sinks $iterm
+    }
+  }
+  foreach iterm $panel_sinks {
+    $iterm disconnect
+  }
+  foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      set panel_divider_pin $iterm
+    }
+  }
+  set ::panel_clock_net [[[$delay_cell findITerm A] getNet] getName]
+  [$delay_cell findITerm A] disconnect
+  [$inverter findITerm A] disconnect
+  puts "panel branch: [llength $panel_sinks] registers and the divider held off the tree"
   set boxes {}
   foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] in $macro_masters} {
@@ -307,131 +337,331 @@ proc remove_chain {iterm buffers} {
 }
 
 # Panel branch
-# The output registers stay on the tree that the builder made below the
-# delay cell. The delay cell and the divider's inverter are moved to the
-# root of that branch and fed by one new buffer, hung so that the output
-# registers land at the core registers' arrival. The divider output gets
-# the same buffer as the data outputs ahead of its pad, and the divider
-# clock a chain of tree buffers that matches the branch.
+# The output registers and the divider get a branch of their own, built after
+# the tree. The registers stand in two rows beside their pads, along the north
+# edge and down the east edge, with the keep-out between the rows' ends. Each
+# row is cut into eight leaves of two or three registers, and the leaves are
+# joined pairwise into a binary tree whose every node sits where the wire to
+# both halves below it is equally long, measured along the rows and round the
+# keep-out. Every edge of one level gets the same number of repeaters, so each
+# register sees the same cells and the same length of wire from the root.
+# The divider hangs on the east row's root through its own buffers and its
+# inverter beside it, so that the data lag the divider's clock by the four
+# stages below that node, which track the clock pad's late falling edge over
+# the corners.
+proc panel_path_point {s} {
+  global panel_path
+  lassign $panel_path x_west y_north x_corner y_corner x_east
+  set first [expr {$x_corner - $x_west}]
+  set second [expr {$y_north - $y_corner}]
+  set third [expr {$x_east - $x_corner}]
+  if {$s <= $first} {
+    return [list [expr {$x_west + $s}] $y_north]
+  }
+  if {$s <= $first + $second} {
+    return [list $x_corner [expr {$y_north - ($s - $first)}]]
+  }
+  if {$s <= $first + $second + $third} {
+    return [list [expr {$x_corner + ($s - $first - $second)}] $y_corner]
+  }
+  return [list $x_east [expr {$y_corner - ($s - $first - $second - $third)}]]
+}
+
+proc panel_path_position {x y} {
+  global panel_path
+  lassign $panel_path x_west y_north x_corner y_corner x_east
+  if {$y > $y_corner} {
+    return [expr {$x - $x_west}]
+  }
+  return [expr {($x_corner - $x_west) + ($y_north - $y_corner) + ($x_east - $x_corner) + ($y_corner - $y)}]
+}
+
+proc panel_buffer {name s {master ""}} {
+  global db_block panel_tree_buffer
+  if {$master eq ""} {
+    set master $panel_tree_buffer
+  }
+  lassign [panel_path_point $s] x y
+  set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  set net [odb::dbNet_create $db_block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
+# joins a buffer's input to a driving net through evenly spaced repeaters
+proc panel_edge {name net from to repeaters} {
+  set feed $net
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set repeater [panel_buffer ${name}_$index [expr {$from + $index * ($to - $from) / ($repeaters + 1.0)}]]
+    [$repeater findITerm A] connect $feed
+    set feed [[$repeater findITerm X] getNet]
+  }
+  return $feed
+}
+
+# leaves of one row: groups of adjacent registers, a power of two of them
+proc panel_leaves {row} {
+  set count [llength $row]
+  set groups 1
+  while {2 * $groups <= $count / $::panel_leaf_size} {
+    set groups [expr {2 * $groups}]
+  }
+  set leaves {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $row [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set low [lindex $members 0 1]
+    set high [lindex $members end 1]
+    lappend leaves [dict create s [expr {($low + $high) / 2.0}] wire [expr {($high - $low) / 2.0}] \
+      members [lmap member $members {lindex $member 0}] children {}]
+  }
+  return $leaves
+}
+
+# Pairs nodes level by level. A node stands where both halves below it see
+# the same wire; a node pushed to an end leaves the difference, reported.
+proc panel_merge {nodes} {
+  set merged {}
+  foreach {low high} $nodes {
+    set s_low [dict get $low s]
+    set s_high [dict get $high s]
+    set s [expr {($s_low + $s_high + [dict get $high wire] - [dict get $low wire]) / 2.0}]
+    if {$s < $s_low || $s > $s_high} {
+      set s [expr {min(max($s, $s_low), $s_high)}]
+      puts [format "panel branch: node at %.0f um held between its halves" $s]
+    }
+    set wire [expr {max($s - $s_low + [dict get $low wire], $s_high - $s + [dict get $high wire])}]
+    lappend merged [dict create s $s wire $wire members {} children [list $low $high]]
+  }
+  return $merged
+}
+
+proc panel_depth {node} {
+  set depth 0
+  while {[llength [dict get $node children]]} {
+    set node [lindex [dict get $node children] 0]
+    incr depth
+  }
+  return $depth
+}
+
+# Every panel output, pnl_clk with them, leaves its register through one
+# buffer of the same kind beside the register, kept through the later
+# repairs, so that each pad is driven alike whatever the placer's repair put
+# there. The register's other loads stay on its output.
+proc panel_output_buffers {} {
+  global db_block panel_ports panel_clock_port panel_output_buffer
+  set pins {}
+  foreach port [concat [get_ports $panel_ports] [get_ports $panel_clock_port]] {
+    set pad [get_cells -of_objects [get_pins -of_objects [get_nets [get_name $port]]] -filter "ref_name =~ sg13g2_IOPad*"]
+    set c2p [sta::sta_to_db_pin [get_pins [get_full_name $pad]/c2p]]
+    set driver [[$c2p getNet] getFirstOutput]
+    while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [$driver getNet]
+      set loads {}
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $buffer
+      foreach iterm $loads {
+        $iterm connect $input_net
+      }
+      odb::dbNet_destroy $output_net
+      set driver [$input_net getFirstOutput]
+    }
+    if {[$driver getInst] eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+      utl::error FLW 65 "[get_name $port] is not driven by a register through buffers"
+    }
+    lappend pins [list [get_name $port] [get_full_name $pad]/c2p [$driver getInst]]
+  }
+  estimate_parasitics -placement
+  foreach entry $pins {
+    lassign $entry port pin register
+    lassign [$register getLocation] x y
+    set name panel_output_[string map {[ _ ] {}} $port]
+    insert_buffer -buffer_cell $panel_output_buffer -load_pins [get_pins $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 3780}]]] \
+      -buffer_name $name -net_name $name
+  }
+  foreach inst [$db_block getInsts] {
+    if {[string match panel_output_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "panel branch: [llength $pins] outputs buffered alike"
+}
+
 proc after_clock_tree {} {
   hang_channel_trees
-  global db_block register_arrival panel_delay_cell panel_divider_inverter panel_skew_target
-  global panel_ports panel_clock_port panel_stage_delay
+  global db_block register_arrival panel_delay_cell panel_divider_inverter panel_sinks panel_divider_pin
+  global panel_path panel_inset panel_repeater_spacing panel_ports panel_clock_port panel_tree_buffer
   set delay_cell [$db_block findInst $panel_delay_cell]
   set inverter [$db_block findInst $panel_divider_inverter]
-  set branch [[$delay_cell findITerm X] getNet]
-  set root ""
-  foreach iterm [$branch getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} {
-      set root [$iterm getInst]
+
+  # the two rows of registers along the path
+  set points {}
+  foreach iterm $panel_sinks {
+    set box [$iterm getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set x_east [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
+  set y_north [tcl::mathfunc::max {*}[lmap point $points {lindex $point 2}]]
+  set north {}
+  set east {}
+  foreach point $points {
+    lassign $point iterm x y
+    if {$x_east - $x < $y_north - $y} {
+      lappend east $point
+    } else {
+      lappend north $point
     }
   }
-  lassign [$root getLocation] x y
-  $delay_cell setLocation [expr {$x - 4000}] $y
-  $inverter setLocation [expr {$x - 4000}] [expr {$y + 3780}]
-  foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} {
-      set divider_clock $iterm
+  set inset [ord::microns_to_dbu $panel_inset]
+  set x_west [tcl::mathfunc::min {*}[lmap point $north {lindex $point 1}]]
+  set x_corner [tcl::mathfunc::max {*}[lmap point $north {lindex $point 1}]]
+  set y_corner [tcl::mathfunc::max {*}[lmap point $east {lindex $point 2}]]
+  set panel_path [list $x_west [expr {$y_north - $inset}] $x_corner $y_corner [expr {$x_east - $inset}]]
+  set rows {}
+  foreach row [list $north $east] {
+    lappend rows [lsort -real -index 1 [lmap point $row {list [lindex $point 0] [panel_path_position [lindex $point 1] [lindex $point 2]]}]]
+  }
+  puts [format "panel branch: %d registers on the north row, %d on the east row" [llength $north] [llength $east]]
+
+  # tree over both rows
+  set arms {}
+  foreach row $rows {
+    set nodes [panel_leaves $row]
+    while {[llength $nodes] > 1} {
+      set nodes [panel_merge $nodes]
+    }
+    lappend arms [lindex $nodes 0]
+  }
+  if {[panel_depth [lindex $arms 0]] != [panel_depth [lindex $arms 1]]} {
+    utl::error FLW 63 "panel rows give trees of unequal depth"
+  }
+  set root [lindex [panel_merge $arms] 0]
+
+  # repeaters by level, the same count on every edge of a level
+  set spacing [ord::microns_to_dbu $panel_repeater_spacing]
+  set levels {}
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] node level
+    set queue [lrange $queue 1 end]
+    foreach child [dict get $node children] {
+      set length [expr {abs([dict get $node s] - [dict get $child s])}]
+      set need [expr {max(0, int(ceil($length / $spacing)) - 1)}]
+      if {![dict exists $levels $level] || [dict get $levels $level] < $need} {
+        dict set levels $level $need
+      }
+      lappend queue [list $child [expr {$level + 1}]]
     }
   }
 
-  # divider output buffered like the data outputs
-  set data_pad [get_cells -of_objects [get_pins -of_objects [get_nets [get_name [lindex [get_ports $panel_ports] 0]]]] -filter "ref_name =~ sg13g2_IOPad*"]
-  set data_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $data_pad]/c2p]] -filter "direction == output"]]
-  set output_buffer [get_property $data_driver ref_name]
-  if {![string match sg13g2_buf_* $output_buffer]} {
-    set output_buffer sg13g2_buf_8
+  # buffers from the root down
+  set root_buffer [panel_buffer clock_panel_root [dict get $root s]]
+  set count 1
+  set queue [list [list $root $root_buffer 0 root [list [list $root_buffer [dict get $root s]]]]]
+  set leaf_buffers {}
+  set leaf_paths {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] node buffer level name path
+    set queue [lrange $queue 1 end]
+    set net [[$buffer findITerm X] getNet]
+    set index 0
+    foreach child [dict get $node children] {
+      set child_name ${name}_$index
+      set repeaters [dict get $levels $level]
+      set feed [panel_edge clock_panel_${child_name}_wire $net [dict get $node s] [dict get $child s] $repeaters]
+      set master ""
+      if {![llength [dict get $child children]]} {
+        set master $::panel_leaf_buffer
+      }
+      set child_buffer [panel_buffer clock_panel_$child_name [dict get $child s] $master]
+      [$child_buffer findITerm A] connect $feed
+      set child_path $path
+      for {set repeater 1} {$repeater <= $repeaters} {incr repeater} {
+        set wire [$db_block findInst clock_panel_${child_name}_wire_$repeater]
+        lappend child_path [list $wire [panel_path_position {*}[$wire getLocation]]]
+      }
+      lappend child_path [list $child_buffer [dict get $child s]]
+      incr count [expr {1 + $repeaters}]
+      lappend queue [list $child $child_buffer [expr {$level + 1}] $child_name $child_path]
+      incr index
+    }
+    foreach member [dict get $node members] {
+      $member connect $net
+    }
+    if {[llength [dict get $node members]]} {
+      lappend leaf_buffers $buffer
+      lappend leaf_paths $path
+    }
   }
-  set clock_pad [get_cells -of_objects [get_pins -of_objects [get_nets $panel_clock_port]] -filter "ref_name =~ sg13g2_IOPad*"]
-  set divider [$divider_clock getInst]
+  puts [format "panel branch: %d leaves, %d buffers, repeaters by level %s" [llength $leaf_buffers] $count [dict values $levels]]
+
+  # delay cell ahead of the root
+  set root_input [$root_buffer findITerm A]
+  lassign [$root_buffer getLocation] x y
+  $delay_cell setLocation $x [expr {$y - 3780}]
+  $root_input connect [[$delay_cell findITerm X] getNet]
+
+  # The divider taps the path to its nearest leaf the set number of stages
+  # above the registers, and its inverter stands beside it.
+  set divider [$panel_divider_pin getInst]
+  set box [$panel_divider_pin getBBox]
+  set divider_s [panel_path_position [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nearest ""
+  foreach path $leaf_paths {
+    if {$nearest eq "" || abs([lindex $path end 1] - $divider_s) < abs([lindex $nearest end 1] - $divider_s)} {
+      set nearest $path
+    }
+  }
+  lassign [lindex $nearest end-$::panel_divider_lag] tap tap_s
+  set length [expr {abs($divider_s - $tap_s)}]
+  set repeaters [expr {max($::panel_divider_repeaters, int(ceil($length / $spacing)) - 1)}]
+  set feed [panel_edge clock_panel_divider [[$tap findITerm X] getNet] $tap_s $divider_s $repeaters]
   lassign [$divider getLocation] x y
-  insert_buffer -buffer_cell $output_buffer -load_pins [get_pins [get_full_name $clock_pad]/c2p] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 3780}]]] \
-    -buffer_name panel_clock_output -net_name panel_clock_output
+  $inverter setLocation $x [expr {$y + 3780}]
+  [$inverter findITerm A] connect $feed
+  puts [format "panel branch: divider on %s, %d stages above the registers, %.0f um away, %d repeaters" \
+    [$tap getName] $::panel_divider_lag [ord::dbu_to_microns [expr {round($length)}]] $repeaters]
+
+  panel_output_buffers
   estimate_parasitics -placement
 
-  set sinks [branch_sinks $branch]
+  # measured from a temporary buffer off the clock net
+  set sinks [lmap iterm $panel_sinks {get_pins [pin_name $iterm]}]
   set delay_input [$delay_cell findITerm A]
-  set branch_latency [expr {[mean [rise_arrivals $sinks]] - [lindex [rise_arrivals [get_pins [pin_name $delay_input]]] 0]}]
-  puts [format "panel branch: %d registers, %.3f ns from the delay cell input" [llength $sinks] $branch_latency]
-
-  set inverter_input [$inverter findITerm A]
-  $delay_input disconnect
-  $inverter_input disconnect
-  settle_branches [list [hang_clock_pins panel [list $delay_input $inverter_input] [expr {$register_arrival - $branch_latency}]]]
-
-  # Leaves of the branch that reach their pads early get tree buffers ahead
-  # of them, up to the latest leaf.
-  set leaves {}
-  foreach port [get_ports $panel_ports] {
-    set register [port_register [get_name $port]]
-    set leaf [[[$register findITerm CLK] getNet] getFirstOutput]
-    dict lappend leaves [[$leaf getInst] getName] [output_latency [pad_driver [get_name $port]] 0.0]
-  }
-  set latest 0.0
-  dict for {leaf latencies} $leaves {
-    set latest [expr {max($latest, [mean $latencies])}]
-  }
-  set index 0
-  dict for {leaf latencies} $leaves {
-    set stages [expr {round(($latest - [mean $latencies]) / $panel_stage_delay)}]
-    if {$stages > 0} {
-      chain_ahead_of panel_leaf_[incr index] [[$db_block findInst $leaf] findITerm A] $stages
-    }
-  }
+  set feed [odb::dbInst_create $db_block [[ord::get_db] findMaster $panel_tree_buffer] clock_panel_feed]
+  $feed setLocation {*}[$delay_cell getLocation]
+  $feed setPlacementStatus PLACED
+  [$feed findITerm A] connect [$db_block findNet $::panel_clock_net]
+  set feed_net [odb::dbNet_create $db_block clock_panel_feed]
+  [$feed findITerm X] connect $feed_net
+  $delay_input connect $feed_net
   estimate_parasitics -placement
-  puts [format "panel branch: %d of %d leaves delayed towards %.3f ns" $index [dict size $leaves] $latest]
-
-
-  # divider clock chain, or a chain ahead of the delay cell if the data is early
-  set skew [panel_output_skew]
-  puts [format "panel output skew %.3f ns before matching" $skew]
-  set pin [expr {$skew > $panel_skew_target ? $divider_clock : $delay_input}]
-  set error [expr {abs($skew - $panel_skew_target)}]
-  set stages [expr {round($error / $panel_stage_delay)}]
-  if {$stages == 0} {
-    return
-  }
-  # A stage's delay grows with the chain (12 stages moved the skew 0.75 ns
-  # and 16 moved it 1.13 ns in run f2), so the count is searched.
-  set tried [dict create]
-  set best_stages 0
-  set best_error $error
-  set step $panel_stage_delay
-  while {$stages > 0 && ![dict exists $tried $stages] && [dict size $tried] < 8} {
-    set chain [chain_ahead_of panel_match $pin $stages]
-    estimate_parasitics -placement
-    set matched [panel_output_skew]
-    puts [format "panel chain of %d buffers: output skew %.3f ns" $stages $matched]
-    dict set tried $stages $matched
-    set left [expr {abs($matched - $panel_skew_target)}]
-    if {$left < $best_error} {
-      set best_error $left
-      set best_stages $stages
-    }
-    remove_chain $pin $chain
-    if {abs($skew - $matched) / $stages > 0.01} {
-      set step [expr {abs($skew - $matched) / $stages}]
-    }
-    if {$left <= $step / 2.0} {
-      break
-    }
-    # moves towards the aim by the mean step of this chain, one stage at least
-    set change [expr {round(($matched - $panel_skew_target) / $step)}]
-    if {$pin eq $delay_input} {
-      set change [expr {-$change}]
-    }
-    if {$change == 0} {
-      set change [expr {($matched > $panel_skew_target) == ($pin eq $divider_clock) ? 1 : -1}]
-    }
-    set stages [expr {$stages + $change}]
-  }
-  if {$best_stages > 0} {
-    chain_ahead_of panel_match $pin $best_stages
-    estimate_parasitics -placement
-  }
-  puts [format "panel chain kept: %d buffers, output skew %.3f ns against the aim of %.3f ns" \
-    $best_stages [panel_output_skew] $panel_skew_target]
+  set arrivals [rise_arrivals $sinks]
+  set latency [expr {[mean $arrivals] - [lindex [rise_arrivals [get_pins [pin_name $delay_input]]] 0]}]
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  puts [format "panel branch: %.3f ns from the delay cell to the registers, spread %.3f ns" $latency $spread]
+  $delay_input disconnect
+  odb::dbInst_destroy $feed
+  odb::dbNet_destroy $feed_net
+  # the trunk from the tree to the branch is long, so it gets the branch's own repeaters
+  set saved [list $::cts_hang_buffer $::cts_hang_spacing $::cts_stage_delay]
+  set ::cts_hang_buffer $panel_tree_buffer
+  set ::cts_hang_spacing $panel_repeater_spacing
+  set ::cts_stage_delay $::panel_trunk_stage_delay
+  settle_branches [list [hang_clock_pins panel [list $delay_input] [expr {$register_arrival - $latency}]]]
+  lassign $saved ::cts_hang_buffer ::cts_hang_spacing ::cts_stage_delay
+  puts [format "panel output skew %.3f ns" [panel_output_skew]]
 }
 
 # Hold repair on global-route parasitics ran single-threaded for over 20
