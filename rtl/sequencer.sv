@@ -35,7 +35,6 @@ module sequencer
   buf_state_t state [2];
   logic [1:0] written;
   logic [1:0] vectors_in;
-  logic       older;
   logic       open_frame;
   logic       open_buf;
   logic       bist_last;
@@ -74,26 +73,16 @@ module sequencer
 
   assign free[0] = empty[0] | (abort_hit & ~open_buf);
   assign free[1] = empty[1] | (abort_hit & open_buf);
-  // a complete frame blocks the next one, so the shadow vectors belong to one frame
-  assign frame_accept = ~bist_busy & (free[0] | free[1]) & ~(complete[0] | complete[1]) & ~(completes[0] | completes[1]);
+  // The other buffer must be empty or shown, so at most one buffer fills at a
+  // time and no later frame can write over its shadow vectors.
+  assign frame_accept = ~bist_busy & ((free[0] & (free[1] | shown[1])) | (free[1] & shown[0]));
   assign fill_buf = ~free[0];
   assign accept = pix_first & frame_accept;
 
-  // oldest filling buffer still waiting for its words or its vectors
-  logic       both_filling;
-  logic       write_target;
-  logic       vector_target;
-  logic [1:0] write_hit;
-  logic [1:0] vector_hit;
-
-  assign both_filling = filling[0] & filling[1];
-  assign write_target = both_filling ? (written[older] ? ~older : older) : filling[1];
-  assign vector_target = both_filling ? (vectors_in[older] ? ~older : older) : filling[1];
-
-  for (genvar b = 0; b < 2; b++) begin : g_target
-    assign write_hit[b] = frame_written & filling[b] & ~written[b] & (write_target == 1'(b));
-    assign vector_hit[b] = vec_done & filling[b] & ~vectors_in[b] & (vector_target == 1'(b));
-    assign completes[b] = filling[b] & (written[b] | write_hit[b]) & (vectors_in[b] | vector_hit[b]);
+  // words and vectors of the filling frame
+  // With one buffer filling, frame_written and vec_done always belong to it.
+  for (genvar b = 0; b < 2; b++) begin : g_complete
+    assign completes[b] = filling[b] & (written[b] | frame_written) & (vectors_in[b] | vec_done);
   end
 
   // display frame start
@@ -125,8 +114,8 @@ module sequencer
       end else if (abort_hit & (open_buf == 1'(b))) begin
         state[b] <= BUF_EMPTY;
       end else if (filling[b]) begin
-        written[b] <= written[b] | write_hit[b];
-        vectors_in[b] <= vectors_in[b] | vector_hit[b];
+        written[b] <= written[b] | frame_written;
+        vectors_in[b] <= vectors_in[b] | vec_done;
         if (completes[b]) begin
           state[b] <= BUF_COMPLETE;
         end
@@ -142,15 +131,11 @@ module sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older <= 1'b0;
       open_frame <= 1'b0;
       open_buf <= 1'b0;
       bist_last <= 1'b0;
     end else begin
       bist_last <= bist_busy;
-      if (accept) begin
-        older <= (filling[~fill_buf] & ~(abort_hit & (open_buf != fill_buf))) ? ~fill_buf : fill_buf;
-      end
       if (pix_first) begin
         open_frame <= accept;
         open_buf <= fill_buf;
