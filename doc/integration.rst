@@ -667,17 +667,23 @@ chip's clock power was 12.18 mW on the workload in f13.
 Shadow vectors before the first display frame
 ---------------------------------------------
 
-With ``CTRL.DISP_EN`` clear and no frame shown since ``rst_n`` or a BIST
-run, a frame whose first pixel comes before the previous accepted frame's
-``vec_done`` is accepted into the other buffer, and its medians then
-overwrite the shadow vectors of the earlier frame, which is complete and
-waits to be shown. The first frame shown after ``CTRL.DISP_EN`` is set can
-then carry the later frame's vectors in its upper block rows. Once a frame
-has been shown, or with ``CTRL.DISP_EN`` set, the sequencer cannot reach
-this state, so software avoids it by setting ``CTRL.DISP_EN`` before the
-first frame arrives (from reading the sequencer, not simulated). The bench run
-``shadow`` (``make bench-misses``) shows the fault; the RTL is not fixed in
-this revision.
+A frame is accepted only when the other buffer is empty or shown, so a frame
+whose first pixel comes while the other buffer is filling or complete is
+dropped and counted in ``DROP_COUNT``. Only one buffer fills at a time, and
+no later frame writes over the shadow vectors of a frame that waits to be
+shown. With ``CTRL.DISP_EN`` clear, the first frame after ``rst_n``, a BIST
+run or the last display frame start is kept, and later frames are dropped
+until it has been shown. Software no longer needs to set ``CTRL.DISP_EN``
+before the first frame arrives. With ``CTRL.DISP_EN`` set, no frame is
+dropped when frames are as far apart as the interface specification gives
+in its section "Minimum gap between frames".
+
+The rule of release 1.0 accepted a frame while the other buffer still waited
+for its ``vec_done``, and the later frame's medians then overwrote the
+earlier frame's shadow vectors. The fix is in the RTL from commit 4e8e29d. It
+is a change after RTL freeze, made because the bench run ``shadow`` failed
+on the released RTL. The databases of run f13 still carry the old rule, and
+no layout run has been made with the fix.
 
 Cell count
 ----------
