@@ -9,7 +9,11 @@ case. Nothing was run by them. Rows R1 to R8 come from the design review of
 the architecture plan and rows S1 to S6 from the second review of the plan.
 Every fault is fixed in the plan, and each is covered by a testbench run or a
 check named below. Later work that changes the architecture is reviewed the
-same way.
+same way: rows T1 to T5 come from the review of the release 1.1 change (the
+panel clock branch, the panel budget and the frame acceptance rule), made
+once by one reviewer who had the requirements, the specification, the
+interface specification, the sequencer RTL and the reports of the failed
+clean rebuild of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +132,56 @@ same way.
      - The core supply pads moved to the west (24 pads) and south (21 pads)
        sides, leaving 50 on north and east.
      - Floorplan check script (pad sides)
+   * - T1
+     - high
+     - The budget charged 5% OCV on the two pad paths only. Everything below
+       the point where the data and divider clocks part is unshared (about
+       0.49 ns of OCV with no tree at all at the slow corner, more with a
+       branch to the north pads), so the latest-skew target of +0.30 ns
+       could not be met, and a build at that target misses setup by about
+       0.1 ns.
+     - The budget charges OCV on the whole unshared path, the specification
+       bounds the unshared stages, and the targets are rederived from it
+       (mean lead -0.27 ns, latest 0.00 ns at the slow corner).
+     - Panel skew script and sign-off's panel output timing at both
+       corners, on two builds at different thread counts
+   * - T2
+     - high
+     - Sign-off counted neither the flex's 0.1 ns nor the ``clk``
+       duty-cycle error (0.11 ns for 1%), so a build that passed by 0.01 ns
+       gave the panel 4.43 ns of setup.
+     - The SDC carries the flex in the panel output delays and the duty
+       error in the uncertainty of the paths that ``pnl_clk`` captures.
+       Both rows stand in the budget.
+     - Sign-off panel output timing, the budget in the specification and
+       the pad list
+   * - T3
+     - medium
+     - With ``DISP_EN`` set, frame B was accepted while frame A waited for
+       its vectors. The host cleared ``DISP_EN`` before A's ``vec_done``,
+       A completed unshown, and B's medians overwrote A's shadow vectors.
+     - A frame is accepted only when a buffer is empty and the other is
+       empty or shown, with no BIST run. ``DISP_EN`` takes no part.
+     - BENCH_T3
+   * - T4
+     - medium
+     - A rule worded on frames that cannot have their vectors would also
+       count a drop for a frame whose words were written when a BIST run
+       empties it before ``vec_done``, which the register details and the
+       RTL do not count.
+     - The rule governs acceptance only. BIST and reset keep their present
+       counting.
+     - BENCH_T4
+   * - T5
+     - medium
+     - With ``DISP_EN`` set and a vertical blanking shorter than the vector
+       latency, every second frame is dropped and each shown frame repeated,
+       while the interface specification said that no frame is dropped at
+       60 Hz.
+     - The interface specification and the pad list state the minimum gap
+       from a frame's last pixel to the next frame's first pixel (4,100
+       core cycles, 47 us) and the drops below it.
+     - BENCH_T5
 
 On the current design the eleven testbench runs of the chip pass (sign-off
 bench check of run f12), and the floorplan check passes on the placed

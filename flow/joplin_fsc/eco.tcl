@@ -263,11 +263,12 @@ proc eco_balance_branches {} {
 # in place, so the routed parasitics of its nets stay as they were read.
 set eco_panel_aim 0.74
 
-# Panel data that lag pnl_clk by more than this at the slow corner leave the
-# panel's 4.5 ns setup short (run f12: +0.423 ns lag gave -0.243 ns), so the
-# pnl_clk register's clock then waits behind tree buffers, as far as the
-# earliest port allows.
-set eco_panel_late_aim 0.10
+# The clock stage sets the panel's skews by design, so these two guards
+# should find nothing to do. Panel data that lag pnl_clk by more than this at
+# the slow corner come within 0.05 ns of what the panel's setup allows
+# (+0.09 ns in the specification's budget), so the pnl_clk register's clock
+# then waits behind tree buffers, as far as the earliest port allows.
+set eco_panel_late_aim 0.05
 set eco_panel_chain_stage 0.10
 set eco_panel_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 
