@@ -70,7 +70,6 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=spi",
       "+test=r1",
       "+test=r3",
@@ -79,7 +78,9 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=vectors",
-      "+test=drops"
+      "+test=drops",
+      "+test=shadow",
+      "+test=handoff"
     ],
     "timescale": "1ns/1ps"
   },

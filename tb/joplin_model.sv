@@ -13,6 +13,18 @@ package joplin_model;
   localparam int WORDS_PER_ROW = IMG_W / 32;
   localparam int WORDS_PER_PLANE = IMG_H * WORDS_PER_ROW;
   localparam int VEC_DONE_CYCLES = 4096;
+  localparam int MIN_FRAME_GAP = 4100;
+
+  // coincidences counted by the bench's probe, which only builds outside sign-off
+  bit probe_on = 1'b0;
+  longint probe_count [8];
+  longint probe_gap = -1;
+  localparam int PROBE_AT_VEC_DONE = 0;
+  localparam int PROBE_AT_ABORT = 1;
+  localparam int PROBE_AFTER_ABORT = 2;
+  localparam int PROBE_AT_BIST = 3;
+  localparam int PROBE_AT_DISP_EN = 4;
+  localparam int PROBE_BIST_WRITTEN = 5;
 
   // BIST run, counted from the write to BIST_CTRL
   // The estimator's own March C- ends first and the frame store's last. The
@@ -555,10 +567,14 @@ package joplin_model;
     int shown;
     int pick;
     int absent [$];
+    int drops;
+    int completed;
 
     function new();
       shown = -1;
       pick = -1;
+      drops = 0;
+      completed = 0;
     endfunction
 
     function handoff_state copy();
@@ -568,20 +584,22 @@ package joplin_model;
       h.shown = shown;
       h.pick = pick;
       h.absent = absent;
+      h.drops = drops;
+      h.completed = completed;
       return h;
+    endfunction
+
+    function void count_drop();
+      if (drops != 'hFFFF) drops++;
     endfunction
 
     function string key();
       string s;
-      s = $sformatf("s%0d p%0d f", shown, pick);
+      s = $sformatf("s%0d p%0d d%0d c%0d f", shown, pick, drops, completed);
       foreach (filled[i]) s = {s, $sformatf(",%0d", filled[i])};
       s = {s, " a"};
       foreach (absent[i]) s = {s, $sformatf(",%0d", absent[i])};
       return s;
-    endfunction
-
-    function int free_buffers();
-      return 2 - filled.size() - ((shown >= 0) ? 1 : 0);
     endfunction
   endclass
 
@@ -626,7 +644,9 @@ package joplin_model;
       states = kept;
     endfunction
 
-    // first pixel in every state; a frame refused at its first pixel fills no buffer
+    // first pixel in every state
+    // A frame is taken only when neither buffer is filling or complete, so that the shadow table holds the vectors of
+    // one frame. A frame refused at its first pixel fills no buffer and counts one drop.
     function void apply_first(video_frame f);
       handoff_state next [$];
       handoff_state h;
@@ -637,7 +657,8 @@ package joplin_model;
           next.push_back(h);
         end
         h = states[i].copy();
-        if (h.free_buffers() > 0 && !f.refused) h.filled.push_back(f.index);
+        if (h.filled.size() == 0 && !f.refused) h.filled.push_back(f.index);
+        else h.count_drop();
         next.push_back(h);
       end
       states = next;
@@ -661,15 +682,74 @@ package joplin_model;
       commit(64'h7fff_ffff_ffff_ffff);
     endfunction
 
+    // an early end counts a drop for a frame that holds a buffer; a refused frame was counted at its first pixel
     function void frame_ended(video_frame f);
       commit_all();
       foreach (states[i])
         foreach (states[i].filled[k])
           if (states[i].filled[k] == f.index) begin
             states[i].filled.delete(k);
+            states[i].count_drop();
             break;
           end
       dedupe();
+    endfunction
+
+    // a first pixel that the framing at the pins does not see, during the estimator's own macro test
+    function void hidden_refusal();
+      commit_all();
+      foreach (states[i]) states[i].count_drop();
+      dedupe();
+    endfunction
+
+    function void clear_drops();
+      foreach (states[i]) states[i].drops = 0;
+      dedupe();
+    endfunction
+
+    // full frames in a buffer that are complete for sure by now, and those that may be
+    function void complete_by(handoff_state h, longint now, output int surely, output int maybe);
+      video_frame f;
+      surely = 0;
+      maybe = 0;
+      foreach (h.filled[k]) begin
+        f = framer.frames[h.filled[k]];
+        if (f.full) begin
+          if (f.last_cycle + VEC_DONE_CYCLES + 3 * window < now) surely++;
+          else maybe++;
+        end
+      end
+    endfunction
+
+    // DROP_COUNT and FRAME_COUNT as read; keeps the states that agree
+    function bit counts_match(int drop_count, int frame_count, longint now);
+      handoff_state next [$];
+      int surely;
+      int maybe;
+      int low;
+      commit(now);
+      foreach (states[i]) begin
+        complete_by(states[i], now, surely, maybe);
+        low = states[i].completed + surely;
+        if (states[i].drops == drop_count && ((frame_count - low) & 'hFFFF) <= maybe) next.push_back(states[i]);
+      end
+      if (next.size() == 0) return 0;
+      states = next;
+      dedupe();
+      return 1;
+    endfunction
+
+    function string counts_text(longint now);
+      string s;
+      int surely;
+      int maybe;
+      s = "";
+      foreach (states[i]) begin
+        complete_by(states[i], now, surely, maybe);
+        s = {s, $sformatf(" [drops %0d, frames %0d to %0d]", states[i].drops, states[i].completed + surely,
+                          states[i].completed + surely + maybe)};
+      end
+      return s;
     endfunction
 
     // the picks allowed at a display start seen at first_word
@@ -687,6 +767,7 @@ package joplin_model;
             h.shown = f.index;
             void'(h.filled.pop_front());
             h.pick = f.index;
+            h.completed++;
             next.push_back(h);
           end
           if (f.full && f.last_cycle + VEC_DONE_CYCLES + 3 * window < first_word) surely_complete = 1;
@@ -764,13 +845,25 @@ package joplin_model;
     endfunction
 
     // BIST start: both buffers empty
-    function void empty_all();
+    // A full frame that has not had its vectors leaves without a count, so one that may have had them branches.
+    function void empty_all(longint now);
+      handoff_state next [$];
+      handoff_state h;
+      int surely;
+      int maybe;
       commit_all();
       foreach (states[i]) begin
-        states[i].filled.delete();
-        states[i].shown = -1;
-        states[i].pick = -1;
+        complete_by(states[i], now, surely, maybe);
+        for (int m = 0; m <= maybe; m++) begin
+          h = states[i].copy();
+          h.completed += surely + m;
+          h.filled.delete();
+          h.shown = -1;
+          h.pick = -1;
+          next.push_back(h);
+        end
       end
+      states = next;
       dedupe();
     endfunction
   endclass

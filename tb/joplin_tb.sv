@@ -90,6 +90,7 @@ module joplin_tb;
   bit     pclk_run = 1'b1;
   bit     next_uncertain = 1'b0;
   longint last_pixel_cycle = 0;
+  realtime last_pixel_time = 0.0;
 
   function automatic void fail(string reason);
     if (!failed) begin
@@ -113,11 +114,23 @@ module joplin_tb;
     end
   end
 
+  // pclk_align holds the clock low and raises it at pclk_rise_at, so that a frame's first pixel can be aimed at a core cycle
+  bit      pclk_align = 1'b0;
+  realtime pclk_rise_at = 0.0;
+
   initial begin
     forever begin
       #(pclk_half_ns);
-      if (pclk_run) vid_pclk = ~vid_pclk;
-      else vid_pclk = 1'b0;
+      if (pclk_align) begin
+        vid_pclk = 1'b0;
+        #(pclk_rise_at - $realtime);
+        vid_pclk = 1'b1;
+        pclk_align = 1'b0;
+      end else if (pclk_run) begin
+        vid_pclk = ~vid_pclk;
+      end else begin
+        vid_pclk = 1'b0;
+      end
     end
   end
 
@@ -409,6 +422,9 @@ module joplin_tb;
   // A frame that starts later in the BIST run is dropped at its first pixel and still processed.
   bit vs_q = 1'b0;
   bit hs_q = 1'b0;
+  bit hidden_vs_q = 1'b0;
+  bit hidden_armed = 1'b0;
+  int vs_pixel_ends = 0;
 
   function automatic bit estimator_test_on();
     return bist_active && cyc - bist_cycle < EST_TEST_CYCLES;
@@ -422,11 +438,23 @@ module joplin_tb;
     if (bist_active && vid_vs && !vs_q && cyc - bist_cycle > EST_TEST_CYCLES - BIST_MARGIN
         && cyc - bist_cycle < EST_TEST_CYCLES + BIST_MARGIN)
       fail("bench: frame starts too close to the end of the estimator's macro test");
+    if (rst_n && !vid_rst_on && estimator_test_on() && framer != null) begin
+      if (vid_vs && !hidden_vs_q) hidden_armed = 1'b1;
+      if (vid_de && hidden_armed) begin
+        handoff.hidden_refusal();
+        hidden_armed = 1'b0;
+      end
+      hidden_vs_q = vid_vs;
+    end else begin
+      hidden_vs_q = 1'b0;
+      hidden_armed = 1'b0;
+    end
     if (!rst_n || vid_rst_on || estimator_test_on()) begin
       vs_q = 1'b0;
       hs_q = 1'b0;
     end else if (framer != null) begin
       events = framer.step(vid_vs && !vs_q, vid_hs && !hs_q, vid_de, vid_rgb, cyc, started, ended, completed);
+      if ((events & 5) == 5) vs_pixel_ends++;
       vs_q = vid_vs;
       hs_q = vid_hs;
       if (ended != null) handoff.frame_ended(ended);
@@ -438,7 +466,10 @@ module joplin_tb;
           fail("bench: frame starts too close to the end of the BIST run");
         handoff.first_pixel(started, cyc);
       end
-      if (vid_de) last_pixel_cycle = cyc;
+      if (vid_de) begin
+        last_pixel_cycle = cyc;
+        last_pixel_time = $realtime;
+      end
     end
   end
 
@@ -478,14 +509,18 @@ module joplin_tb;
       A_TICK_LEN: tick_len = data;
       A_REPEAT_WAIT: repeat_wait = data;
       A_VID_TIMEOUT: vid_timeout = data;
-      A_DROP_COUNT: framer.clear_drops();
+      A_DROP_COUNT: begin
+        framer.clear_drops();
+        handoff.clear_drops();
+      end
       A_BIST_CTRL: begin
         if (data[0] && !bist_active) begin
           bist_active = 1'b1;
           bist_cycle = cyc;
+          hidden_armed = (framer.current != null && framer.current.count == 0);
           ended = framer.invalidate();
           if (ended != null) handoff.frame_ended(ended);
-          handoff.empty_all();
+          handoff.empty_all(cyc);
           display_abort(cyc + 64);
         end
       end
@@ -1406,18 +1441,320 @@ module joplin_tb;
 
   // Display off, frame 1 starts before frame 0's vectors are done and stops by the pixel timeout at line 50. Frame 0
   // is then the only complete frame, and being the first since rst_n it must be shown with zero vectors.
-  task automatic run_shadow();
+  // The display start that CTRL.DISP_EN sets off gives the write's latency at irq.
+  longint enable_latency = 0;
+
+  task automatic run_shadow(bit late_frame = 1'b1);
     setup_display(100, 50, 100, 16, 4);
     reg_write(A_CTRL, CTRL_RESET & ~(16'h0001 << CTRL_DISP_EN));
     send_frame(SCENE_PAN, 0, 250);
-    send_frame(SCENE_PAN, 1, 0, 2, 50, 0, STOP_IDLE);
+    if (late_frame) send_frame(SCENE_PAN, 1, 0, 2, 50, 0, STOP_IDLE);
     video_idle(2000);
     expect_reg(A_STATUS, 16'h0002, "STATUS with frame 0 complete and frame 1 ended", 16'h000F);
 
-    reg_write(A_CTRL, CTRL_RESET);
+    arm_irq(1 << IRQ_DISPLAY);
+    reg_write_at(A_CTRL, CTRL_RESET, cyc + 400);
+    wait_irq(1000, "display start on CTRL.DISP_EN");
+    enable_latency = irq_rise - spi_last_edge;
+    note($sformatf("CTRL.DISP_EN latency %0d cycles at irq", enable_latency));
     wait_shown(0, 200000, "frame 0 after the display is enabled");
     expect_zero_vectors(0, "first frame after rst_n");
     wait_display_idle(200000);
+    expect_reg(A_DROP_COUNT, late_frame ? 1 : 0, "frame started before the vec_done of a waiting frame");
+    expect_counts("shadow");
+  endtask
+
+  // BIST start, CTRL.DISP_EN and vid_vs against a first pixel, and BIST between the last word and vec_done
+
+  task automatic run_meetings();
+    longint bist_latency;
+    longint pixel_latency;
+    longint target;
+    longint counted;
+    bit [15:0] drops;
+    bit [15:0] frames;
+    int index;
+
+    // BIST start in an accepted frame: the drop of the ended frame gives the write's latency at irq
+    reg_write(A_VID_TIMEOUT, 64);
+    send_frame(SCENE_STILL, 10, 0, 2, 4, 10, STOP_IDLE);
+    arm_irq(1 << IRQ_DROP);
+    reg_write_at(A_BIST_CTRL, 1, cyc + 400);
+    wait_irq(1000, "BIST start in a frame");
+    bist_latency = irq_rise - spi_last_edge;
+    note($sformatf("BIST_CTRL latency %0d cycles at irq", bist_latency));
+
+    // a frame refused during the same run, after the estimator's own test, gives the first pixel's latency at irq
+    wait_cycles(bist_cycle + EST_TEST_CYCLES + 2 * BIST_MARGIN - cyc);
+    reg_write(A_VID_TIMEOUT, 4);
+    arm_irq(1 << IRQ_DROP);
+    index = framer.frames.size();
+    send_frame_at(SCENE_STILL, 11, cyc + 400, 0, 0, 10, STOP_IDLE);
+    wait_irq(1000, "first pixel during BIST");
+    pixel_latency = irq_rise - framer.frames[index].first_cycle;
+    note($sformatf("first pixel latency %0d cycles at irq", pixel_latency));
+    wait_bist_done(400000);
+    expect_counts("after the BIST runs that measure the latencies");
+
+    // BIST start in the cycle of a first pixel
+    // The pixel is sent from a realigned vid_pclk, and the write is placed from the two latencies.
+    counted = probe_count[PROBE_AT_BIST];
+    reg_read(A_DROP_COUNT, drops);
+    reg_read(A_FRAME_COUNT, frames);
+    target = cyc + 600;
+    fork
+      send_frame_at(SCENE_STILL, 12, target, 0, 1, 10, STOP_IDLE);
+      reg_write_at(A_BIST_CTRL, 1, target + pixel_latency - bist_latency);
+    join
+    expect_reg(A_STATUS, 16'h0020, "STATUS after a BIST start at a first pixel", 16'h002F);
+    wait_bist_done(400000);
+    expect_reg(A_DROP_COUNT, drops + 1, "BIST start at a first pixel");
+    expect_reg(A_FRAME_COUNT, frames, "BIST start at a first pixel");
+    expect_counts("BIST start at a first pixel");
+    expect_probe(PROBE_AT_BIST, counted, "BIST start at a first pixel");
+
+    // BIST start 300 cycles after the last pixel, after the last plane word and before vec_done
+    counted = probe_count[PROBE_BIST_WRITTEN];
+    reg_read(A_DROP_COUNT, drops);
+    reg_read(A_FRAME_COUNT, frames);
+    index = framer.frames.size();
+    send_frame(SCENE_PAN, 13, 1);
+    reg_write_at(A_BIST_CTRL, 1, framer.frames[index].last_cycle + 300);
+    expect_reg(A_STATUS, 16'h0020, "STATUS after a BIST start before vec_done", 16'h002F);
+    wait_bist_done(400000);
+    expect_reg(A_DROP_COUNT, drops, "BIST start before vec_done");
+    expect_reg(A_FRAME_COUNT, frames, "BIST start before vec_done");
+    expect_counts("BIST start before vec_done");
+    expect_probe(PROBE_BIST_WRITTEN, counted, "BIST start after the last word and before vec_done");
+
+    // CTRL.DISP_EN set in the cycle of a first pixel, with a complete frame waiting
+    // The pixel finds that frame complete and is dropped, and the display start in the next cycle shows it.
+    reg_write(A_CTRL, CTRL_RESET & ~(16'h0001 << CTRL_DISP_EN));
+    index = framer.frames.size();
+    send_frame(SCENE_PAN, 14, 1);
+    wait_cycles(VEC_DONE_CYCLES + 500);
+    expect_reg(A_STATUS, 16'h0002, "STATUS with a complete frame and CTRL.DISP_EN clear", 16'h000F);
+    counted = probe_count[PROBE_AT_DISP_EN];
+    reg_read(A_DROP_COUNT, drops);
+    reg_read(A_FRAME_COUNT, frames);
+    arm_irq(1 << IRQ_DISPLAY);
+    target = cyc + 600;
+    fork
+      send_frame_at(SCENE_PAN, 15, target, 1);
+      reg_write_at(A_CTRL, CTRL_RESET, target + pixel_latency - enable_latency);
+    join
+    if (irq_rise != target + pixel_latency)
+      fail($sformatf("CTRL.DISP_EN at a first pixel: display start %0d cycles from the pixel at irq", irq_rise - target - pixel_latency));
+    wait_shown(index, 200000, "complete frame shown after CTRL.DISP_EN");
+    if (framer.frames[index + 1].shown_count != 0) fail("frame dropped at CTRL.DISP_EN was shown");
+    expect_reg(A_DROP_COUNT, drops + 1, "CTRL.DISP_EN at a first pixel");
+    expect_reg(A_FRAME_COUNT, frames, "CTRL.DISP_EN at a first pixel");
+    expect_counts("CTRL.DISP_EN at a first pixel");
+    expect_probe(PROBE_AT_DISP_EN, counted, "CTRL.DISP_EN at a first pixel");
+
+    // vid_vs with pixel 0 in mid-frame
+    // The frame in progress ends early and counts one drop, and the new frame is taken into its buffer. In the
+    // core the early end comes one cycle before the first pixel, because the video input never sends both at once.
+    counted = probe_count[PROBE_AFTER_ABORT];
+    reg_read(A_DROP_COUNT, drops);
+    reg_read(A_FRAME_COUNT, frames);
+    index = framer.frames.size();
+    send_frame(SCENE_PAN, 16, 0, 2, 20, 100, STOP_VS);
+    begin
+      int seen;
+      seen = vs_pixel_ends;
+      send_frame_vs_pixel(SCENE_PAN, 17, 1, 0);
+      if (vs_pixel_ends != seen + 1) fail("bench: vid_vs and pixel 0 not on one edge in mid-frame");
+    end
+    if (!framer.frames[index].ended_early) fail("bench: frame ended by vid_vs not modelled");
+    wait_shown(index + 1, 200000, "frame started on vid_vs in mid-frame");
+    expect_zero_vectors(index + 1, "frame after one ended early");
+    expect_reg(A_DROP_COUNT, drops + 1, "vid_vs with pixel 0 in mid-frame");
+    expect_reg(A_FRAME_COUNT, frames + 1, "vid_vs with pixel 0 in mid-frame");
+    expect_counts("vid_vs with pixel 0 in mid-frame");
+    expect_probe(PROBE_AFTER_ABORT, counted, "vid_vs with pixel 0 in mid-frame");
+    if (probe_on) note($sformatf("first pixel in the cycle of an early end: %0d times", probe_count[PROBE_AT_ABORT]));
+    wait_display_idle(200000);
+  endtask
+
+
+  // aiming at a core cycle
+  // A pixel and an SPI write reach the sequencer a fixed number of cycles after the cycle of their pin edge, as
+  // long as the edge keeps its place in that cycle, and every event of the sequencer reaches irq with one delay.
+  // The runs therefore put every aimed edge a quarter into its cycle, where the pixel clock's next edge falls
+  // three quarters into a cycle, and measure each path at irq with such an edge.
+  function automatic longint cycle_at(realtime t);
+    return longint'($floor((t - period_ns / 2.0) / period_ns)) + 1;
+  endfunction
+
+  function automatic realtime cycle_quarter(longint n);
+    return (n - 0.25) * period_ns;
+  endfunction
+
+  // from pixel 0 to pixel 32,767 with two blank pixels a line
+  function automatic realtime frame_span();
+    return 2.0 * pclk_half_ns * ((IMG_H - 1) * (IMG_W + 2) + IMG_W - 1);
+  endfunction
+
+  longint irq_rise = -1;
+  bit     irq_high = 1'b0;
+
+  always @(posedge clk) begin
+    if (irq === 1'b1 && !irq_high && irq_rise < 0) irq_rise = cyc;
+    irq_high = (irq === 1'b1);
+  end
+
+  task automatic arm_irq(int events);
+    reg_write(A_IRQ_ENABLE, 0);
+    reg_write(A_IRQ_STATUS, 16'h000F);
+    reg_write(A_IRQ_ENABLE, events);
+    wait_cycles(8);
+    if (irq !== 1'b0) fail("bench: irq high after its status was cleared");
+    irq_rise = -1;
+  endtask
+
+  task automatic wait_irq(longint limit, string what);
+    longint start;
+    start = cyc;
+    while (irq_rise < 0) begin
+      @(posedge clk);
+      if (cyc - start > limit) fail($sformatf("%s: no irq within %0d cycles", what, limit));
+    end
+  endtask
+
+  // a frame whose pixel 0 is sampled at time first
+  // vs, two blank pixels and pixel 0 go out on four falling edges, so vid_pclk rises four periods before that edge.
+  // The clock first runs for four more periods, because the last pixel before it would otherwise stay in the
+  // pixel clock domain while the clock is held.
+  task automatic send_frame_from(int kind, int k, realtime first, int vblank, int stop_line = -1, int stop_x = 0,
+                                 int stop_mode = STOP_NONE);
+    repeat (4) @(posedge vid_pclk);
+    pclk_rise_at = first - 8.0 * pclk_half_ns;
+    if (plan_active || pclk_rise_at - $realtime < 3.0 * pclk_half_ns) fail("bench: aimed pixel too soon");
+    pclk_align = 1'b1;
+    wait (!pclk_align);
+    send_frame(kind, k, vblank, 2, stop_line, stop_x, stop_mode);
+  endtask
+
+  task automatic send_frame_at(int kind, int k, longint target, int vblank, int stop_line = -1, int stop_x = 0,
+                               int stop_mode = STOP_NONE);
+    int index;
+    index = framer.frames.size();
+    send_frame_from(kind, k, cycle_quarter(target), vblank, stop_line, stop_x, stop_mode);
+    if (framer.frames[index].first_cycle != target) fail($sformatf("bench: aimed pixel 0 came in cycle %0d, not %0d",
+                                                                   framer.frames[index].first_cycle, target));
+  endtask
+
+  // a full frame whose last pixel is sampled a quarter into core cycle target
+  task automatic send_frame_ending(int kind, int k, longint target, int vblank);
+    int index;
+    index = framer.frames.size();
+    send_frame_from(kind, k, cycle_quarter(target) - frame_span(), vblank);
+    if (framer.frames[index].last_cycle != target) fail($sformatf("bench: aimed last pixel came in cycle %0d, not %0d",
+                                                                  framer.frames[index].last_cycle, target));
+  endtask
+
+  // a cycle whose quarter point leaves a frame's time and a margin from now
+  function automatic longint cycle_after(realtime span);
+    return cycle_at($realtime + span + 1000.0) + 1;
+  endfunction
+
+  // a register write whose last bit is sampled halfway through core cycle target
+  task automatic reg_write_at(int address, int data, longint target);
+    realtime start;
+    start = cycle_quarter(target) - 47.0 * sclk_half_ns;
+    if (start < $realtime + 100.0) fail("bench: aimed register write too soon");
+    #(start - $realtime);
+    reg_write(address, data);
+    if (spi_last_edge != target) fail($sformatf("bench: aimed write sampled in cycle %0d, not %0d", spi_last_edge, target));
+  endtask
+
+  task automatic expect_counts(string what);
+    bit [15:0] drops;
+    bit [15:0] frames;
+    reg_read(A_DROP_COUNT, drops);
+    reg_read(A_FRAME_COUNT, frames);
+    if (!handoff.counts_match(drops, frames, cyc))
+      fail($sformatf("%s: DROP_COUNT %0d and FRAME_COUNT %0d fit no state of the model:%s", what, drops, frames,
+                     handoff.counts_text(cyc)));
+  endtask
+
+  task automatic expect_probe(int which, longint counted, string what);
+    if (!probe_on) note($sformatf("%s: aimed from the pins, no probe in this build", what));
+    else if (probe_count[which] <= counted) fail($sformatf("%s: the coincidence did not happen in the core", what));
+    else note($sformatf("%s: coincidence counted in the core", what));
+  endtask
+
+  // hand-off at the first pixel, with the display on and waiting; the repeat wait outlasts the run
+  task automatic run_handoff();
+    longint vec_latency;
+    longint pixel_latency;
+    longint target;
+    longint counted;
+    int a;
+    int b;
+    bit hit;
+    setup_display(100, 50, 100, 4000, 8);
+
+    // frame 0 and its vector latency at irq
+    arm_irq(1 << IRQ_FRAME);
+    send_frame_ending(SCENE_PAN, 0, cycle_after(frame_span()), 8);
+
+    // frame 1 at exactly the minimum gap is taken, since frame 0 is shown by then
+    // Its pixel 0 keeps the place of frame 0's last pixel in its cycle, so the gap is the same in the core.
+    fork
+      send_frame_from(SCENE_PAN, 1, last_pixel_time + MIN_FRAME_GAP * period_ns, 8);
+      begin
+        wait_irq(VEC_DONE_CYCLES + 400, "frame 0");
+        vec_latency = irq_rise - framer.frames[0].last_cycle;
+        note($sformatf("vector latency %0d cycles at irq", vec_latency));
+        while (framer.pixels_of(1) < 1000) poll();
+        if (framer.frames[1].first_cycle - framer.frames[0].last_cycle != MIN_FRAME_GAP)
+          fail($sformatf("bench: frame 1 came %0d cycles after frame 0", framer.frames[1].first_cycle - framer.frames[0].last_cycle));
+        if (probe_on && probe_gap != MIN_FRAME_GAP) fail($sformatf("gap: %0d cycles in the core, not %0d", probe_gap, MIN_FRAME_GAP));
+        expect_reg(A_DROP_COUNT, 0, "frame at the minimum gap");
+        arm_irq(1 << IRQ_DROP);
+      end
+    join
+
+    // below the gap: frame 2 starts 100 cycles after frame 1, before its vec_done, and is dropped
+    send_frame_at(SCENE_PAN, 2, framer.frames[1].last_cycle + 100, 8);
+    if (irq_rise < 0) fail("frame 2 below the gap: no DROP interrupt");
+    pixel_latency = irq_rise - framer.frames[2].first_cycle;
+    note($sformatf("first pixel latency %0d cycles at irq", pixel_latency));
+    wait_shown(1, 200000, "frame at the minimum gap");
+    expect_reg(A_DROP_COUNT, 1, "frame below the gap");
+    expect_reg(A_FRAME_COUNT, 2, "frame below the gap");
+    expect_counts("frames at and below the gap");
+
+    // first pixel in the cycle of vec_done: frame b is dropped, frame a completes and is shown
+    a = 3;
+    hit = 1'b0;
+    for (int attempt = 0; attempt < 2 && !hit; attempt++) begin
+      counted = probe_count[PROBE_AT_VEC_DONE];
+      arm_irq(1 << IRQ_FRAME);
+      send_frame_ending(SCENE_PAN, a, cycle_after(frame_span()), 8);
+      b = a + 1;
+      target = framer.frames[a].last_cycle + vec_latency - pixel_latency;
+      fork
+        wait_irq(VEC_DONE_CYCLES + 400, "frame before vec_done case");
+        send_frame_at(SCENE_PAN, b, target, 8);
+      join
+      hit = (irq_rise == framer.frames[b].first_cycle + pixel_latency);
+      note($sformatf("first pixel of frame %0d against vec_done of frame %0d: %0d cycles apart at irq", b, a,
+                     framer.frames[b].first_cycle + pixel_latency - irq_rise));
+      vec_latency = irq_rise - framer.frames[a].last_cycle;
+      wait_shown(a, 200000, "frame completed at the first pixel of the next");
+      expect_reg(A_DROP_COUNT, 2 + attempt, "first pixel at vec_done");
+      expect_reg(A_FRAME_COUNT, 3 + attempt, "first pixel at vec_done");
+      expect_counts("first pixel at vec_done");
+      if (hit) expect_probe(PROBE_AT_VEC_DONE, counted, "first pixel at vec_done");
+      a = b + 1;
+    end
+    if (!hit) fail("first pixel at vec_done: not reached at irq in two attempts");
+    wait_display_idle(200000);
+    for (int k = 2; k < a; k += 2)
+      if (framer.frames[k].shown_count != 0) fail($sformatf("dropped frame %0d was shown", k));
   endtask
 
   task automatic run_resets();
@@ -1685,13 +2022,26 @@ module joplin_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
-      "spi": run_spi();
+      // one run for both, since sign-off takes twelve runs at most
+      "spi": begin
+        run_spi();
+        chip_reset();
+        run_latency();
+      end
       "r1": run_r1();
       "r3": run_r3();
       "bist": run_bist();
       "r8": run_r8();
       "vblank": run_vblank();
-      "shadow": run_shadow();
+      "shadow": begin
+        run_shadow();
+        run_meetings();
+      end
+      "meetings": begin
+        run_shadow(1'b0);
+        run_meetings();
+      end
+      "handoff": run_handoff();
       "resets": run_resets();
       "random": run_random();
       "vectors": run_vectors();
