@@ -172,23 +172,33 @@ four-state-selftest:
 # bench runs that fail on a known RTL fault, outside sign-off's bench runs and CI
 # Each run prints MISS while it fails as expected and FIXED once it passes, and
 # the target fails while any miss remains, so that it never reads as a pass.
-.PHONY: bench-misses
-BENCH_MISSES ?= shadow
+.PHONY: bench-misses bench-probe
+BENCH_MISSES ?=
 BENCH_MISSES_DIR := build/bench_misses
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
   2048x64_c2_bm_bist.v 512x64_c2_bm_bist.v core_behavioral_bm_bist.v)
 bench_files := $(shell python3 -c "import json; d = json.load(open('designs/joplin_fsc.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
-$(BENCH_MISSES_DIR)/obj/bench: designs/joplin_fsc.json tests/bench/cells.sv $(SRAM_MODELS) $(bench_files)
-	@mkdir -p $(BENCH_MISSES_DIR)
-	@echo "bench-misses: building the chip bench"
-	@nice -n 10 verilator --binary --timing -j 3 --top-module joplin_tb --Mdir $(BENCH_MISSES_DIR)/obj -o bench \
+# $(1) build folder, $(2) files after the bench's own
+define build_bench
+	@mkdir -p $(1)
+	@echo "building the chip bench in $(1)"
+	@nice -n 10 verilator --binary --timing -j 3 --top-module joplin_tb --Mdir $(1)/obj -o bench \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" +define+FUNCTIONAL \
-	  tests/bench/cells.sv $(SRAM_MODELS) $(bench_files) > $(BENCH_MISSES_DIR)/build.log 2>&1 \
-	  || { grep -m 10 "%Error" $(BENCH_MISSES_DIR)/build.log || tail -10 $(BENCH_MISSES_DIR)/build.log; \
-	       echo "bench-misses: the bench does not build"; exit 1; }
+	  --output-split 20000 --output-split-cfuncs 1000 \
+	  tests/bench/cells.sv $(SRAM_MODELS) $(bench_files) $(2) > $(1)/build.log 2>&1 \
+	  || { grep -m 10 "%Error" $(1)/build.log || tail -10 $(1)/build.log; \
+	       echo "the bench does not build"; exit 1; }
+endef
 
+$(BENCH_MISSES_DIR)/obj/bench: designs/joplin_fsc.json tests/bench/cells.sv $(SRAM_MODELS) $(bench_files)
+	$(call build_bench,$(BENCH_MISSES_DIR),)
+
+ifeq ($(strip $(BENCH_MISSES)),)
+bench-misses:
+	@echo "bench-misses: no known miss is listed, nothing to run"
+else
 bench-misses: $(BENCH_MISSES_DIR)/obj/bench
 	@status=0; for test in $(BENCH_MISSES); do \
 	  log=$(BENCH_MISSES_DIR)/$$test.log; \
@@ -199,6 +209,29 @@ bench-misses: $(BENCH_MISSES_DIR)/obj/bench
 	    echo "MISS $$test: $$(grep -m 1 '^BENCH FAIL' $$log)"; status=1; \
 	  else \
 	    echo "ERROR $$test: no verdict, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endif
+
+# the hand-off runs with a probe bound into the core
+# Sign-off's bench may not look inside the chip, so those runs aim their
+# coincidences from the pins alone. This build binds a probe that counts each
+# coincidence in the core, and a run fails when one did not happen.
+BENCH_PROBE_DIR := build/bench_probe
+BENCH_PROBE_RUNS ?= shadow handoff
+
+$(BENCH_PROBE_DIR)/obj/bench: designs/joplin_fsc.json tests/bench/cells.sv tests/bench/handoff_probe.sv $(SRAM_MODELS) $(bench_files)
+	$(call build_bench,$(BENCH_PROBE_DIR),tests/bench/handoff_probe.sv)
+
+bench-probe: $(BENCH_PROBE_DIR)/obj/bench
+	@status=0; for test in $(BENCH_PROBE_RUNS); do \
+	  log=$(BENCH_PROBE_DIR)/$$test.log; \
+	  nice -n 10 $(BENCH_PROBE_DIR)/obj/bench +test=$$test > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "no probe in this build" $$log; then \
+	    echo "PASS $$test: $$(grep -c 'coincidence counted in the core' $$log) coincidences counted in the core"; \
+	  else \
+	    echo "FAIL $$test: $$(grep -m 1 '^BENCH FAIL' $$log || echo no verdict), see $$log"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

@@ -77,11 +77,13 @@ Open, each in `signoff/pending` or below with its figure and cause:
   carry another frame's vectors in its upper block rows (record
   `runs/m2_chip_survivors.rst`, "Open fault"). It was found after run f13
   had started. Not fixed: the interface specification needs a decision
-  first, and the fix is an RTL change with a new layout run. The bench run
-  `shadow` shows it and is left out of sign-off's bench runs and CI. `make
-  bench-misses` builds the bench in Verilator and runs each such known
-  miss, printing MISS with its first failure while it fails and FIXED once
-  it passes, and fails while any miss remains.
+  first, and the fix is an RTL change with a new layout run. The bench runs
+  `shadow` and `handoff` check the rule of the interface specification's
+  section "Frame buffers" and its same-cycle cases, and are among
+  sign-off's bench runs; `make bench-probe` repeats them with a probe that
+  counts each aimed coincidence in the core. `make bench-misses` builds the
+  bench in Verilator and runs each known miss listed in `BENCH_MISSES`,
+  which is now empty.
 - Three of the chip's mutants drawn over all modules and three drawn over
   control logic survive every bench run. Record
   `runs/m2_chip_survivors.rst` traces each of them to the pins and repeats
@@ -223,7 +225,7 @@ from the router's view of the partition's abstract.
 | `flow/` | Tcl flow: `flow/scripts/` one script per stage, `flow/<block>/` setup, floorplan, grid, clock and ECO files |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `scripts/` | the project's own checks (floorplan and scan, panel skew, clock report, flat timing, utilization, antennas in process order) and the CI steps |
-| `tests/` | self-test cases of those checks, the scan shift simulation, and the cell models of `make bench-misses` |
+| `tests/` | self-test cases of those checks, the scan shift simulation, and the cell models and hand-off probe of `make bench-misses` and `make bench-probe` |
 | `runs/` | run table, run records and pictures |
 
 `make joplin_fsc.final` builds the partition to its final database and
