@@ -22,6 +22,46 @@ set_propagated_clock [all_clocks]
 read_constraints [constraints_file]
 set_clock_uncertainty -setup $setup_uncertainty_ns [all_clocks]
 
+# The kit's SRAM LEFs give each input's gate area, but the router's antenna
+# check leaves out the macro's own wire between the pin and that gate, which
+# the process-order deck counts (up to a ratio of 70 against the limit of
+# 200). Each input's gate area is reduced by the macro's own ratio, so that
+# the router's limit holds for the macro's wire and the top's together.
+proc shrink_macro_gate_areas {} {
+  global macro_masters
+  set tech [[ord::get_db] getTech]
+  set limit [[[$tech findLayer Metal2] getDefaultAntennaRule] getCAR]
+  set shrunk 0
+  foreach name $macro_masters {
+    set master [[ord::get_db] findMaster $name]
+    set stream [open [sram_lef $name]]
+    set pin ""
+    foreach line [split [read $stream] "\n"] {
+      set line [string trim $line]
+      if {[regexp {^PIN (\S+)} $line -> pin]} {
+        set gate 0.0
+        set own 0.0
+        set layer ""
+      } elseif {[regexp {^ANTENNAGATEAREA ([0-9.]+) LAYER (\S+)} $line -> area layer]} {
+        set gate [expr {max($gate, $area)}]
+      } elseif {[regexp {^ANTENNAMAXAREACAR ([0-9.]+)} $line -> ratio]} {
+        set own [expr {max($own, $ratio)}]
+      } elseif {$pin ne "" && $line eq "END $pin"} {
+        set mterm [$master findMTerm $pin]
+        if {$gate > 0 && $mterm ne "NULL" && [$mterm getIoType] eq "INPUT"} {
+          set model [$mterm createDefaultAntennaModel]
+          $model addGateAreaEntry [expr {$gate * (1.0 - $own / $limit)}] [$tech findLayer $layer]
+          incr shrunk
+        }
+        set pin ""
+      }
+    }
+    close $stream
+  }
+  return $shrunk
+}
+puts "macro inputs with their own wire in the gate area: [shrink_macro_gate_areas]"
+
 # A partition's abstract has no antenna values, so the router cannot see the
 # gates behind its inputs, nor its drivers, which a net reaches only at the
 # pin layer. Each partition input and each cell input that a partition drives
@@ -122,6 +162,7 @@ global_route -congestion_iterations 50 -verbose \
 puts "global_route [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 write_slack_summary $out/reports/grt_before_repair.txt
+check_antennas -report_file $out/reports/antenna_grt.rpt
 
 # repair on global-route parasitics
 set start [clock seconds]
