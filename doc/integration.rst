@@ -635,15 +635,17 @@ Antennas in process order
 
 The project's antenna check counts a diode only once the layers built so
 far join it. It passed at both levels in runs f12 and f13. In f11 it found
-one gate at the chip, inside frame macro 3 and 45 um below its
-``A_BIST_ADDR[3]`` pin, at a ratio of 209.4 against 200 through Metal3
-(f6 200.7, f7 201.6). The macro's own Metal2 brings that gate to about
-199.4 before any wire of the chip's (its LEF declares 10.63 um2 of Metal2
-on the pin and joins the gate only at Metal3, so the router never checks
-Metal2 there), so its margin follows the chip's wiring at that pin. A
-diode joined on Metal2 at the pin would make it independent of the
-wiring, but no cell may stand within the macros' 20 um halo. The kit's
-antenna deck, which sign-off runs, passes in every run.
+one gate at the chip, inside frame macro 3 behind its ``A_BIST_ADDR[5]``
+pin, at a ratio of 209.4 against 200 on Metal2. Of that, 68 is the macro's
+own Metal2 between the pin and the gate, which the SRAM's LEF states on the
+pin (``ANTENNAMAXAREACAR``, up to 70 on the frame and projection macros)
+and the router leaves out, and 140 is a 139 um Metal2 run of the chip's.
+From commit 952f9d3 the global route stage gives each macro input a gate
+area reduced by the macro's own ratio, so that the router's check and
+repair at global route, routing and the ECO stage hold the sum to 200. On
+f11's routed chip the router then reads 213.9 at that pin, and its repair
+joins a diode on Metal2 there. The kit's antenna deck, which sign-off runs,
+passes in every run.
 
 Panel data-to-clock skew
 ------------------------

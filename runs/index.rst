@@ -490,6 +490,17 @@ measured before routing.
      - --
      - 772,896
      - `Release 1.0 rebuilt on another machine <x1_rebuild_other_machine.rst>`_
+   * - a1
+     - 952f9d3
+     - joplin_fsc
+     - routing, from f13's databases up to hold repair; trial on f11's routed chip
+     - -0.025 (global route, panel outputs apart)
+     - -0.025
+     - --
+     - 0
+     - 0
+     - 747,204
+     - `Antennas at the frame macro inputs <a1_macro_antennas.rst>`_
 
 ``signoff.csv`` holds the main figures of run f13 for both levels, as
 ``signoff run --record`` wrote them in that run; the release runs compared

@@ -66,11 +66,11 @@ Open, each in `signoff/pending` or below with its figure and cause:
   slow, 0.78 ns fast) are not met (0.816 and 0.842 ns in f13); the limit of
   0.8 ns on every skew is. The ports stand along 4 mm of pad rows, and the
   pads' rise-to-fall difference alone is 0.44 and 0.68 ns.
-- The process-order antenna check passed in f12 and f13, but the frame
-  macro 3 gate below `A_BIST_ADDR[3]` read 209.4 against 200 in f11: its
-  margin follows the chip's wiring at that pin, and a narrower macro halo
-  on the pin edge, which would let a diode join it on Metal2, is not made.
-  The kit's deck that sign-off runs passes in every run.
+- The process-order antenna check passed in f12 and f13, but found frame
+  macro 3's `A_BIST_ADDR[5]` gate at 209.4 against 200 in f11, because the
+  router left out the macro's own wire behind the pin. From commit 952f9d3
+  the router counts it (run a1, judged through routing); no build has yet
+  run the check through GDS with that change.
 - With `CTRL.DISP_EN` clear and no frame shown since `rst_n` or a BIST
   run, a frame that starts before the previous accepted frame's vectors are
   done overwrites that frame's shadow vectors, so the first frame shown can
