@@ -1,0 +1,53 @@
+==========
+CI timings
+==========
+
+``make ci`` runs the steps of ``scripts/ci.sh`` and ends with a line
+``ci: N passed, N failed``. The aim is 20 minutes. The timings below were
+measured on this machine kind, each from a clean clone with an empty HOME.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Machine load
+     - Result
+     - Time
+     - Notes
+   * - 70394e5
+     - quiet
+     - passed
+     - 1,220 s
+     - mutants beside the flow
+   * - 4fcf8b1
+     - busy with run f12
+     - 14 of 14 passed
+     - 2,846 s
+     - flow 536 s, chip bench and coverage 958 s beside it, chip mutants
+       1,888 s after the other steps (27 of 30 and 17 of 20)
+   * - c66cbb7
+     - busy with run f12
+     - 14 of 14 passed
+     - 3,040 s
+     -
+   * - 95fb620
+     - beside the chip's release run of f13
+     - 14 of 14 passed
+     - about 60 minutes
+     - mutants held to 4 cores (``CI_MUTANT_CORES=4``): flow 493 s, chip
+       bench and coverage 1,045 s beside it, chip mutants 2,551 s (27 of 30
+       and 17 of 20)
+   * - 64d0614
+     - as landed
+     - passed
+     - 2,372 s
+     - the CI run that accepted the stop after release 1.0
+
+The chip's mutants run after the flow because their equivalence proofs are
+limited in time: a proof that runs out counts its mutant as a survivor.
+With nothing else left running they use every core (``nproc``); that
+setting has not been timed on a quiet machine. A CI run that checked the
+mutants beside the flow failed one of the check's two items, as run f10
+did at 25 of 30 on a machine loaded with trials beside it. With every
+register bank behind a clock gate, the bench runs about three times slower
+than before (the workload run 4.7 s against 1.6 s).
