@@ -13,9 +13,9 @@ Cause
 =====
 
 The marker of f11 was re-read from its report
-(``build_f11/joplin_fsc/antenna_strict/antenna.lyrdb``). Its two polygons
-are gate area inside frame macro 3 (0.2009 um2 in all), and the ratio is
-reached at the Metal2 step, not above::
+(``joplin_fsc/antenna_strict/antenna.lyrdb`` in f11's build folder). Its
+two polygons are gate area inside frame macro 3 (0.2009 um2 in all), and
+the ratio is reached at the Metal2 step, not above::
 
    m1_ratio 0.906   m2_ratio 208.534   m3_ratio 0   has_diode 0   sum_m1_m2 209.440
 
@@ -54,7 +54,11 @@ limit it reads more (213.9 for the deck's 209.4). The global route, route
 and ECO stages then check and repair those pins with their own commands.
 No LEF is copied, and the kit's views are unchanged. The databases from
 global route on carry the reduced values, and so does ``final.odb``, which
-sign-off reads. The ``[[macro]]`` tables still name the kit's views.
+sign-off reads. The ``[[macro]]`` tables still name the kit's views. With
+the reduced values written into a copy of f13's ``final.odb``, sign-off's
+macro and antenna checks passed (``signoff run signoff/joplin_fsc.toml -j 1
+--only macros,antenna``: antenna 1 of 1 items, macros 11 of 11). The
+original database was put back afterwards.
 
 A diode joined on Metal2 at each pin (a narrower halo on the pin edge) was
 not made. It would move every placement, and the repair above already
@@ -131,7 +135,14 @@ more. The diode for macro 3's ``A_BIST_ADDR[5]`` (``ANTENNA_115``) stands
 about 23 um above the pin and is joined on Metal2. Traced in the streamed
 layout, the gate's Metal2 step now holds 35.99 um2 of Metal2 and 2.0154 um2
 of diode diffusion, so the deck takes that step and the later ones as
-protected.
+protected. The process-order check on the whole streamed chip, partition
+included, then passed::
+
+   antenna deck on .../f11_trial/8_route.gds: 2961 s, exit 0
+   ANTENNA PASS: no marker in 31 rules
+
+f11's own ``final.gds`` had failed the same check with 12 markers in 6
+rules (``Ant.b_Metal2`` to ``Ant.b_TopMetal2``, 209.4).
 
 Diodes in the routed chip: 663 beside macro inputs and 47 at the
 partition's edge (global route, before the change as well), and 106 from
@@ -149,8 +160,10 @@ Not run
   reads 197.9 with the reduced gate areas in f13, so a rebuild can land
   over 200 and the next full build repairs it.
 - The trial stops at the route stage of f11 and was streamed without fill
-  and seal ring, which hold no gate. Its ECO stage, timing and slew after
-  the 18 diodes were not measured.
+  and seal ring, which hold no gate. Its ECO stage was not run, and its
+  timing and slew after the 18 diodes were not measured. In the main run
+  the global route slack summary is f13's to the picosecond, and routing
+  is f13's, so no timing effect arises there.
 - The x1 markers could not be named, since that build is not on this
   machine. Its markers start at Metal3, as a pin whose gate the macro joins
   on Metal3 would show, and the same gate areas cover those pins.

@@ -69,8 +69,9 @@ Open, each in `signoff/pending` or below with its figure and cause:
 - The process-order antenna check passed in f12 and f13, but found frame
   macro 3's `A_BIST_ADDR[5]` gate at 209.4 against 200 in f11, because the
   router left out the macro's own wire behind the pin. From commit 952f9d3
-  the router counts it (run a1, judged through routing); no build has yet
-  run the check through GDS with that change.
+  the router counts it. On f11's routed chip its repair cleared the gate,
+  and the check then passed (run a1); no full build has yet run through
+  GDS with that change.
 - With `CTRL.DISP_EN` clear and no frame shown since `rst_n` or a BIST
   run, a frame that starts before the previous accepted frame's vectors are
   done overwrites that frame's shadow vectors, so the first frame shown can
