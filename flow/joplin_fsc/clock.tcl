@@ -43,12 +43,16 @@ set panel_clock_port pnl_clk
 set panel_delay_cell u_core.u_panel_port.output_delay.delay
 set panel_divider_inverter u_core.u_panel_port.divider_clock.inverter
 
+# The divider's tap and repeaters set the data's mean lead. Three stages and
+# one repeater put it at -0.22 ns at the slow corner on placement parasitics
+# in trial t11, and routing there moved the data about 0.15 ns further
+# ahead, which brings the mean near the budget's -0.3 ns.
 set panel_tree_buffer sg13g2_buf_16
 set panel_leaf_buffer sg13g2_buf_8
 set panel_leaf_size 4
 set panel_repeater_spacing 600.0
 set panel_divider_lag 3
-set panel_divider_repeaters 2
+set panel_divider_repeaters 1
 set panel_trunk_stage_delay 0.15
 set panel_output_buffer sg13g2_buf_8
 set panel_inset 12.0

@@ -420,6 +420,10 @@ proc eco_panel_spread {} {
     set driver [get_cells -of_objects [pad_driver $name]]
     set original [get_property $driver ref_name]
     set db_driver [[sta::sta_to_db_pin [pad_driver $name]] getInst]
+    if {[$db_driver isDoNotTouch]} {
+      puts [format "eco: panel port %s short of the aim by %.3f ns, its output buffer is part of the clock stage's design and stays" $name $short]
+      continue
+    }
     if {[$db_driver findITerm CLK] ne "NULL"} {
       # The port's register drives its pad itself: its clock gets tree
       # buffers ahead of it instead, as many as the shortfall asks and as the
