@@ -501,6 +501,17 @@ measured before routing.
      - 0
      - 747,204
      - `Antennas at the frame macro inputs <a1_macro_antennas.rst>`_
+   * - t11
+     - a6ffb08 (on f13's placement)
+     - joplin_fsc
+     - clock stage, global route, routing
+     - +0.058 (panel, global route); +0.244 routed
+     - --
+     - --
+     - --
+     - --
+     - 752,132
+     - `The designed panel branch on run f13's placement <t11_panel_branch.rst>`_
 
 ``signoff.csv`` holds the main figures of run f13 for both levels, as
 ``signoff run --record`` wrote them in that run; the release runs compared
