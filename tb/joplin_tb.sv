@@ -1334,14 +1334,16 @@ module joplin_tb;
     expect_would_move(2, 1, "first frame after the video reset");
   endtask
 
-  // source faster than the display, with short vertical blanking
+  // source faster than the display
+  // The vertical blanking of 1,200 pixel clocks (4,200 cycles) is above the minimum gap, so that a frame is dropped
+  // only while the one before it waits for the display.
   task automatic run_r1();
     longint length;
     int last;
     setup_display(800, 400, 800, 255);
     length = frame_length(800, 400, 800);
     note($sformatf("display frame %0d cycles", length));
-    for (int k = 0; k < frame_total; k++) send_frame(SCENE_PAN, k, 250);
+    for (int k = 0; k < frame_total; k++) send_frame(SCENE_PAN, k, 1200);
     last = frame_total - 1;
     while (framer.shown_of(last) == 0 && framer.shown_of(last - 1) == 0) poll();
     wait_display_idle(400000);
@@ -1391,7 +1393,8 @@ module joplin_tb;
   // frame and after a line sync in mid-line, where the framing is not armed.
   task automatic run_vectors();
     setup_display(100, 50, 100, 2000, 4);
-    send_frame_vs_pixel(SCENE_BLOCKS, 0, 200);
+    // 1,200 pixel clocks of vertical blanking, above the minimum gap, so that frame 1 is taken
+    send_frame_vs_pixel(SCENE_BLOCKS, 0, 1200);
     send_frame_vs_pixel(SCENE_BLOCKS, 1, 200);
     expect_block_vectors(1, 1'b1, "median on");
 
@@ -1691,46 +1694,64 @@ module joplin_tb;
     longint pixel_latency;
     longint target;
     longint counted;
+    longint start;
     int a;
     int b;
+    int dropped [$];
     bit hit;
     setup_display(100, 50, 100, 4000, 8);
 
-    // frame 0 and its vector latency at irq
-    arm_irq(1 << IRQ_FRAME);
+    // below the gap: frame 1 starts 100 cycles after frame 0, before its vec_done, and is dropped
+    // Its DROP interrupt gives the first pixel's latency and frame 0's FRAME interrupt the vector latency, both at
+    // irq. The DROP bit is cleared in between.
+    arm_irq((1 << IRQ_FRAME) | (1 << IRQ_DROP));
     send_frame_ending(SCENE_PAN, 0, cycle_after(frame_span()), 8);
-
-    // frame 1 at exactly the minimum gap is taken, since frame 0 is shown by then
-    // Its pixel 0 keeps the place of frame 0's last pixel in its cycle, so the gap is the same in the core.
     fork
-      send_frame_from(SCENE_PAN, 1, last_pixel_time + MIN_FRAME_GAP * period_ns, 8);
+      send_frame_at(SCENE_PAN, 1, framer.frames[0].last_cycle + 100, 8);
       begin
+        while (framer.frames.size() < 2 || framer.frames[1].first_cycle < 0) @(posedge clk);
+        start = cyc;
+        while (irq_rise < 0 && cyc - start < 200) @(posedge clk);
+        if (irq_rise < 0) expect_reg(A_DROP_COUNT, 1, "frame below the gap");
+        if (irq_rise < 0) fail("frame below the gap: no DROP interrupt");
+        pixel_latency = irq_rise - framer.frames[1].first_cycle;
+        note($sformatf("first pixel latency %0d cycles at irq", pixel_latency));
+        reg_write(A_IRQ_STATUS, 1 << IRQ_DROP);
+        wait_cycles(8);
+        if (irq !== 1'b0) fail("bench: frame 0 had its vectors before the DROP interrupt was cleared");
+        irq_rise = -1;
         wait_irq(VEC_DONE_CYCLES + 400, "frame 0");
         vec_latency = irq_rise - framer.frames[0].last_cycle;
         note($sformatf("vector latency %0d cycles at irq", vec_latency));
-        while (framer.pixels_of(1) < 1000) poll();
-        if (framer.frames[1].first_cycle - framer.frames[0].last_cycle != MIN_FRAME_GAP)
-          fail($sformatf("bench: frame 1 came %0d cycles after frame 0", framer.frames[1].first_cycle - framer.frames[0].last_cycle));
-        if (probe_on && probe_gap != MIN_FRAME_GAP) fail($sformatf("gap: %0d cycles in the core, not %0d", probe_gap, MIN_FRAME_GAP));
-        expect_reg(A_DROP_COUNT, 0, "frame at the minimum gap");
-        arm_irq(1 << IRQ_DROP);
       end
     join
-
-    // below the gap: frame 2 starts 100 cycles after frame 1, before its vec_done, and is dropped
-    send_frame_at(SCENE_PAN, 2, framer.frames[1].last_cycle + 100, 8);
-    if (irq_rise < 0) fail("frame 2 below the gap: no DROP interrupt");
-    pixel_latency = irq_rise - framer.frames[2].first_cycle;
-    note($sformatf("first pixel latency %0d cycles at irq", pixel_latency));
-    wait_shown(1, 200000, "frame at the minimum gap");
+    dropped.push_back(1);
+    wait_shown(0, 200000, "frame followed by one below the gap");
     expect_reg(A_DROP_COUNT, 1, "frame below the gap");
-    expect_reg(A_FRAME_COUNT, 2, "frame below the gap");
-    expect_counts("frames at and below the gap");
+    expect_reg(A_FRAME_COUNT, 1, "frame below the gap");
+    expect_counts("frame below the gap");
 
-    // first pixel in the cycle of vec_done: frame b is dropped, frame a completes and is shown
-    a = 3;
+    // frame 3 at exactly the minimum gap after frame 2 is taken, since frame 2 is shown by then
+    // Its pixel 0 keeps the place of frame 2's last pixel in its cycle, so the gap is the same in the core.
+    send_frame_ending(SCENE_PAN, 2, cycle_after(frame_span()), 8);
+    send_frame_from(SCENE_PAN, 3, last_pixel_time + MIN_FRAME_GAP * period_ns, 8);
+    if (framer.frames[3].first_cycle - framer.frames[2].last_cycle != MIN_FRAME_GAP)
+      fail($sformatf("bench: frame 3 came %0d cycles after frame 2", framer.frames[3].first_cycle - framer.frames[2].last_cycle));
+    if (probe_on && probe_gap != MIN_FRAME_GAP) fail($sformatf("gap: %0d cycles in the core, not %0d", probe_gap, MIN_FRAME_GAP));
+    wait_shown(3, 200000, "frame at the minimum gap");
+    expect_reg(A_DROP_COUNT, 1, "frame at the minimum gap");
+    expect_reg(A_FRAME_COUNT, 3, "frame at the minimum gap");
+    expect_counts("frame at the minimum gap");
+
+    // first pixel in the cycle of vec_done of the first frame after a BIST run
+    // Frame a fills one buffer and the other is empty, so only the rule on the filling buffer drops frame b. The
+    // display start one cycle later does not change that.
+    a = 4;
     hit = 1'b0;
     for (int attempt = 0; attempt < 2 && !hit; attempt++) begin
+      reg_write(A_BIST_CTRL, 1);
+      wait_bist_done(400000);
+      expect_counts("BIST run before the vec_done case");
       counted = probe_count[PROBE_AT_VEC_DONE];
       arm_irq(1 << IRQ_FRAME);
       send_frame_ending(SCENE_PAN, a, cycle_after(frame_span()), 8);
@@ -1740,21 +1761,22 @@ module joplin_tb;
         wait_irq(VEC_DONE_CYCLES + 400, "frame before vec_done case");
         send_frame_at(SCENE_PAN, b, target, 8);
       join
+      dropped.push_back(b);
       hit = (irq_rise == framer.frames[b].first_cycle + pixel_latency);
       note($sformatf("first pixel of frame %0d against vec_done of frame %0d: %0d cycles apart at irq", b, a,
                      framer.frames[b].first_cycle + pixel_latency - irq_rise));
       vec_latency = irq_rise - framer.frames[a].last_cycle;
       wait_shown(a, 200000, "frame completed at the first pixel of the next");
       expect_reg(A_DROP_COUNT, 2 + attempt, "first pixel at vec_done");
-      expect_reg(A_FRAME_COUNT, 3 + attempt, "first pixel at vec_done");
+      expect_reg(A_FRAME_COUNT, 4 + attempt, "first pixel at vec_done");
       expect_counts("first pixel at vec_done");
       if (hit) expect_probe(PROBE_AT_VEC_DONE, counted, "first pixel at vec_done");
       a = b + 1;
     end
     if (!hit) fail("first pixel at vec_done: not reached at irq in two attempts");
     wait_display_idle(200000);
-    for (int k = 2; k < a; k += 2)
-      if (framer.frames[k].shown_count != 0) fail($sformatf("dropped frame %0d was shown", k));
+    foreach (dropped[i])
+      if (framer.frames[dropped[i]].shown_count != 0) fail($sformatf("dropped frame %0d was shown", dropped[i]));
   endtask
 
   task automatic run_resets();
