@@ -92,7 +92,7 @@ same way.
      - The next row's strobe left at the row's first read, while seven words
        of the current row were still to be sent.
      - ``pnl_row`` travels down the pipeline with the row's first word.
-     - latency, workload (row checks)
+     - spi (its second part, the former latency run), workload (row checks)
    * - S2
      - high
      - A new frame that started before ``vec_done`` of the previous one took
@@ -100,7 +100,8 @@ same way.
        display froze.
      - The accept flag and the macro selection are kept for each frame and
        held with its search and median work.
-     - r1 (its frames follow each other after 10 us of blanking)
+     - handoff (a frame starts 100 cycles after the last pixel of the one
+       before, is dropped, and the earlier frame completes and is shown)
    * - S3
      - high
      - The direction of a vector was not defined, so the estimator and the

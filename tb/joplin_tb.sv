@@ -1732,9 +1732,21 @@ module joplin_tb;
     expect_counts("frame below the gap");
 
     // frame 3 at exactly the minimum gap after frame 2 is taken, since frame 2 is shown by then
-    // Its pixel 0 keeps the place of frame 2's last pixel in its cycle, so the gap is the same in the core.
+    // Its pixel 0 keeps the place of frame 2's last pixel in its cycle, so the gap is the same in the core. Frame 2
+    // follows a BIST run, as the frame of the vec_done case below does, and the vector latency is measured again on
+    // it, since it came out one cycle longer on the first frame after rst_n than on a frame after a later BIST run.
+    reg_write(A_BIST_CTRL, 1);
+    wait_bist_done(400000);
+    arm_irq(1 << IRQ_FRAME);
     send_frame_ending(SCENE_PAN, 2, cycle_after(frame_span()), 8);
-    send_frame_from(SCENE_PAN, 3, last_pixel_time + MIN_FRAME_GAP * period_ns, 8);
+    fork
+      send_frame_from(SCENE_PAN, 3, last_pixel_time + MIN_FRAME_GAP * period_ns, 8);
+      begin
+        wait_irq(VEC_DONE_CYCLES + 400, "frame 2");
+        vec_latency = irq_rise - framer.frames[2].last_cycle;
+        note($sformatf("vector latency %0d cycles at irq after a BIST run", vec_latency));
+      end
+    join
     if (framer.frames[3].first_cycle - framer.frames[2].last_cycle != MIN_FRAME_GAP)
       fail($sformatf("bench: frame 3 came %0d cycles after frame 2", framer.frames[3].first_cycle - framer.frames[2].last_cycle));
     if (probe_on && probe_gap != MIN_FRAME_GAP) fail($sformatf("gap: %0d cycles in the core, not %0d", probe_gap, MIN_FRAME_GAP));
