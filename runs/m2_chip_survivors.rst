@@ -290,3 +290,89 @@ comes from reading the sequencer and was not simulated.
 
 It is not fixed. The bench run ``shadow`` shows it and stays out of
 sign-off's bench runs and CI; ``make bench-misses`` runs it.
+
+Survivors on the new acceptance rule
+====================================
+
+The interface specification now takes a frame only when the other buffer
+is empty or shown, and the sequencer follows it from commit 4e8e29d. The
+bench gained the runs ``shadow`` (the run above, followed by a BIST start,
+``CTRL.DISP_EN`` and a ``vid_vs`` edge at a first pixel, and a BIST start
+between a frame's last plane word and its ``vec_done``) and ``handoff``
+(frames at and below the minimum gap, and a first pixel in the cycle of
+``vec_done``). The seven edits above were applied again by hand to a copy
+of the RTL at 4e8e29d in the build folder, each behind a plusarg, and
+built in Verilator with the bench. The code of every edit is still there.
+Only the sequencer changed, so mutant 94's lines are now 255 to 258 of
+``sequencer.sv``, and the other line numbers above still hold. All twelve
+runs of the design file were run with each edit and with none: ``handoff``
+with the bench of commit dac63d4, ``r1`` and ``vectors`` with that of
+848524e, and the other nine with that of 973a6f1, whose code for those
+nine runs is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Runs failed (of 12)
+     - Result
+   * - none
+     - 0
+     - every run passes
+   * - 10, 16, 20, 29, 90, 94
+     - 0
+     - survive, as before
+   * - 111
+     - 0
+     - survives
+
+The new runs catch none of the seven. For 111 this follows from the trace
+above: its only visible case needs a frame accepted while an earlier
+frame waits complete and unshown, and the new rule drops such a frame, so
+no input reaches that case any more. The other six do not touch the
+acceptance of frames.
+
+The same build carried six edits of the sequencer that break one
+sentence of the new rule each, to see every new check fail once. Each
+failed its run at the check meant for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Edit
+     - Run
+     - First failure
+   * - a buffer that completes in the cycle counts as shown
+     - handoff
+     - ``DROP_COUNT`` 1, expected 2, at the first pixel in the cycle of
+       ``vec_done``
+   * - a first pixel in the cycle of a BIST start is taken
+     - shadow
+     - ``DROP_COUNT`` 3, expected 4, at the BIST start
+   * - a display start in the same cycle counts before the decision
+     - shadow
+     - ``DROP_COUNT`` 4, expected 5, at ``CTRL.DISP_EN``
+   * - a BIST start counts a drop for a frame whose words are written
+     - shadow
+     - ``DROP_COUNT`` 5, expected 4, at the BIST start before
+       ``vec_done``
+   * - an early end does not free its buffer
+     - shadow
+     - the panel shows the wrong frame after the ``vid_vs`` edge with
+       pixel 0
+   * - a shown buffer does not count as free for acceptance
+     - handoff
+     - the frame at the minimum gap is never shown
+
+The RTL of commit 1348fa3, from before 4e8e29d, was built the same way
+with the probe of ``make bench-probe`` bound in. There ``shadow`` fails at
+its first case, as it did before, and ``handoff`` fails at the frame below the gap (``DROP_COUNT``
+0, expected 1), because that RTL takes a frame while the other buffer
+fills. The rest of ``shadow`` passes on that RTL when it runs without the
+late frame: there a BIST start drops the frame as before, and a frame
+that meets a complete buffer was already dropped.
+
+Not run: sign-off's mutation check on the new RTL, and a formal proof of
+any of the seven.
