@@ -1468,7 +1468,6 @@ module joplin_tb;
   endtask
 
   // BIST start, CTRL.DISP_EN and vid_vs against a first pixel, and BIST between the last word and vec_done
-
   task automatic run_meetings();
     longint bist_latency;
     longint pixel_latency;
@@ -1580,7 +1579,6 @@ module joplin_tb;
     wait_display_idle(200000);
   endtask
 
-
   // aiming at a core cycle
   // A pixel and an SPI write reach the sequencer a fixed number of cycles after the cycle of their pin edge, as
   // long as the edge keeps its place in that cycle, and every event of the sequencer reaches irq with one delay.
@@ -1662,7 +1660,7 @@ module joplin_tb;
     return cycle_at($realtime + span + 1000.0) + 1;
   endfunction
 
-  // a register write whose last bit is sampled halfway through core cycle target
+  // a register write whose last bit is sampled a quarter into core cycle target
   task automatic reg_write_at(int address, int data, longint target);
     realtime start;
     start = cycle_quarter(target) - 47.0 * sclk_half_ns;
