@@ -163,7 +163,10 @@ clean rebuild of release 1.0.
        A completed unshown, and B's medians overwrote A's shadow vectors.
      - A frame is accepted only when a buffer is empty and the other is
        empty or shown, with no BIST run. ``DISP_EN`` takes no part.
-     - BENCH_T3
+     - shadow (first pixel at a BIST start, at ``CTRL.DISP_EN`` being set
+       and at a ``vid_vs`` edge that ends the frame in progress) and
+       handoff (first pixel at ``vec_done``); ``make bench-probe`` counts
+       each coincidence in the core
    * - T4
      - medium
      - A rule worded on frames that cannot have their vectors would also
@@ -172,7 +175,8 @@ clean rebuild of release 1.0.
        RTL do not count.
      - The rule governs acceptance only. BIST and reset keep their present
        counting.
-     - BENCH_T4
+     - shadow (BIST started between a frame's last word and its
+       ``vec_done``, with ``DROP_COUNT`` and ``FRAME_COUNT`` read)
    * - T5
      - medium
      - With ``DISP_EN`` set and a vertical blanking shorter than the vector
@@ -182,7 +186,7 @@ clean rebuild of release 1.0.
      - The interface specification and the pad list state the minimum gap
        from a frame's last pixel to the next frame's first pixel (4,100
        core cycles, 47 us) and the drops below it.
-     - BENCH_T5
+     - handoff (a frame at the 4,100-cycle gap and one below it)
 
 On the current design the eleven testbench runs of the chip pass (sign-off
 bench check of run f12), and the floorplan check passes on the placed
