@@ -480,13 +480,15 @@ Where requests meet
        filling frame
      - The filling frame is complete from the next cycle. The new frame
        finds the other buffer filling and is dropped and counted.
-   * - First pixel of a frame in the same cycle as the early end of the
-       frame in progress (a ``vid_vs`` edge, the video reset or the pixel
-       timeout)
-     - The early end frees its buffer first and is counted as a drop. The
-       new frame is accepted into the freed buffer if the other buffer is
-       empty or shown, and is otherwise dropped and counted as well, one
-       count a cycle.
+   * - First pixel of a frame at a ``vid_vs`` edge that ends the frame in
+       progress
+     - The early end reaches the core one cycle ahead of the new frame's
+       first pixel, frees its buffer and is counted as a drop. The new frame
+       is then accepted into the freed buffer if the other buffer is empty
+       or shown. Should an early end and a first pixel meet in one cycle,
+       the early end frees its buffer first.
+   * - A frame dropped at its first pixel that then ends early
+     - Counted once in ``DROP_COUNT``, at its first pixel.
    * - First pixel of a frame in the same cycle as a BIST start
      - Dropped and counted, like any first pixel while a run is active.
        Both buffers become empty.
