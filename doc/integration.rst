@@ -650,21 +650,26 @@ passes in every run.
 Panel data-to-clock skew
 ------------------------
 
-The limit of 0.8 ns is met in run f13 (earliest -0.697 ns and latest
-+0.119 ns at the slow corner, -0.441 and +0.401 ns at the fast one). The
-design targets for the spread of the skews (0.54 ns slow, 0.78 ns fast)
-are not met (0.816 and 0.842 ns). The flex has 0.1 ns of the budget, as
-the pad list gives it.
+The clock stage builds the panel branch as the specification's section
+"Panel branch" gives it. In run f14 (commit 9a9f966) the panel registers'
+clock arrivals spread 0.036 ns at the slow corner and 0.012 ns at the fast
+one, and the skews at the pads lay from -0.629 to -0.108 ns at the slow
+corner (spread 0.520 ns) and from -0.524 to +0.192 ns at the fast one
+(0.715 ns), inside the limit of 0.8 ns and the design targets (latest
+0.00 and +0.35 ns, spread 0.54 and 0.78 ns). The panel's setup slack,
+with the flex's 0.1 ns and the duty-cycle error in the constraints, was
++0.170 ns at slow and +0.223 ns at fast. The second build f14b, at another
+thread count, gave the same panel figures. The ECO step's panel section
+found nothing to do in either.
 
 Clock skew on ``clk``
 ---------------------
 
 The project's clock report holds the register spread on ``clk`` to 0.8 ns
-in each skew group. Run f13 measured 0.722 ns at the slow corner and
-0.314 ns at the fast one over the core registers, and 0.288 and 0.126 ns
-over the panel branch (f6, one group: 1.218 and 0.526 ns). The chip's ECO
-delays the early gated branches and one channel tree by clock buffers; the
-chip's clock power was 12.18 mW on the workload in f13.
+in each skew group. Run f14 measured 0.740 ns at the slow corner and
+0.372 ns at the fast one over the core registers (f14b: 0.338 ns at fast),
+and 0.036 and 0.012 ns over the panel branch. The chip's ECO delays the
+early gated branches and one channel tree by clock buffers.
 
 Shadow vectors before the first display frame
 ---------------------------------------------

@@ -512,6 +512,28 @@ measured before routing.
      - --
      - 752,132
      - `The designed panel branch on run f13's placement <t11_panel_branch.rst>`_
+   * - f14
+     - 9a9f966
+     - both
+     - clean build to GDS at eight threads; sign-off without the function checks
+     - chip: slack check passes; partition +1.589
+     - 0
+     - partition +0.055
+     - --
+     - see record
+     - 777,031
+     - `Release 1.1 candidate at two thread counts <f14_signoff.rst>`_
+   * - f14b
+     - 9a9f966
+     - joplin_fsc
+     - clean build to GDS at four threads; sign-off timing and layout
+     - panel +0.170 (own check)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Release 1.1 candidate at two thread counts <f14_signoff.rst>`_
 
 ``signoff.csv`` holds the main figures of run f13 for both levels, as
 ``signoff run --record`` wrote them in that run; the release runs compared
