@@ -62,7 +62,13 @@ stopped, then timing)::
    ERROR lvs 26 of 27 items passed:
      error inside/motion_est: nothing shows that this macro is clean: give
      its SPICE as netlist, or give its gds and sign that off first
-   drc: still running when this record was written
+   FAIL drc 3 of 4 items passed:
+     fail rule/metal1_pin_Offgrid: 2048 of '3.1 metal1_pin_Offgrid: metal1_pin
+     layer is Offgrid (All features are on a drawing grid of 5 nm)' at
+     (3406.68, 1694.46) in joplin_fsc ... and 2045 more
+   figures: synth_cells=16549 cell_area_um2=7.7703e+05 power_mw=48.102
+     setup_slack_ns=0.18955 hold_slack_ns=0.071909
+   SIGNOFF FAIL joplin_fsc (not signed off): 20 passed; failed: drc, lvs
 
    partition: PASS lock, design, size, structure, equiv, antenna, crossings,
    placement, lvs, drc, grid, routing; FAIL bench (r1, vectors), ERROR
@@ -174,7 +180,13 @@ Not run or not finished
 - The chip's LVS on f14 stopped on the partition: sign-off asks for the
   partition's own passed run, and the partition's run was stopped with its
   bench failing. The partition's own LVS and DRC passed.
-- The chip's DRC on f14 had not finished when this record was written.
-- f14's figures for chip power and IR drop are in its report, which is
-  written at the end of its run; the table gives f14b's.
+- The chip's DRC on f14 found 2,048 ``metal1_pin_Offgrid`` markers, all
+  inside the partition's outline (the first at 3406.68, 1694.46 um, within
+  ``u_core.u_motion_est`` at 2294.4, 506.52 um). In f13 the chip's DRC took
+  the partition as a black box, because the partition had a passed run of
+  its own; in f14 it had none, so the chip's deck read the partition's
+  shapes flat. The partition's own DRC passed in f14 (3 of 3 items). Whether
+  the partition's Metal1 pin shapes are off the 5 nm grid in every build,
+  release 1.0's included, and why its own run does not flag them, has not
+  been looked into. This is the first item for the next run.
 

@@ -42,10 +42,11 @@ Open:
 - A clean `make signoff` of the current commit with SIGNOFF PASS at both
   levels, the release runs of both levels, `make handoff` and the
   declaration of release 1.1.
-- Chip decks on f14: the chip's LVS stopped on the partition (sign-off
-  asks for the partition's own passed run, which f14 did not finish; the
-  partition's own LVS and DRC passed), and the chip's DRC was still
-  running when this was written.
+- Chip decks on f14: with no passed partition run, the chip's LVS stopped
+  on the partition, and the chip's DRC read the partition flat and found
+  2,048 `metal1_pin_Offgrid` markers inside it (5 nm grid), which the
+  partition's own DRC did not flag. Not yet looked into (record
+  `runs/f14_signoff.rst`).
 - The seven mutants that survived the chip's mutation check on release
   1.0's RTL (record `runs/m2_chip_survivors.rst`) also survive every bench
   run on the new RTL, `shadow` and `handoff` included. Sign-off's mutation
@@ -66,7 +67,7 @@ another run is named. Release 1.0's figures are in `runs/f13_release.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not yet for release 1.1 (function checks not run on f14); logic, layout, decks and timing as below | f14 |
+| Sign-off verdict | SIGNOFF PASS | not met for release 1.1: f14 chip SIGNOFF FAIL (20 passed; drc, lvs failed; function checks not run); f14b timing and layout PARTIAL, 15 passed | f14, f14b |
 | Core clock, chip, every mode and corner, 5% OCV | 11.428 ns | sign-off slack check passes in every mode and corner; +0.190 ns slow, +0.203 typical, +0.236 fast in func and bist (f14b) | f14 |
 | Core clock, partition, every mode and corner | 11.428 ns | +1.589 ns setup, +0.055 ns hold (sign-off timing) | f14 |
 | Hold, chip | 0 ns | +0.077 ns (f14b); sign-off slack check passes (f14) | f14 |
@@ -78,7 +79,7 @@ another run is named. Release 1.0's figures are in `runs/f13_release.rst`.
 | Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f14, f14b |
 | Core utilization | 52% | 52.1% chip, 51.1% partition | f14 |
 | Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f14 |
-| DRC, LVS | clean | partition DRC and LVS pass; chip LVS 26 of 27 items, stopped on the partition that has no passed run; chip DRC not finished | f14 |
+| DRC, LVS | clean | partition DRC and LVS pass; chip LVS stopped on the partition (no passed partition run); chip DRC: 2,048 Metal1 pin shapes off the 5 nm grid inside the partition (not met) | f14 |
 | Antennas (sign-off) and in process order (own check) | clean | sign-off antenna check passes at both levels; process order: no marker at either level in f14 and f14b | f14, f14b |
 | Workload power | reported | 48.17 mW, clock 15.61 mW (f14b); power check passes (f14) | f14 |
 | Static IR drop | 2.0% top, 1.0% partition | 0.33% (f14b); IR check passes (f14) | f14 |
