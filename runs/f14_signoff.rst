@@ -185,8 +185,11 @@ Not run or not finished
   ``u_core.u_motion_est`` at 2294.4, 506.52 um). In f13 the chip's DRC took
   the partition as a black box, because the partition had a passed run of
   its own; in f14 it had none, so the chip's deck read the partition's
-  shapes flat. The partition's own DRC passed in f14 (3 of 3 items). Whether
-  the partition's Metal1 pin shapes are off the 5 nm grid in every build,
-  release 1.0's included, and why its own run does not flag them, has not
-  been looked into. This is the first item for the next run.
+  shapes flat. The partition's own DRC passed in f14 (3 of 3 items). The first
+  marker lies inside the partition's SRAM ``u_projection_1.macro``
+  (``RM_IHPSG13_1P_512x64_c2_bm_bist``, at 334.88, 1154.34 um in the
+  partition), whose layout is the kit's and which the partition's own run
+  takes as a black box; the other markers were not placed one by one. With
+  a passed partition run the chip takes the partition as a black box, as
+  in f13.
 

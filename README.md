@@ -44,8 +44,9 @@ Open:
   declaration of release 1.1.
 - Chip decks on f14: with no passed partition run, the chip's LVS stopped
   on the partition, and the chip's DRC read the partition flat and found
-  2,048 `metal1_pin_Offgrid` markers inside it (5 nm grid), which the
-  partition's own DRC did not flag. Not yet looked into (record
+  2,048 `metal1_pin_Offgrid` markers inside it (5 nm grid); the first lies
+  inside the kit's 512x64 SRAM of the partition, which the partition's own
+  run takes as a black box. Both go with a passed partition run (record
   `runs/f14_signoff.rst`).
 - The seven mutants that survived the chip's mutation check on release
   1.0's RTL (record `runs/m2_chip_survivors.rst`) also survive every bench
@@ -79,7 +80,7 @@ another run is named. Release 1.0's figures are in `runs/f13_release.rst`.
 | Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f14, f14b |
 | Core utilization | 52% | 52.1% chip, 51.1% partition | f14 |
 | Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f14 |
-| DRC, LVS | clean | partition DRC and LVS pass; chip LVS stopped on the partition (no passed partition run); chip DRC: 2,048 Metal1 pin shapes off the 5 nm grid inside the partition (not met) | f14 |
+| DRC, LVS | clean | partition DRC and LVS pass; chip LVS stopped on the partition (no passed partition run); chip DRC: 2,048 Metal1 pin markers inside the partition, the first in the kit SRAM, read flat for want of a passed partition run (not met) | f14 |
 | Antennas (sign-off) and in process order (own check) | clean | sign-off antenna check passes at both levels; process order: no marker at either level in f14 and f14b | f14, f14b |
 | Workload power | reported | 48.17 mW, clock 15.61 mW (f14b); power check passes (f14) | f14 |
 | Static IR drop | 2.0% top, 1.0% partition | 0.33% (f14b); IR check passes (f14) | f14 |
