@@ -555,7 +555,14 @@ databases, building whatever is missing, and fails unless the keep-out check
 passes. Each level's views are copied to ``build/handoff/joplin_fsc/`` and
 ``build/handoff/motion_est/``, the keep-out abstract stays in
 ``build/handoff/keepout/``, and ``build/handoff/sha256.txt`` lists the
-checksum of every file. Every Liberty view comes from an OpenROAD session of
+checksum of every file. ``make handoff RUN=<run>`` also writes
+``build/handoff/manifest.txt`` with ``scripts/handoff_manifest.py``: the
+run's name, the commit and whether its working tree was clean, and for each
+level the verdict of the sign-off report in ``HANDOFF_SIGNOFF/<level>/``
+(``build/signoff`` unless given) with the checksum of the handed-off GDS.
+It fails, and writes no manifest, unless each report gives SIGNOFF PASS
+and read that very GDS; ``make handoff-manifest-selftest`` shows it failing
+on a report of another GDS, on a failed report and without a run name. Every Liberty view comes from an OpenROAD session of
 its own with one corner loaded. Each SDC file holds one mode, written by
 OpenSTA from the project's constraints with that mode selected, so that it
 needs neither ``SIGNOFF_MODE`` nor the project's scripts. Its port budgets

@@ -33,8 +33,12 @@ signoff:
 	exit $$status
 
 # hand-off views of both levels, from their final databases
-.PHONY: handoff joplin_fsc.abstract keepout-abstract
+.PHONY: handoff handoff-manifest-selftest joplin_fsc.abstract keepout-abstract
 MODES := func bist shift
+# make handoff RUN=<run> names the run in build/handoff/manifest.txt; its
+# sign-off reports are read from HANDOFF_SIGNOFF/<level>/report.json
+RUN ?=
+HANDOFF_SIGNOFF ?= build/signoff
 
 build/joplin_fsc/abstract.sha: build/joplin_fsc/final.odb $(foreach c,$(CORNERS),build/joplin_fsc/final_$(c).spef) FORCE
 	@$(call hash,$@,flow/scripts/abstract.tcl $(joplin_fsc_load) build/joplin_fsc/final.odb $(foreach c,$(CORNERS),build/joplin_fsc/final_$(c).spef) $(joplin_fsc_sdc))
@@ -89,6 +93,12 @@ handoff: $(foreach b,$(BLOCKS),$(call handoff_views,$(b))) keepout-abstract keep
 	done
 	@echo "keepout: $$(ls $(KEEPOUT_DIR) | tr '\n' ' ')"
 	@cd build/handoff && sha256sum */* > sha256.txt
+	python3 scripts/handoff_manifest.py "$(RUN)" build/handoff build/handoff/manifest.txt \
+	  $(foreach b,$(BLOCKS),$(b)=$(HANDOFF_SIGNOFF)/$(b)/report.json)
+
+# the manifest must refuse a report whose run read another GDS, and a failed one
+handoff-manifest-selftest:
+	bash tests/cases/handoff_manifest_selftest.sh
 
 # the clock checks on the final databases, with their extracted parasitics
 .PHONY: panel-skew-final clock-report-final

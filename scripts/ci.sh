@@ -71,6 +71,7 @@ step scan_shift make scan-shift
 step scan_shift_selftest make scan-shift-selftest
 step bonding make bonding
 step bonding_selftest make bonding-selftest
+step handoff_manifest_selftest make handoff-manifest-selftest
 collect signoff_chip $chip_job
 collect signoff_partition $partition_job
 
