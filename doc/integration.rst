@@ -407,9 +407,9 @@ the core's.
 
 The 3% static IR-drop limit is shared between the levels because their drops
 add. The top is held to 2.0%, from the core supply pads to every top cell and
-to the partition's pins, and the partition to 1.0% from its own pins. In run
-f13 sign-off measured 0.39% at the top and 0.042% in the partition on the
-workload's power (55.49 mW and 10.74 mW).
+to the partition's pins, and the partition to 1.0% from its own pins. Sign-off
+measured 0.33% at the top in run f15b (48.10 mW of workload power) and
+0.042% in the partition in run f15 (10.74 mW); f13 gave 0.39% and 0.042%.
 
 The grid's TopMetal1 and TopMetal2 straps are 4.0 um wide at a pitch of
 75.6 um for each net, and the core ring is 10 um wide on both layers. Every
@@ -496,12 +496,13 @@ swaps the scan inputs of two flops in different chains and shows that the
 check fails. ``SCAN_STAGE`` selects the netlists (``5_place`` by default,
 ``final`` for sign-off).
 
-The chain lengths below are those of run f13 (``reports/scan_chains.txt`` of
+The chain lengths below are those of run f15 (``reports/scan_chains.txt`` of
 the chip) with the shift lengths of its scan shift simulation. With the
 clock gates, every gated bank is a clock segment of its own, so the chains
-hold more lockup latches (32, 82, 88 and 99) and the stitcher balances them
-within 0.9%. Chain 3 holds the ``pnl_clk`` divider,
-whose falling-edge flop adds no shift cycle.
+hold more lockup latches (31, 72, 88 and 112), and the stitcher balanced
+them within 5.1% in f15 (0.9% in f13; the cause of the change was not
+looked into), against the 10% that the specification allows. Chain 3 holds the ``pnl_clk`` divider, whose falling-edge flop
+adds no shift cycle.
 
 .. list-table::
    :header-rows: 1
@@ -519,21 +520,21 @@ whose falling-edge flop adds no shift cycle.
      - 2,887
    * - 1
      - 1,195
-     - 1,705
-     - 2,900
-     - 2,900
+     - 1,769
+     - 2,964
+     - 2,964
    * - 2
      - 1,195
-     - 1,692
-     - 2,887
-     - 2,887
+     - 1,619
+     - 2,814
+     - 2,814
    * - 3
      - 1,195
-     - 1,679
-     - 2,874
-     - 2,873
+     - 1,687
+     - 2,882
+     - 2,881
 
-One load therefore takes 2,900 cycles, 116.0 us at 25 MHz. Each chain
+One load therefore takes 2,964 cycles, 118.6 us at 25 MHz. Each chain
 starts with its partition segment, then runs through the top's segments in
 the order of ``reports/scan_chains.txt``, with a lockup latch wherever the
 clock net changes between rising-edge segments.
@@ -572,7 +573,8 @@ again at each corner.
 In the table, LEVEL is ``joplin_fsc`` or ``motion_est`` and CORNER is
 ``slow``, ``typ`` or ``fast``. The run is entered when the views are handed
 off. The views were last written by ``make handoff`` from the databases of
-run f13 (commit 9b9d9ad), the release run.
+run f13 (commit 9b9d9ad), the release run of release 1.0, before the
+manifest existed.
 
 .. list-table::
    :header-rows: 1
@@ -630,10 +632,11 @@ with the capacitance scaled by 1.12 and 0.88 for the slow and fast ones.
 Open limits
 ===========
 
-Run f13 (commit 9b9d9ad) gave SIGNOFF PASS for ``motion_est`` and
-``joplin_fsc`` from one ``make signoff`` in a fresh clone, and every own
-check passed on its databases. The README gives the release runs'
-verdicts. The items below are the project's own checks, design targets and
+Run f13 (commit 9b9d9ad, release 1.0) gave SIGNOFF PASS for ``motion_est``
+and ``joplin_fsc`` from one ``make signoff`` in a fresh clone. Run f15
+(commit fd15b64, the candidate for release 1.1) gave SIGNOFF PASS for
+``motion_est``, and every own check passed on both levels' databases; its
+chip sign-off did not finish (the README gives the status). The items below are the project's own checks, design targets and
 known faults that stand open, each with its figure; they stand in the
 project's pending list.
 
@@ -641,7 +644,7 @@ Antennas in process order
 -------------------------
 
 The project's antenna check counts a diode only once the layers built so
-far join it. It passed at both levels in runs f12 and f13. In f11 it found
+far join it. It passed at both levels in runs f12 to f15 and in f15b. In f11 it found
 one gate at the chip, inside frame macro 3 behind its ``A_BIST_ADDR[5]``
 pin, at a ratio of 209.4 against 200 on Metal2. Of that, 68 is the macro's
 own Metal2 between the pin and the gate, which the SRAM's LEF states on the
@@ -658,23 +661,24 @@ Panel data-to-clock skew
 ------------------------
 
 The clock stage builds the panel branch as the specification's section
-"Panel branch" gives it. In run f14 (commit 9a9f966) the panel registers'
+"Panel branch" gives it. In run f15 (commit fd15b64) the panel registers'
 clock arrivals spread 0.036 ns at the slow corner and 0.012 ns at the fast
 one, and the skews at the pads lay from -0.629 to -0.108 ns at the slow
 corner (spread 0.520 ns) and from -0.524 to +0.192 ns at the fast one
 (0.715 ns), inside the limit of 0.8 ns and the design targets (latest
 0.00 and +0.35 ns, spread 0.54 and 0.78 ns). The panel's setup slack,
 with the flex's 0.1 ns and the duty-cycle error in the constraints, was
-+0.170 ns at slow and +0.223 ns at fast. The second build f14b, at another
-thread count, gave the same panel figures. The ECO step's panel section
-found nothing to do in either.
++0.170 ns at slow and +0.223 ns at fast. The second build f15b, at another
+thread count, and the earlier builds f14 and f14b gave the same panel
+figures to the picosecond. The ECO step's panel section found nothing to
+do in any of them.
 
 Clock skew on ``clk``
 ---------------------
 
 The project's clock report holds the register spread on ``clk`` to 0.8 ns
-in each skew group. Run f14 measured 0.740 ns at the slow corner and
-0.372 ns at the fast one over the core registers (f14b: 0.338 ns at fast),
+in each skew group. Run f15 measured 0.723 ns at the slow corner and
+0.338 ns at the fast one over the core registers (f15b: 0.740 and 0.372 ns),
 and 0.036 and 0.012 ns over the panel branch. The chip's ECO delays the
 early gated branches and one channel tree by clock buffers.
 
@@ -696,8 +700,8 @@ The rule of release 1.0 accepted a frame while the other buffer still waited
 for its ``vec_done``, and the later frame's medians then overwrote the
 earlier frame's shadow vectors. The fix is in the RTL from commit 4e8e29d. It
 is a change after RTL freeze, made because the bench run ``shadow`` failed
-on the released RTL. The databases of run f13 still carry the old rule, and
-no layout run has been made with the fix.
+on the released RTL. Release 1.0's databases (run f13) carry the old rule;
+release 1.1 (run f15) carries the fix.
 
 Cell count
 ----------

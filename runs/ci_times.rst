@@ -42,6 +42,13 @@ measured on this machine kind, each from a clean clone with an empty HOME.
      - passed
      - 2,372 s
      - the CI run that accepted the stop after release 1.0
+   * - fd15b64
+     - as landed
+     - passed
+     - 4,708 s
+     - the CI run that accepted the stop with runs f14 and f14b; the bench
+       has the runs ``shadow`` and ``handoff`` and its C++ grew by a third;
+       no step times were passed back
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.

@@ -534,7 +534,30 @@ measured before routing.
      - --
      - --
      - `Release 1.1 candidate at two thread counts <f14_signoff.rst>`_
+   * - f15
+     - fd15b64
+     - both
+     - clean make signoff at eight threads: partition SIGNOFF PASS, own checks pass; chip sign-off killed (out of memory) after nine checks
+     - partition +1.589; chip not timed by sign-off
+     - 0
+     - partition +0.055
+     - --
+     - partition pass; chip not run to the end
+     - 777,191
+     - `Release 1.1 candidate, chip sign-off killed <f15_release.rst>`_
+   * - f15b
+     - fd15b64
+     - joplin_fsc
+     - clean build to GDS at four threads; sign-off timing and layout: 15 passed, none failed; own panel, clock, flat and antenna checks pass
+     - +0.190
+     - 0
+     - +0.072
+     - --
+     - --
+     - 777,031
+     - `Release 1.1 candidate, chip sign-off killed <f15_release.rst>`_
 
-``signoff.csv`` holds the main figures of run f13 for both levels, as
-``signoff run --record`` wrote them in that run; the release runs compared
-against them.
+``signoff.csv`` holds the main figures of run f15 for the partition and of
+run f13 for the chip, as ``signoff run --record`` wrote them in those runs
+(f15's chip sign-off was killed before it wrote any); release 1.0's
+release runs compared against f13's.

@@ -16,15 +16,15 @@ joplin_fsc,timed_endpoints,47681
 joplin_fsc,wire_length_um,2.97293e+06
 motion_est,bench_plane_load_cycles,1438
 motion_est,bench_row_latency_cycles,0
-motion_est,cell_area_um2,456019
+motion_est,cell_area_um2,455959
 motion_est,core_area_um2,1.48016e+06
 motion_est,die_area_um2,1.53267e+06
 motion_est,excepted_endpoints,0
 motion_est,exceptions,6
-motion_est,hold_slack_ns,0.055173
+motion_est,hold_slack_ns,0.05466
 motion_est,period_ns,11.428
-motion_est,power_mw,10.7362
-motion_est,setup_slack_ns,1.58931
+motion_est,power_mw,10.7371
+motion_est,setup_slack_ns,1.5888
 motion_est,synth_cells,11072
 motion_est,timed_endpoints,30411
-motion_est,wire_length_um,931418
+motion_est,wire_length_um,931396

@@ -1,0 +1,251 @@
+=========================================================================
+f15 and f15b: release 1.1 candidate; the chip's sign-off killed in f15
+=========================================================================
+
+Run f15 is one clean ``make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"``
+in a fresh clone of commit fd15b64 with an empty build folder, started at
+14:36, with the release runs of both levels started on its databases
+beside it. Run f15b built the same commit in another fresh clone at ``THREADS=4``
+through the chip's GDS (``make THREADS=4 joplin_fsc.gds``), beside f15, as
+the stand-in for a build on another machine; sign-off's timing and layout
+groups (``signoff run signoff/joplin_fsc.toml --only timing,layout -j 3``)
+and the panel skew, clock report, flat timing and process-order antenna
+checks (``make -k panel-skew-final clock-report-final flat-timing
+antenna-strict THREADS=4``) then ran on its databases.
+
+Commit fd15b64 holds the same RTL, bench, constraints and flow as the
+bench check at 78bdfa3 (twelve of twelve runs passed there) and as run f14
+(commit 9a9f966) apart from the bench fix of 848524e; the commits between
+change only records and documents.
+
+Verdicts
+========
+
+``make signoff`` (f15)::
+
+   SIGNOFF PASS motion_est: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: synth_cells=11072 cell_area_um2=4.5596e+05 power_mw=10.737
+     setup_slack_ns=1.5888 hold_slack_ns=0.05466 timed_endpoints=30411
+   joplin_fsc: PASS lock, design, size, equiv, structure, crossings,
+     antenna, placement, grid; then
+   make[1]: *** [flow/signoff.mk:11: signoff-chip] Killed
+
+The chip's sign-off started at 16:57, once the partition's had passed, and
+was killed at about 18:36 by the kernel's out-of-memory killer (``dmesg``:
+``Out of memory: Killed process 32444 (python3) ... anon-rss:15704812kB``).
+The chip's release run had been started at 17:39 beside it, to save time,
+and its own process held 14.4 GB; with the two bench compilations of the
+partition's release run and the chip's sign-off (4 to 5.6 GB each) the
+machine's 47 GB ran out. The chip's sign-off had then passed the nine
+checks above and was in its DRC, LVS, timing and power checks. It wrote no
+figures to ``runs/signoff.csv``, which therefore still holds release
+1.0's chip figures (run f13) and f15's partition figures. The partition's
+release run of 17:02 was not touched. Two sign-off runs of the chip must
+not run side by side on this machine.
+
+Release runs (``signoff run signoff/LEVEL.toml --release``, in the same
+clone, each with its own ``--out``): the partition's (``-j 4``) started at
+17:02, once the partition's sign-off had passed, and the chip's (``-j 6``)
+at 17:39, beside the chip's sign-off. Both went far slower than the
+sign-off runs before them (the partition's antenna check ended at 8,672 s
+against 71 s in its sign-off run). By 19:35 the partition's had passed
+lock, design, size, structure, equiv, placement, crossings, routing, LVS,
+antenna and DRC, and the chip's lock, design, size, equiv, structure and
+crossings, with no check failed. Neither had ended when the work was
+landed; they stop with the session and count for nothing. The chip's
+would in any case have failed its record check, since ``runs/signoff.csv``
+holds release 1.0's chip figures (power 55.49 mW against f15b's 48.10 mW).
+
+Run f15b, ``signoff run --only timing,layout -j 3``::
+
+   SIGNOFF PARTIAL joplin_fsc (not signed off): 15 passed; not run: lock, design,
+   bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+   frozen, drc, lvs, rebuilt, levels, goals, faults, record
+   PASS placement, antenna, grid, parasitics, electrical, slack, corners,
+   routing, macros, power, clocks, constrained, exceptions, sdc, ir
+   figures: cell_area_um2=7.7703e+05 power_mw=48.102 setup_slack_ns=0.18955
+   hold_slack_ns=0.071909 ir_drop_pct=0.325 clock_power_mw=15.54
+
+The project's own checks
+========================
+
+f15 (``make -k checks SCAN_STAGE=final``, inside ``make signoff``), all
+passed::
+
+   PANEL PASS at slow and at fast
+   CLOCK PASS, both levels, slow and fast
+   FLAT PASS (func, bist, shift at slow and fast)
+   UTIL PASS: joplin_fsc 52.1%, motion_est 51.1%
+   FOUR-STATE PASS: no control output unknown in 3000 cycles after reset
+   SCAN-SHIFT PASS: shift lengths 2887 2964 2814 2881
+   ANTENNA PASS: no marker in 31 rules (both levels)
+   BONDING PASS: 95 wires, longest 2.692 mm, widest 41.7 deg, 0 crossings
+   keepout_check and keepout_clip_check: all passed
+   CLOCK_GATING PASS: joplin_fsc 75.1%, motion_est 81.2%
+
+f15b, all passed::
+
+   PANEL PASS at slow and at fast
+   CLOCK PASS, both levels, slow and fast
+   FLAT PASS (func, bist, shift at slow and fast)
+   ANTENNA PASS: no marker in 31 rules (both levels; chip deck 2,671 s)
+
+Before and after
+================
+
+x1 is release 1.0 (commit 64d0614) rebuilt clean on another machine, f13
+release 1.0 on the machine that built it. Panel figures are the project's
+panel skew check on the final database with extracted wires; slack and
+power are sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - x1 (release 1.0, rebuild)
+     - f13 (release 1.0)
+     - f15 (``THREADS=8``)
+     - f15b (``THREADS=4``)
+   * - Chip sign-off
+     - FAIL (slack: panel output setup)
+     - PASS
+     - killed after nine checks passed; no verdict
+     - timing and layout: 15 passed, none failed
+   * - Panel registers' clock spread, slow / fast
+     - 0.549 ns / --
+     - 0.288 / 0.126 ns
+     - 0.036 / 0.012 ns
+     - 0.036 / 0.012 ns
+   * - Panel skew at slow, latest / earliest / spread (targets 0.00, --, 0.54)
+     - +0.325 / -0.674 / 0.999 ns
+     - +0.119 / -0.697 / 0.816 ns
+     - -0.108 / -0.629 / 0.520 ns
+     - -0.108 / -0.629 / 0.520 ns
+   * - Panel skew at fast, latest / earliest / spread (targets +0.35, --, 0.78)
+     - --
+     - +0.401 / -0.441 / 0.842 ns
+     - +0.192 / -0.524 / 0.715 ns
+     - +0.192 / -0.524 / 0.715 ns
+   * - Panel output setup at slow / fast
+     - -0.142 ns (old constraints)
+     - +0.061 ns (old constraints)
+     - +0.170 / +0.223 ns (flex and duty error in)
+     - +0.170 / +0.223 ns
+   * - ECO step, panel section
+     - six clock buffers ahead of ``pnl_clk``
+     - three clock buffers ahead of ``pnl_clk``
+     - nothing to do
+     - nothing to do
+   * - ECO step, hold delay cells in shift mode
+     - 85
+     - 39
+     - 27
+     - 28
+   * - Register spread on ``clk``, chip, slow / fast
+     - --
+     - 0.722 / 0.314 ns
+     - 0.723 / 0.338 ns
+     - 0.740 / 0.372 ns
+   * - Chip setup and hold, sign-off
+     - -0.142 / +0.082 ns
+     - +0.061 / +0.083 ns
+     - not timed by sign-off; flow's final report +0.460 / +0.157 ns on ``clk``
+     - +0.190 / +0.072 ns
+   * - Flat timing, six sessions
+     - fails func and bist at slow (-0.179 ns)
+     - passes
+     - passes
+     - passes
+   * - Process-order antennas, chip
+     - 10 markers, ratio up to 201.2
+     - no marker
+     - no marker
+     - no marker
+   * - Chip power (workload)
+     - 57.92 mW
+     - 55.49 mW
+     - not measured (run killed)
+     - 48.10 mW
+   * - Chip cell area
+     - 772,896 um2
+     - 760,776 um2
+     - 777,191 um2 (flow's final report)
+     - 777,031 um2
+
+The rederived panel design targets are met at both corners in both builds,
+and the panel registers' spread is within the 0.10 ns that the
+specification allows between ports. The register spread on ``clk`` stays
+under the clock report's 0.8 ns; it is the chip's clock tree, not the panel
+branch, and it is not a design target of this release.
+
+How far the two builds differ
+=============================
+
+The partition's final database came out byte for byte the same in f14,
+f14b, f15 and f15b. The chips of f15 and f15b differ from placement on:
+their placed DEFs differ in the orientation of one cell (``_13443_``,
+``sg13g2_mux2_1``, FN in f15 and N in f15b), and from the clock stage on
+the databases diverge (``cmp``); 1,188 placed-component lines of the final
+DEFs differ, most of them filler cells and ECO cells. The worst ``clk``
+setup endpoint in the flow's final summary is
+``u_core.u_corner_turn.drain_plane[3]`` at +0.460 ns in f15 and
+``u_core.u_sequencer.residue[21]`` at +0.447 ns in f15b; the worst hold
+endpoint is a frame macro's data register in f15 and a frame macro's
+``A_DIN[36]`` pin in f15b; the ECO step's hold repair in shift mode put 27
+and 28 delay cells. The panel branch and every panel figure came out the
+same to the picosecond in all four builds, because the clock stage places
+and wires that branch by rule rather than leaving it to the tree builder.
+
+Two things should be read with these results:
+
+- f15b's chip databases from the clock stage on (``6_cts.odb``,
+  ``8_route.odb``, ``final.odb``) are byte for byte those of f14, made at
+  eight threads, while its placement equals f14b's, made at four; f15's
+  placement differs from f14's in the orientation of two cells
+  (``_13443_`` and ``_13870_``). The thread count alone
+  does not fix the result, and the builds at hand fall into two chip
+  results after routing, not four. The two differ only slightly (one cell
+  at placement), so f15b is a weak stand-in for another machine, whose
+  placement may differ more.
+- The panel figures do not move between these builds, so they say nothing
+  yet about how far the panel margin (+0.170 ns at slow) stands from a
+  placement that differs more. The margin is larger than release 1.0's
+  difference between two builds (0.20 ns at the panel outputs between f13
+  and x1) only by the design of the branch, not by measurement on a
+  truly different placement.
+
+Stage times
+===========
+
+Flow stage times of f15 at eight threads (s), on a machine shared with
+f15b::
+
+   motion_est: to GDS and views, 25 min in all
+   joplin_fsc: synth 27, floorplan 3, scan 1, pdn 20, place 180, cts 159,
+   hold 72, grt 197, route 1,326, eco 573 + 319 + 346, final 50, gds 95
+
+f15b at four threads: place 127, cts 152, grt 236, route 1,943, eco
+1,001 + 515 + 565, gds 145.
+
+Sign-off times of f15: the partition's run 7,517 s (16:57, mutants last);
+the chip's, until it was killed, antenna 2,009 s, placement 2,127 s, grid
+4,285 s.
+
+Not run or left open
+====================
+
+- The chip's sign-off of f15 with ``--record``: killed (above). To be run
+  again on f15's databases, alone on the machine, then the chip's release
+  run after it, not beside it; then the partition's release run, ``make
+  handoff RUN=f15`` and the declaration of release 1.1.
+- The chip's function checks (bench, coverage, mutants, gate-level
+  simulation) did not finish in f15. The partition's sign-off runs the
+  chip's bench with the partition below it: 13 of 13 bench items, lines
+  98.9% and branches 99.2%, mutants 26 of 30 and 14 of 20 (at the bars),
+  gate-level 20 of 20 items.
+- The chip's DRC and LVS did not run to the end in f15. In f14 they failed
+  only for want of a passed partition run; f15's partition run passed.
+- ``runs/signoff.csv`` holds f15's partition figures (written by its
+  passed ``--record`` run) and release 1.0's chip figures.
+- f15b's chip is byte for byte f14's from the clock stage on (above), so
+  the two builds at hand are a weak stand-in for another machine.

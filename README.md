@@ -10,93 +10,93 @@ vector of its own block, scaled to the plane's time within the frame. The
 chip runs on one 87.5 MHz core clock on IHP SG13G2, with 95 pads for a
 100-pin LQFP.
 
-![Routed chip, run f14](runs/joplin_fsc_final.png)
+![Routed chip, run f15](runs/joplin_fsc_final.png)
 
-The routed chip of run f14: the eight frame macros in the west half with
+The routed chip of run f15, drawn by `flow/scripts/picture.py` from its
+final DEF: the eight frame macros in the west half with
 their two channels, the partition in the south-east, the keep-out for the
 process monitor in the north-east corner, and the pad ring.
 
 ## Status
 
-Release 1.0 was declared at commit 9b9d9ad on run f13, but a clean
-rebuild of it on another machine failed chip sign-off (panel output setup
--0.142 ns at the slow corner, record `runs/x1_rebuild_other_machine.rst`).
-Its panel margin was smaller than the difference between two builds, so
-release 1.0 is not a production hand-off.
+Release 1.1 is not yet declared. Run f15, a clean
+`make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"` of commit fd15b64 in
+a fresh clone with an empty build folder, gave SIGNOFF PASS for the
+partition and every own check passed on both levels' databases, but the
+chip's sign-off run was ended by the kernel's out-of-memory killer before
+it finished: a chip release run had been started beside it, and the two
+runs' processes each held about 15 GB (record `runs/f15_release.rst`).
+The release runs of both levels, started on f15's databases beside the sign-off, had not finished when this status was written and were stopped with the session. A second clean build of the same commit at `THREADS=4`
+(f15b) passed sign-off's timing and layout checks and the panel skew,
+clock report, flat timing and process-order antenna checks.
 
-Release 1.1 is not yet declared. Its changes are in: a panel clock branch
-that the clock stage builds as a designed tree, a panel budget that charges
-OCV on the unshared clock paths, panel constraints that carry the flex's
-share and the `clk` duty-cycle error, the router's count of the SRAMs' own
-antenna wire, and the sequencer's frame acceptance rule, which fixes the
-shadow-vector fault (bench runs `shadow` and `handoff`). Run f14 built
-commit 9a9f966 at eight threads and run f14b the same commit at four: at
-both, the chip's timing and layout checks and the project's own checks
-pass, and the panel's design targets are met. Run f14 is not a sign-off,
-because its bench did not yet match the new acceptance rule (fixed in
-848524e), so its function checks were not run (record
-`runs/f14_signoff.rst`).
+Release 1.1 is to replace release 1.0 (commit 9b9d9ad, run f13), whose clean
+rebuild on another machine failed chip sign-off on the panel outputs
+(record `runs/x1_rebuild_other_machine.rst`). Its changes: a panel clock
+branch that the clock stage builds as a designed tree, a panel budget that
+charges OCV on the unshared clock paths, panel constraints that carry the
+flex's share and the `clk` duty-cycle error, the router's count of the
+SRAMs' own antenna wire, and the sequencer's frame acceptance rule, which
+fixes the shadow-vector fault (bench runs `shadow` and `handoff`).
 
 Open:
 
-- A clean `make signoff` of the current commit with SIGNOFF PASS at both
-  levels, the release runs of both levels, `make handoff` and the
-  declaration of release 1.1.
-- Chip decks on f14: with no passed partition run, the chip's LVS stopped
-  on the partition, and the chip's DRC read the partition flat and found
-  2,048 `metal1_pin_Offgrid` markers inside it (5 nm grid); the first lies
-  inside the kit's 512x64 SRAM of the partition, which the partition's own
-  run takes as a black box. Both go with a passed partition run (record
-  `runs/f14_signoff.rst`).
+- The chip's sign-off of f15 with `--record`, and then the chip's release
+  run against the figures it records; then `make handoff RUN=f15` and the
+  declaration of release 1.1. The two chip sign-off runs must run one
+  after the other, not side by side.
+- The two builds differ only slightly: their placements differ in the
+  orientation of one cell, and their routing differs from the clock stage
+  on, but the panel branch and every panel figure came out the same to the
+  picosecond (as in the earlier builds f14 and f14b). A build on another
+  machine may differ more; the panel's setup margin of +0.170 ns at the
+  slow corner has not been tried against a truly different placement.
 - The seven mutants that survived the chip's mutation check on release
   1.0's RTL (record `runs/m2_chip_survivors.rst`) also survive every bench
-  run on the new RTL, `shadow` and `handoff` included. Sign-off's mutation
-  check has not run on the new RTL.
-- The second build differs from f14 only slightly: some cells are placed
-  with another orientation and the routing differs (clock spread on `clk`
-  at the fast corner 0.338 against 0.372 ns), but the panel figures came
-  out the same to the picosecond. A build on another machine may differ
-  more.
+  run on the new RTL, `shadow` and `handoff` included. The chip's mutation check did not finish in f15 (the chip's sign-off was killed); CI's chip mutants step passed at commit fd15b64. In the partition's sign-off of f15, its mutants met the bars at 26 of 30 and 14 of 20.
+- Scan capture with `test_mode` high is not constrained, so only the shift
+  is signed off (integration notes, section "Scan chains").
 - CI time against the aim of 20 minutes: the bench's C++ grew by a third
-  with the new runs, and its build alone took 46 minutes on a busy machine
+  with the new runs, and CI took 78 minutes at its last landing
   (`runs/ci_times.rst`).
 
 ## Targets and results
 
-Figures of run f14 (commit 9a9f966) and its second build f14b, unless
-another run is named. Release 1.0's figures are in `runs/f13_release.rst`.
+Figures of run f15 (commit fd15b64) unless another run is named; f15b is
+the second build of the same commit. Release 1.0's figures are in
+`runs/f13_release.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not met for release 1.1: f14 chip SIGNOFF FAIL (20 passed; drc, lvs failed; function checks not run); f14b timing and layout PARTIAL, 15 passed | f14, f14b |
-| Core clock, chip, every mode and corner, 5% OCV | 11.428 ns | sign-off slack check passes in every mode and corner; +0.190 ns slow, +0.203 typical, +0.236 fast in func and bist (f14b) | f14 |
-| Core clock, partition, every mode and corner | 11.428 ns | +1.589 ns setup, +0.055 ns hold (sign-off timing) | f14 |
-| Hold, chip | 0 ns | +0.077 ns (f14b); sign-off slack check passes (f14) | f14 |
-| Panel outputs 4.5 ns setup / 1.0 ns hold at the panel, with the flex and the duty-cycle error | met | setup +0.170 ns slow, +0.223 ns fast; hold +3.29 ns | f14, f14b |
-| Panel data-to-clock skew at the pads | 0.8 ns | 0.629 ns slow, 0.524 ns fast | f14, f14b |
-| Panel skew design targets: latest, spread | 0.00 / 0.54 ns slow, +0.35 / 0.78 ns fast | -0.108 / 0.520 ns slow, +0.192 / 0.715 ns fast (met) | f14, f14b |
-| Panel registers' clock spread | 0.10 ns between ports | 0.036 ns slow, 0.012 ns fast | f14, f14b |
-| Register spread on `clk` (clock report) | 0.8 ns | chip 0.740 ns slow, 0.372 ns fast (f14b 0.338); partition 0.359 and 0.176 ns | f14, f14b |
-| Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f14, f14b |
-| Core utilization | 52% | 52.1% chip, 51.1% partition | f14 |
-| Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f14 |
-| DRC, LVS | clean | partition DRC and LVS pass; chip LVS stopped on the partition (no passed partition run); chip DRC: 2,048 Metal1 pin markers inside the partition, the first in the kit SRAM, read flat for want of a passed partition run (not met) | f14 |
-| Antennas (sign-off) and in process order (own check) | clean | sign-off antenna check passes at both levels; process order: no marker at either level in f14 and f14b | f14, f14b |
-| Workload power | reported | 48.17 mW, clock 15.61 mW (f14b); power check passes (f14) | f14 |
-| Static IR drop | 2.0% top, 1.0% partition | 0.33% (f14b); IR check passes (f14) | f14 |
-| Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | bench at 78bdfa3 |
-| Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | bench at 78bdfa3 |
-| Cells after synthesis (plan 26,493) | 1.5 times the plan | 26,469 logic cells: 15,646 chip and 10,823 partition | f14 |
-| Scan: four chains balanced within 10% | met | shift lengths 2,887, 2,964, 2,814 and 2,881 bits; shift simulation passes | f14 |
-| No control output unknown after reset | pass | pass | f14 |
-| Bench on the RTL | pass | 12 of 12 runs pass | sign-off bench check at 78bdfa3 |
-| Coverage, mutants, gate-level simulation | 90%, 85% and 70%, pass | not run on the new RTL; release 1.0: coverage 99.7% / 98.6%, mutants 90% and 85%, gate-level pass | f13 |
-| Bonding to the 100-pin LQFP, keep-out, clock-gating share | met | bonding: longest wire 2.692 mm, widest 41.7 degrees, no crossing; keep-out check passes; flops behind a clock gate 75.1% chip, 81.2% partition | f14 |
+| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); chip sign-off killed by the out-of-memory killer after nine checks had passed (lock, design, size, equiv, structure, crossings, antenna, placement, grid), so no verdict; f15b chip timing and layout: 15 passed, none failed | f15, f15b |
+| Core clock, chip, every mode and corner, 5% OCV | 11.428 ns | sign-off (f15b): +0.190 ns slow, +0.203 typical, +0.236 fast in func and bist; f15's chip was not timed by sign-off (run killed), its flow's final report gives +0.460 ns on `clk` at slow | f15b, f15 |
+| Core clock, partition, every mode and corner | 11.428 ns | +1.589 ns setup, +0.055 ns hold | f15 |
+| Hold, chip | 0 ns | sign-off (f15b): +0.072 ns; f15's flow's final report: +0.157 ns on `clk` | f15b, f15 |
+| Panel outputs 4.5 ns setup / 1.0 ns hold at the panel, with the flex and the duty-cycle error | met | setup +0.170 ns slow, +0.223 ns fast; hold +3.29 ns | f15, f15b |
+| Panel data-to-clock skew at the pads | 0.8 ns | 0.629 ns slow, 0.524 ns fast | f15, f15b |
+| Panel skew design targets: latest, spread | 0.00 / 0.54 ns slow, +0.35 / 0.78 ns fast | -0.108 / 0.520 ns slow, +0.192 / 0.715 ns fast (met) | f15, f15b |
+| Panel registers' clock spread | 0.10 ns between ports | 0.036 ns slow, 0.012 ns fast | f15, f15b |
+| Register spread on `clk` (clock report) | 0.8 ns | chip 0.723 ns slow, 0.338 ns fast (f15b 0.740, 0.372); partition 0.359 and 0.176 ns | f15, f15b |
+| Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f15, f15b |
+| Core utilization | 52% | 52.1% chip, 51.1% partition | f15 |
+| Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f15 |
+| DRC, LVS | clean | partition: pass; chip: not finished in f15 (run killed) | f15 |
+| Antennas (sign-off) and in process order (own check) | clean | sign-off antenna check passes at both levels; process order: no marker at either level | f15, f15b |
+| Workload power | reported | chip 48.10 mW, clock 15.54 mW (f15b); partition 10.74 mW (f15) | f15b, f15 |
+| Static IR drop | 2.0% top, 1.0% partition | 0.33% top (f15b), 0.042% partition (f15) | f15b, f15 |
+| Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f15 |
+| Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f15 |
+| Cells after synthesis (plan 26,493) | 1.5 times the plan | 26,469 logic cells: 15,646 chip and 10,823 partition (f14; f15's chip netlist after synthesis is the same file) | f14 |
+| Scan: four chains balanced within 10% | met | shift lengths 2,887, 2,964, 2,814 and 2,881 bits (5.1%); shift simulation passes | f15 |
+| No control output unknown after reset | pass | pass | f15 |
+| Bench, coverage, mutants, gate-level simulation | pass, 90%, 85% and 70%, pass | partition's sign-off: bench 13 of 13 items, lines 98.9% and branches 99.2%, mutants 26 of 30 and 14 of 20, gate-level 20 of 20 items; the chip's function checks did not finish (run killed) | f15 |
+| Bonding to the 100-pin LQFP, keep-out, clock-gating share | met | bonding: longest wire 2.692 mm, widest 41.7 degrees, no crossing; keep-out check passes; flops behind a clock gate 75.1% chip, 81.2% partition | f15 |
 
-Records: `runs/f14_signoff.rst` (f14 and the second build f14b),
-`runs/x1_rebuild_other_machine.rst` (release 1.0's failed rebuild),
-`runs/t11_panel_branch.rst`, `runs/a1_macro_antennas.rst`; every run with
-its record is in `runs/index.rst`, and CI timings in `runs/ci_times.rst`.
+Records: `runs/f15_release.rst` (f15 and f15b, with a table against
+release 1.0 and its failed rebuild), `runs/f14_signoff.rst`,
+`runs/x1_rebuild_other_machine.rst`, `runs/t11_panel_branch.rst`,
+`runs/a1_macro_antennas.rst`; every run with its record is in
+`runs/index.rst`, and CI timings in `runs/ci_times.rst`.
 
 ## Building
 
