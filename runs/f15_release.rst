@@ -51,10 +51,21 @@ sign-off runs before them (the partition's antenna check ended at 8,672 s
 against 71 s in its sign-off run). By 19:35 the partition's had passed
 lock, design, size, structure, equiv, placement, crossings, routing, LVS,
 antenna and DRC, and the chip's lock, design, size, equiv, structure and
-crossings, with no check failed. Neither had ended when the work was
-landed; they stop with the session and count for nothing. The chip's
+crossings, with no check failed. The chip's release run could not end
+before the work was landed, and was stopped at 19:36 to leave the
+machine to the partition's; it counts for nothing. The partition's release run had passed the eleven checks above and no more by 20:00, and stops with the session; it counts for nothing either. The chip's
 would in any case have failed its record check, since ``runs/signoff.csv``
 holds release 1.0's chip figures (power 55.49 mW against f15b's 48.10 mW).
+
+After the kill, sign-off's timing group alone on f15's chip
+(``signoff run signoff/joplin_fsc.toml --only timing -j 4``, 19:35 to
+19:42, own ``--out``)::
+
+   PASS parasitics, electrical, slack (57 of 57), corners, constrained,
+   exceptions, clocks (27 of 27), sdc (31 of 31)
+   figures: setup_slack_ns=0.18955 hold_slack_ns=0.07697 timed_endpoints=47679
+   setup +0.190 ns slow, +0.203 typical, +0.236 fast (func; bist the same)
+   SIGNOFF PARTIAL joplin_fsc (not signed off): 8 passed
 
 Run f15b, ``signoff run --only timing,layout -j 3``::
 
@@ -149,7 +160,7 @@ power are sign-off's.
    * - Chip setup and hold, sign-off
      - -0.142 / +0.082 ns
      - +0.061 / +0.083 ns
-     - not timed by sign-off; flow's final report +0.460 / +0.157 ns on ``clk``
+     - +0.190 / +0.077 ns (timing group run alone after the kill)
      - +0.190 / +0.072 ns
    * - Flat timing, six sessions
      - fails func and bist at slow (-0.179 ns)
@@ -243,7 +254,9 @@ Not run or left open
   chip's bench with the partition below it: 13 of 13 bench items, lines
   98.9% and branches 99.2%, mutants 26 of 30 and 14 of 20 (at the bars),
   gate-level 20 of 20 items.
-- The chip's DRC and LVS did not run to the end in f15. In f14 they failed
+- The chip's macros, routing, power and IR drop checks, DRC and LVS did
+  not run to the end in f15; its timing group passed when run alone. In
+  f14 the chip's DRC and LVS failed
   only for want of a passed partition run; f15's partition run passed.
 - ``runs/signoff.csv`` holds f15's partition figures (written by its
   passed ``--record`` run) and release 1.0's chip figures.

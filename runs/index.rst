@@ -538,9 +538,9 @@ measured before routing.
      - fd15b64
      - both
      - clean make signoff at eight threads: partition SIGNOFF PASS, own checks pass; chip sign-off killed (out of memory) after nine checks
-     - partition +1.589; chip not timed by sign-off
+     - partition +1.589; chip +0.190 (timing group alone)
      - 0
-     - partition +0.055
+     - partition +0.055; chip +0.077
      - --
      - partition pass; chip not run to the end
      - 777,191

@@ -69,9 +69,9 @@ the second build of the same commit. Release 1.0's figures are in
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); chip sign-off killed by the out-of-memory killer after nine checks had passed (lock, design, size, equiv, structure, crossings, antenna, placement, grid), so no verdict; f15b chip timing and layout: 15 passed, none failed | f15, f15b |
-| Core clock, chip, every mode and corner, 5% OCV | 11.428 ns | sign-off (f15b): +0.190 ns slow, +0.203 typical, +0.236 fast in func and bist; f15's chip was not timed by sign-off (run killed), its flow's final report gives +0.460 ns on `clk` at slow | f15b, f15 |
+| Core clock, chip, every mode and corner, 5% OCV | 11.428 ns | +0.190 ns slow, +0.203 typical, +0.236 fast in func and bist (sign-off timing group, run alone on f15's chip after its sign-off was killed: 8 passed, slack 57 of 57); f15b the same | f15, f15b |
 | Core clock, partition, every mode and corner | 11.428 ns | +1.589 ns setup, +0.055 ns hold | f15 |
-| Hold, chip | 0 ns | sign-off (f15b): +0.072 ns; f15's flow's final report: +0.157 ns on `clk` | f15b, f15 |
+| Hold, chip | 0 ns | +0.077 ns (sign-off timing group on f15's chip); f15b +0.072 ns | f15, f15b |
 | Panel outputs 4.5 ns setup / 1.0 ns hold at the panel, with the flex and the duty-cycle error | met | setup +0.170 ns slow, +0.223 ns fast; hold +3.29 ns | f15, f15b |
 | Panel data-to-clock skew at the pads | 0.8 ns | 0.629 ns slow, 0.524 ns fast | f15, f15b |
 | Panel skew design targets: latest, spread | 0.00 / 0.54 ns slow, +0.35 / 0.78 ns fast | -0.108 / 0.520 ns slow, +0.192 / 0.715 ns fast (met) | f15, f15b |
