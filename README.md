@@ -26,8 +26,10 @@ partition and every own check passed on both levels' databases, but the
 chip's sign-off run was ended by the kernel's out-of-memory killer before
 it finished: a chip release run had been started beside it, and the two
 runs' processes each held about 15 GB (record `runs/f15_release.rst`).
-The release runs of both levels, started on f15's databases beside the sign-off, had not finished when this status was written and were stopped with the session. A second clean build of the same commit at `THREADS=4`
-(f15b) passed sign-off's timing and layout checks and the panel skew,
+Run alone afterwards, sign-off's timing group passed on f15's chip. The
+release runs of both levels, started on f15's databases, did not finish
+and count for nothing. A second clean build of the same commit at
+`THREADS=4` (f15b) passed sign-off's timing and layout checks and the panel skew,
 clock report, flat timing and process-order antenna checks.
 
 Release 1.1 is to replace release 1.0 (commit 9b9d9ad, run f13), whose clean
