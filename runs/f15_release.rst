@@ -53,7 +53,7 @@ lock, design, size, structure, equiv, placement, crossings, routing, LVS,
 antenna and DRC, and the chip's lock, design, size, equiv, structure and
 crossings, with no check failed. The chip's release run could not end
 before the work was landed, and was stopped at 19:36 to leave the
-machine to the partition's; it counts for nothing. The partition's release run had passed the eleven checks above and no more by 20:00, and stops with the session; it counts for nothing either. The chip's
+machine to the partition's; it counts for nothing. By 20:16 the partition's release run had also passed grid, parasitics, electrical, corners and slack (16 checks, none failed), with its function, power and project checks still running; it stops with the session and counts for nothing either. The chip's
 would in any case have failed its record check, since ``runs/signoff.csv``
 holds release 1.0's chip figures (power 55.49 mW against f15b's 48.10 mW).
 
