@@ -562,8 +562,16 @@ run's name, the commit and whether its working tree was clean, and for each
 level the verdict of the sign-off report in ``HANDOFF_SIGNOFF/<level>/``
 (``build/signoff`` unless given) with the checksum of the handed-off GDS.
 It fails, and writes no manifest, unless each report gives SIGNOFF PASS
-and read that very GDS; ``make handoff-manifest-selftest`` shows it failing
-on a report of another GDS, on a failed report and without a run name. Every Liberty view comes from an OpenROAD session of
+and read that very GDS. When the views are handed off at a later commit
+than the one that built the run, ``RUN_COMMIT=<commit>`` names that commit:
+the manifest then lists every file changed since, and fails if any of them
+is an input of the build or of sign-off (``Makefile``, ``rtl/``, ``tb/``,
+``constraints/``, ``designs/``, ``signoff/`` and ``flow/``, where a change
+to ``flow/signoff.mk``, which holds the sign-off and hand-off targets, is
+listed but not refused). ``make handoff-manifest-selftest`` shows it
+failing on a report of another GDS, on a failed report, without a run
+name, after a change to the RTL since ``RUN_COMMIT`` and on an unknown
+commit. Every Liberty view comes from an OpenROAD session of
 its own with one corner loaded. Each SDC file holds one mode, written by
 OpenSTA from the project's constraints with that mode selected, so that it
 needs neither ``SIGNOFF_MODE`` nor the project's scripts. Its port budgets

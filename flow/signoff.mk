@@ -36,8 +36,11 @@ signoff:
 .PHONY: handoff handoff-manifest-selftest joplin_fsc.abstract keepout-abstract
 MODES := func bist shift
 # make handoff RUN=<run> names the run in build/handoff/manifest.txt; its
-# sign-off reports are read from HANDOFF_SIGNOFF/<level>/report.json
+# sign-off reports are read from HANDOFF_SIGNOFF/<level>/report.json;
+# RUN_COMMIT=<commit> names the commit that built the run, when the views
+# are handed off at a later one
 RUN ?=
+RUN_COMMIT ?=
 HANDOFF_SIGNOFF ?= build/signoff
 
 build/joplin_fsc/abstract.sha: build/joplin_fsc/final.odb $(foreach c,$(CORNERS),build/joplin_fsc/final_$(c).spef) FORCE
@@ -93,7 +96,7 @@ handoff: $(foreach b,$(BLOCKS),$(call handoff_views,$(b))) keepout-abstract keep
 	done
 	@echo "keepout: $$(ls $(KEEPOUT_DIR) | tr '\n' ' ')"
 	@cd build/handoff && sha256sum */* > sha256.txt
-	python3 scripts/handoff_manifest.py "$(RUN)" build/handoff build/handoff/manifest.txt \
+	RUN_COMMIT="$(RUN_COMMIT)" python3 scripts/handoff_manifest.py "$(RUN)" build/handoff build/handoff/manifest.txt \
 	  $(foreach b,$(BLOCKS),$(b)=$(HANDOFF_SIGNOFF)/$(b)/report.json)
 
 # the manifest must refuse a report whose run read another GDS, and a failed one

@@ -7,7 +7,13 @@ run. It fails, and writes nothing, unless every level's report gives
 SIGNOFF PASS and the GDS in the hand-off is the very GDS that the report's
 run read (same SHA-256).
 
-usage: handoff_manifest.py RUN HANDOFF_DIR OUT LEVEL=REPORT_JSON ...
+When the views are handed off at a later commit than the one the run
+built (RUN_COMMIT=<commit> in the environment), the manifest names both and
+lists every file changed between them; it fails if any of them is an input
+of the build or of sign-off (BUILD_INPUTS below). flow/signoff.mk holds the
+sign-off and hand-off targets: a change there is listed, not refused.
+
+usage: [RUN_COMMIT=<commit>] handoff_manifest.py RUN HANDOFF_DIR OUT LEVEL=REPORT_JSON ...
 """
 import datetime
 import hashlib
@@ -30,6 +36,20 @@ def git(*args):
                           text=True).stdout.strip()
 
 
+# what the build and the sign-off read: the design, the bench, the
+# constraints, the sign-off configurations and the flow
+BUILD_INPUTS = ("Makefile", "rtl/", "tb/", "constraints/", "designs/",
+                "signoff/", "flow/")
+LISTED_ONLY = ("flow/signoff.mk",)
+
+
+def build_input(path):
+    if path in LISTED_ONLY:
+        return False
+    return any(path == prefix or (prefix.endswith("/") and path.startswith(prefix))
+               for prefix in BUILD_INPUTS)
+
+
 def main(argv):
     if len(argv) < 5:
         print(__doc__.strip().splitlines()[-1], file=sys.stderr)
@@ -47,6 +67,26 @@ def main(argv):
     dirty = git("status", "--porcelain", "--untracked-files=no")
     state = "with local changes to tracked files" if dirty else "clean"
     lines.append(f"commit: {commit} (working tree {state})")
+    run_commit = os.environ.get("RUN_COMMIT", "")
+    if run_commit:
+        try:
+            built = git("rev-parse", "--verify", "--quiet", run_commit + "^{commit}")
+        except subprocess.CalledProcessError:
+            print(f"FAIL RUN_COMMIT {run_commit} is not a commit")
+            return 1
+        changed = [path for path in git("diff", "--name-only", built, commit).splitlines() if path]
+        if dirty:
+            changed += [line[3:] for line in dirty.splitlines()]
+        refused = sorted({path for path in changed if build_input(path)})
+        if refused:
+            print(f"FAIL the build's inputs changed between {built[:12]} and "
+                  f"the hand-off: {' '.join(refused)}")
+            return 1
+        lines.append(f"built by run {run} at commit {built}; files changed "
+                     f"since then, none of them an input of the build or of "
+                     f"sign-off ({len(changed)}): {' '.join(sorted(set(changed))) or 'none'}")
+    else:
+        lines.append(f"built by run {run} at the commit above (no RUN_COMMIT given)")
     lines.append("written: " + datetime.datetime.now(datetime.timezone.utc)
                  .strftime("%Y-%m-%d %H:%M UTC"))
     failed = False
