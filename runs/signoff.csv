@@ -1,19 +1,19 @@
 name,figure,value
 joplin_fsc,bench_plane_load_cycles,1438
 joplin_fsc,bench_row_latency_cycles,0
-joplin_fsc,cell_area_um2,760776
+joplin_fsc,cell_area_um2,777191
 joplin_fsc,core_area_um2,1.20937e+07
 joplin_fsc,die_area_um2,1.75393e+07
 joplin_fsc,excepted_endpoints,1304
 joplin_fsc,exceptions,20
-joplin_fsc,hold_slack_ns,0.083461
+joplin_fsc,hold_slack_ns,0.07697
 joplin_fsc,max_delays_ns,62.856
 joplin_fsc,period_ns,11.428
-joplin_fsc,power_mw,55.4853
-joplin_fsc,setup_slack_ns,0.060607
-joplin_fsc,synth_cells,16534
-joplin_fsc,timed_endpoints,47681
-joplin_fsc,wire_length_um,2.97293e+06
+joplin_fsc,power_mw,58.9491
+joplin_fsc,setup_slack_ns,0.189547
+joplin_fsc,synth_cells,16549
+joplin_fsc,timed_endpoints,47679
+joplin_fsc,wire_length_um,2.97724e+06
 motion_est,bench_plane_load_cycles,1438
 motion_est,bench_row_latency_cycles,0
 motion_est,cell_area_um2,455959
