@@ -408,8 +408,9 @@ the core's.
 The 3% static IR-drop limit is shared between the levels because their drops
 add. The top is held to 2.0%, from the core supply pads to every top cell and
 to the partition's pins, and the partition to 1.0% from its own pins. Sign-off
-measured 0.33% at the top in run f15b (48.10 mW of workload power) and
-0.042% in the partition in run f15 (10.74 mW); f13 gave 0.39% and 0.042%.
+measured 0.43% at the top (58.95 mW of workload power, the partition's
+10.74 mW included) and 0.042% in the partition in run f15; f13 gave 0.39%
+and 0.042%.
 
 The grid's TopMetal1 and TopMetal2 straps are 4.0 um wide at a pitch of
 75.6 um for each net, and the core ring is 10 um wide on both layers. Every
@@ -640,11 +641,11 @@ with the capacitance scaled by 1.12 and 0.88 for the slow and fast ones.
 Open limits
 ===========
 
-Run f13 (commit 9b9d9ad, release 1.0) gave SIGNOFF PASS for ``motion_est``
-and ``joplin_fsc`` from one ``make signoff`` in a fresh clone. Run f15
-(commit fd15b64, the candidate for release 1.1) gave SIGNOFF PASS for
-``motion_est``, and every own check passed on both levels' databases; its
-chip sign-off did not finish (the README gives the status). The items below are the project's own checks, design targets and
+Run f15 (commit fd15b64, built for release 1.1) gave SIGNOFF PASS for
+``motion_est`` and ``joplin_fsc`` from one ``make signoff`` in a fresh
+clone (the chip's sign-off run again on the same databases after its first
+run was killed for want of memory), and every own check passed on both
+levels' databases. Run f13 (commit 9b9d9ad) did the same for release 1.0. The items below are the project's own checks, design targets and
 known faults that stand open, each with its figure; they stand in the
 project's pending list.
 

@@ -49,6 +49,12 @@ measured on this machine kind, each from a clean clone with an empty HOME.
      - the CI run that accepted the stop with runs f14 and f14b; the bench
        has the runs ``shadow`` and ``handoff`` and its C++ grew by a third;
        no step times were passed back
+   * - 1243ebd
+     - as landed
+     - passed
+     - 4,659 s
+     - the CI run that accepted the stop with run f15; no step times were
+       passed back
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.

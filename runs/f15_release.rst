@@ -1,6 +1,6 @@
-=========================================================================
-f15 and f15b: release 1.1 candidate; the chip's sign-off killed in f15
-=========================================================================
+==================================================================
+f15 and f15b: release 1.1 (commit fd15b64)
+==================================================================
 
 Run f15 is one clean ``make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"``
 in a fresh clone of commit fd15b64 with an empty build folder, started at
@@ -55,7 +55,55 @@ crossings, with no check failed. The chip's release run could not end
 before the work was landed, and was stopped at 19:36 to leave the
 machine to the partition's; it counts for nothing. By 20:16 the partition's release run had also passed grid, parasitics, electrical, corners and slack (16 checks, none failed), with its function, power and project checks still running; it stops with the session and counts for nothing either. The chip's
 would in any case have failed its record check, since ``runs/signoff.csv``
-holds release 1.0's chip figures (power 55.49 mW against f15b's 48.10 mW).
+holds release 1.0's chip figures (power 55.49 mW against the 58.95 mW
+that f15's chip gave later).
+
+The chip's sign-off, run again
+------------------------------
+
+From 21:37 the same day, on the same machine and on f15's unchanged databases, the
+chip's sign-off ran again with ``--record`` and nothing else on the machine
+but the partition's release run (``make signoff-chip SIGNOFF_ARGS="-j 6
+--record"`` in f15's clone, which found every stage up to date and rebuilt
+nothing; 21:37 to 00:05, 8,852 s)::
+
+   SIGNOFF PASS joplin_fsc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: bench_plane_load_cycles=1438 bench_row_latency_cycles=0
+     synth_cells=16549 die_area_um2=1.7539e+07 core_area_um2=1.2094e+07
+     cell_area_um2=7.7719e+05 wire_length_um=2.9772e+06 power_mw=58.949
+     period_ns=11.428 setup_slack_ns=0.18955 hold_slack_ns=0.07697
+     timed_endpoints=47679 exceptions=20 excepted_endpoints=1304
+     max_delays_ns=62.856
+   record: 15 figures were written to runs/signoff.csv, not compared
+
+Items of note from its report:
+
+- slack, 57 of 57: setup +0.190 ns at slow (``pnl_data[22]``, the panel
+  output), +0.203 ns typical and +0.236 ns fast (``pnl_data[24]``); the
+  worst register-to-register setup at slow +0.598 ns
+  (``u_video_in.frame_abort`` to ``u_corner_turn.drain_plane[3]``); hold
+  +0.077 ns at fast (``u_corner_turn.drain_bits[148]`` to
+  ``drain_bits[144]``); func and bist the same; shift hold +0.077 ns.
+- bench, 17 of 17 items: the twelve runs (``workload``, ``spi``, ``r1``,
+  ``r3``, ``bist``, ``r8``, ``resets``, ``random``, ``vectors``,
+  ``drops``, ``shadow``, ``handoff``) pass.
+- coverage: lines 99.7% (1,353 of 1,357), branches 98.9% (470 of 475).
+- mutants: 27 of 30 (90%, bar 85%) and 17 of 20 in control (85%, bar
+  70%); survivors 16, 20 and 29, and 90, 94 and 111 in control, all six
+  among the seven known survivors of record m2, 111 among them
+  (``u_median.middle_valid`` stuck at 1); one mutant of each draw was
+  proved equivalent.
+- gatesim, 24 of 24 items: the twelve runs on the synthesised and on the
+  final netlist, each from four initial states.
+- drc (591 rules and density), lvs (26 of 26), antenna, grid, routing,
+  macros: pass; the partition is a black box, judged by its own passed
+  run.
+- power: 58.95 mW on the workload at the typical corner, of which clock
+  15.65 mW, pads 24.38 mW, macros 11.12 mW, the partition counted with the
+  10.74 mW of its own run. Release 1.0 (f13) gave 55.49 mW, of which clock
+  12.18 mW: the rise of 3.46 mW is all in the clock power (internal 17.55
+  to 20.34 mW), and its cause inside the clock tree was not analysed.
+- ir: 0.425% on VDD (5.10 mV), 0.352% on VSS.
 
 After the kill, sign-off's timing group alone on f15's chip
 (``signoff run signoff/joplin_fsc.toml --only timing -j 4``, 19:35 to
@@ -76,6 +124,13 @@ Run f15b, ``signoff run --only timing,layout -j 3``::
    routing, macros, power, clocks, constrained, exceptions, sdc, ir
    figures: cell_area_um2=7.7703e+05 power_mw=48.102 setup_slack_ns=0.18955
    hold_slack_ns=0.071909 ir_drop_pct=0.325 clock_power_mw=15.54
+
+With ``--only``, no passed partition run stood in f15b's build folder, so
+its power check counted the partition only with what its Liberty states
+(its note: "the power of motion_est is only what Liberty and power.macro_mw
+state, if anything, so power and IR drop are estimates"). Its 48.10 mW and
+0.325% leave out the partition's 10.74 mW and are not comparable with
+f15's 58.95 mW and 0.425%.
 
 The project's own checks
 ========================
@@ -120,7 +175,7 @@ power are sign-off's.
    * - Chip sign-off
      - FAIL (slack: panel output setup)
      - PASS
-     - killed after nine checks passed; no verdict
+     - PASS (30 passed; run again after the first run was killed)
      - timing and layout: 15 passed, none failed
    * - Panel registers' clock spread, slow / fast
      - 0.549 ns / --
@@ -160,7 +215,7 @@ power are sign-off's.
    * - Chip setup and hold, sign-off
      - -0.142 / +0.082 ns
      - +0.061 / +0.083 ns
-     - +0.190 / +0.077 ns (timing group run alone after the kill)
+     - +0.190 / +0.077 ns
      - +0.190 / +0.072 ns
    * - Flat timing, six sessions
      - fails func and bist at slow (-0.179 ns)
@@ -172,15 +227,15 @@ power are sign-off's.
      - no marker
      - no marker
      - no marker
-   * - Chip power (workload)
+   * - Chip power (workload), of it clock
      - 57.92 mW
-     - 55.49 mW
-     - not measured (run killed)
-     - 48.10 mW
+     - 55.49 / 12.18 mW
+     - 58.95 / 15.65 mW
+     - 48.10 / 15.54 mW, without the partition (``--only``)
    * - Chip cell area
      - 772,896 um2
      - 760,776 um2
-     - 777,191 um2 (flow's final report)
+     - 777,191 um2
      - 777,031 um2
 
 The rederived panel design targets are met at both corners in both builds,

@@ -537,14 +537,14 @@ measured before routing.
    * - f15
      - fd15b64
      - both
-     - clean make signoff at eight threads: partition SIGNOFF PASS, own checks pass; chip sign-off killed (out of memory) after nine checks
-     - partition +1.589; chip +0.190 (timing group alone)
+     - clean make signoff at eight threads: SIGNOFF PASS at both levels (the chip's sign-off run again on the same databases after its first run was killed for want of memory), own checks pass
+     - partition +1.589; chip +0.190
      - 0
      - partition +0.055; chip +0.077
      - --
-     - partition pass; chip not run to the end
+     - pass at both levels
      - 777,191
-     - `Release 1.1 candidate, chip sign-off killed <f15_release.rst>`_
+     - `Release 1.1 <f15_release.rst>`_
    * - f15b
      - fd15b64
      - joplin_fsc
@@ -555,9 +555,8 @@ measured before routing.
      - --
      - --
      - 777,031
-     - `Release 1.1 candidate, chip sign-off killed <f15_release.rst>`_
+     - `Release 1.1 <f15_release.rst>`_
 
-``signoff.csv`` holds the main figures of run f15 for the partition and of
-run f13 for the chip, as ``signoff run --record`` wrote them in those runs
-(f15's chip sign-off was killed before it wrote any); release 1.0's
+``signoff.csv`` holds the main figures of run f15 for both levels, as
+``signoff run --record`` wrote them in its sign-off runs; release 1.0's
 release runs compared against f13's.

@@ -21,16 +21,16 @@ process monitor in the north-east corner, and the pad ring.
 
 Release 1.1 is not yet declared. Run f15, a clean
 `make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"` of commit fd15b64 in
-a fresh clone with an empty build folder, gave SIGNOFF PASS for the
-partition and every own check passed on both levels' databases, but the
-chip's sign-off run was ended by the kernel's out-of-memory killer before
-it finished: a chip release run had been started beside it, and the two
-runs' processes each held about 15 GB (record `runs/f15_release.rst`).
-Run alone afterwards, sign-off's timing group passed on f15's chip. The
-release runs of both levels, started on f15's databases, did not finish
-and count for nothing. A second clean build of the same commit at
-`THREADS=4` (f15b) passed sign-off's timing and layout checks and the panel skew,
-clock report, flat timing and process-order antenna checks.
+a fresh clone with an empty build folder, gave SIGNOFF PASS at both levels,
+and every own check passed on both levels' databases. The chip's sign-off
+passed when run again on f15's unchanged databases, after its first run had
+been ended by the kernel's out-of-memory killer (a second chip sign-off run
+had been started beside it). A second clean build of the same commit at
+`THREADS=4` (f15b) passed sign-off's timing and layout checks and the panel
+skew, clock report, flat timing and process-order antenna checks. The
+release runs of both levels on f15's databases are running; the release is
+declared when they pass and `make handoff` has written its manifest
+(record `runs/f15_release.rst`).
 
 Release 1.1 is to replace release 1.0 (commit 9b9d9ad, run f13), whose clean
 rebuild on another machine failed chip sign-off on the panel outputs
@@ -43,23 +43,21 @@ fixes the shadow-vector fault (bench runs `shadow` and `handoff`).
 
 Open:
 
-- The chip's sign-off of f15 with `--record`, and then the chip's release
-  run against the figures it records; then `make handoff RUN=f15` and the
-  declaration of release 1.1. The two chip sign-off runs must run one
-  after the other, not side by side.
 - The two builds differ only slightly: their placements differ in the
   orientation of one cell, and their routing differs from the clock stage
   on, but the panel branch and every panel figure came out the same to the
   picosecond (as in the earlier builds f14 and f14b). A build on another
   machine may differ more; the panel's setup margin of +0.170 ns at the
   slow corner has not been tried against a truly different placement.
-- The seven mutants that survived the chip's mutation check on release
-  1.0's RTL (record `runs/m2_chip_survivors.rst`) also survive every bench
-  run on the new RTL, `shadow` and `handoff` included. The chip's mutation check did not finish in f15 (the chip's sign-off was killed); CI's chip mutants step passed at commit fd15b64. In the partition's sign-off of f15, its mutants met the bars at 26 of 30 and 14 of 20.
+- Six mutants survive the chip's mutation check of f15 (27 of 30 and 17
+  of 20, over the bars of 85% and 70%), all among the seven known
+  survivors of release 1.0's RTL (record `runs/m2_chip_survivors.rst`),
+  which also survive every bench run on the new RTL.
+- Chip power rose from 55.49 mW (f13) to 58.95 mW, all of it clock power
+  (12.18 to 15.65 mW); the cause inside the clock tree was not analysed.
 - Scan capture with `test_mode` high is not constrained, so only the shift
   is signed off (integration notes, section "Scan chains").
-- CI time against the aim of 20 minutes: the bench's C++ grew by a third
-  with the new runs, and CI took 78 minutes at its last landing
+- CI time against the aim of 20 minutes: 4,659 s at the last landing
   (`runs/ci_times.rst`).
 
 ## Targets and results
@@ -70,10 +68,10 @@ the second build of the same commit. Release 1.0's figures are in
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | partition SIGNOFF PASS (29 passed); chip sign-off killed by the out-of-memory killer after nine checks had passed (lock, design, size, equiv, structure, crossings, antenna, placement, grid), so no verdict; f15b chip timing and layout: 15 passed, none failed | f15, f15b |
-| Core clock, chip, every mode and corner, 5% OCV | 11.428 ns | +0.190 ns slow, +0.203 typical, +0.236 fast in func and bist (sign-off timing group, run alone on f15's chip after its sign-off was killed: 8 passed, slack 57 of 57); f15b the same | f15, f15b |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels: partition 29 passed, chip 30 passed (its sign-off run again on f15's databases); f15b chip timing and layout: 15 passed, none failed | f15, f15b |
+| Core clock, chip, every mode and corner, 5% OCV | 11.428 ns | setup +0.190 ns slow, +0.203 typical, +0.236 fast in func and bist, at the panel outputs (f15b the same); worst register-to-register path +0.598 ns at slow | f15, f15b |
 | Core clock, partition, every mode and corner | 11.428 ns | +1.589 ns setup, +0.055 ns hold | f15 |
-| Hold, chip | 0 ns | +0.077 ns (sign-off timing group on f15's chip); f15b +0.072 ns | f15, f15b |
+| Hold, chip | 0 ns | +0.077 ns; f15b +0.072 ns | f15, f15b |
 | Panel outputs 4.5 ns setup / 1.0 ns hold at the panel, with the flex and the duty-cycle error | met | setup +0.170 ns slow, +0.223 ns fast; hold +3.29 ns | f15, f15b |
 | Panel data-to-clock skew at the pads | 0.8 ns | 0.629 ns slow, 0.524 ns fast | f15, f15b |
 | Panel skew design targets: latest, spread | 0.00 / 0.54 ns slow, +0.35 / 0.78 ns fast | -0.108 / 0.520 ns slow, +0.192 / 0.715 ns fast (met) | f15, f15b |
@@ -82,16 +80,16 @@ the second build of the same commit. Release 1.0's figures are in
 | Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f15, f15b |
 | Core utilization | 52% | 52.1% chip, 51.1% partition | f15 |
 | Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f15 |
-| DRC, LVS | clean | partition: pass; chip: not finished in f15 (run killed) | f15 |
+| DRC, LVS | clean | pass at both levels | f15 |
 | Antennas (sign-off) and in process order (own check) | clean | sign-off antenna check passes at both levels; process order: no marker at either level | f15, f15b |
-| Workload power | reported | chip 48.10 mW, clock 15.54 mW (f15b); partition 10.74 mW (f15) | f15b, f15 |
-| Static IR drop | 2.0% top, 1.0% partition | 0.33% top (f15b), 0.042% partition (f15) | f15b, f15 |
+| Workload power | reported | chip 58.95 mW with the partition's 10.74 mW, of it clock 15.65 mW and pads 24.38 mW | f15 |
+| Static IR drop | 2.0% top, 1.0% partition | 0.43% top, 0.042% partition | f15 |
 | Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f15 |
 | Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f15 |
 | Cells after synthesis (plan 26,493) | 1.5 times the plan | 26,469 logic cells: 15,646 chip and 10,823 partition (f14; f15's chip netlist after synthesis is the same file) | f14 |
 | Scan: four chains balanced within 10% | met | shift lengths 2,887, 2,964, 2,814 and 2,881 bits (5.1%); shift simulation passes | f15 |
 | No control output unknown after reset | pass | pass | f15 |
-| Bench, coverage, mutants, gate-level simulation | pass, 90%, 85% and 70%, pass | partition's sign-off: bench 13 of 13 items, lines 98.9% and branches 99.2%, mutants 26 of 30 and 14 of 20, gate-level 20 of 20 items; the chip's function checks did not finish (run killed) | f15 |
+| Bench, coverage, mutants, gate-level simulation | pass, 90%, 85% and 70%, pass | chip: bench 17 of 17 items (twelve runs), lines 99.7% and branches 98.9%, mutants 27 of 30 and 17 of 20, gate-level 24 of 24 items; partition: 13 of 13, 98.9% and 99.2%, 26 of 30 and 14 of 20, 20 of 20 | f15 |
 | Bonding to the 100-pin LQFP, keep-out, clock-gating share | met | bonding: longest wire 2.692 mm, widest 41.7 degrees, no crossing; keep-out check passes; flops behind a clock gate 75.1% chip, 81.2% partition | f15 |
 
 Records: `runs/f15_release.rst` (f15 and f15b, with a table against
