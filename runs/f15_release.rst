@@ -102,7 +102,16 @@ Items of note from its report:
   15.65 mW, pads 24.38 mW, macros 11.12 mW, the partition counted with the
   10.74 mW of its own run. Release 1.0 (f13) gave 55.49 mW, of which clock
   12.18 mW: the rise of 3.46 mW is all in the clock power (internal 17.55
-  to 20.34 mW), and its cause inside the clock tree was not analysed.
+  to 20.34 mW). What the final DEFs and the ECO logs show: the ECO step's
+  clock trims, which delay early branches of ``clk`` to within 0.7 ns of
+  the latest register, grew from 456 to 901 buffers (``sg13g2_buf_8``),
+  because the latest register on ``clk`` outside the panel branch arrives
+  later, 3.700 ns at ``u_gather.out_data[2]`` against 3.503 ns at
+  ``u_gather.align_word[3]`` in f13, and the floor the branches are aimed
+  at rose with it (3.000 against 2.803 ns); the tree's own
+  ``sg13g2_buf_16`` grew from 1,242 to 1,329. The power of these buffers
+  was not measured apart, and why that register arrives later was not
+  traced.
 - ir: 0.425% on VDD (5.10 mV), 0.352% on VSS.
 
 After the kill, sign-off's timing group alone on f15's chip

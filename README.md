@@ -54,7 +54,10 @@ Open:
   survivors of release 1.0's RTL (record `runs/m2_chip_survivors.rst`),
   which also survive every bench run on the new RTL.
 - Chip power rose from 55.49 mW (f13) to 58.95 mW, all of it clock power
-  (12.18 to 15.65 mW); the cause inside the clock tree was not analysed.
+  (12.18 to 15.65 mW). The ECO step's clock trims, which bring early
+  branches of `clk` within 0.7 ns of the latest register, grew from 456 to
+  901 buffers, since the latest register arrives 0.197 ns later than in
+  f13; why it does was not traced.
 - Scan capture with `test_mode` high is not constrained, so only the shift
   is signed off (integration notes, section "Scan chains").
 - CI time against the aim of 20 minutes: 4,659 s at the last landing
