@@ -51,9 +51,13 @@ endef
 
 $(foreach b,$(BLOCKS),$(eval $(call gds_rules,$(b))))
 
-build/joplin_fsc/sealring.gds: build/joplin_fsc/final.odb flow/scripts/sealring.sh
+# redone when the script or the final DEF (the die) changes in content
+build/joplin_fsc/sealring.sha: build/joplin_fsc/final.odb FORCE
+	@$(call hash,$@,flow/scripts/sealring.sh build/joplin_fsc/final.def)
+
+build/joplin_fsc/sealring.gds: build/joplin_fsc/sealring.sha
 	@mkdir -p build/joplin_fsc/logs
-	bash flow/scripts/sealring.sh build/joplin_fsc/final.def $@ > build/joplin_fsc/logs/10_sealring.log 2>&1
+	PYTHON_EXE=$(PYTHON_EXE) bash flow/scripts/sealring.sh build/joplin_fsc/final.def $@ > build/joplin_fsc/logs/10_sealring.log 2>&1
 
 # a def whose routing names a via it no longer defines must not stream
 gds-selftest: build/motion_est/final.odb

@@ -135,6 +135,17 @@ measured before routing.
      - density clean (chip)
      - --
      - `Stream-out, fill and seal ring <g1_stream_out.rst>`_
+   * - g2
+     - after 01067af
+     - both
+     - stream-out of f15's final DEFs with the changed GDS scripts, at two thread counts each
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `The same GDS bytes at any thread count <g2_reproducible_gds.rst>`_
    * - f1
      - f178e23
      - motion_est

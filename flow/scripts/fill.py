@@ -278,6 +278,8 @@ class Filler:
 
 
 FILLER = None
+# tiles are dealt to this many parts, whatever the thread count
+FILL_PARTS = 64
 
 
 def fill_part(task):
@@ -289,7 +291,9 @@ def fill_top(layout, top, die_box, margin, keepouts, layers, threads=1):
     area = db.Region(die_box.enlarged(-round(margin / layout.dbu), -round(margin / layout.dbu)))
     FILLER = Filler(layout, top, area, keepouts, layers)
     tiles = FILLER.tiles()
-    parts = max(1, min(len(tiles), 4 * threads))
+    # a fixed split, not one that follows the thread count, so that the
+    # shapes reach the layout in the same order at any thread count
+    parts = max(1, min(len(tiles), FILL_PARTS))
     with tempfile.TemporaryDirectory() as folder:
         tasks = [(tiles[part::parts], os.path.join(folder, f"fill_{part}.gds")) for part in range(parts)]
         with multiprocessing.get_context("fork").Pool(threads) as pool:
@@ -323,5 +327,7 @@ if __name__ == "__main__":
                       args.threads)
     for name, count in counts.items():
         print(f"fill {name}: {count} shapes")
-    layout.write(args.out)
+    writer = db.SaveLayoutOptions()
+    writer.gds2_write_timestamps = False
+    layout.write(args.out, writer)
     print(f"fill time {time.time() - start:.0f} s")

@@ -165,6 +165,8 @@ if args.fill_layers:
 
 writer = db.SaveLayoutOptions()
 writer.write_context_info = False
+# no dates in the stream, so that the same inputs give the same bytes
+writer.gds2_write_timestamps = False
 layout.write(args.out + ".part", writer)
 os.replace(args.out + ".part", args.out)
 note(f"wrote {args.out} in {time.time() - start:.0f} s")
