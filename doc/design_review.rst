@@ -188,9 +188,13 @@ clean rebuild of release 1.0.
        core cycles, 47 us) and the drops below it.
      - handoff (a frame at the 4,100-cycle gap and one below it)
 
-On the current design the eleven testbench runs of the chip pass (sign-off
-bench check of run f12), and the floorplan check passes on the placed
-databases. On the
+On the current design the twelve testbench runs of the chip, ``shadow``
+and ``handoff`` among them, pass (sign-off bench check of run f15, both in
+its sign-off run and in its release run), and the floorplan check passes on
+the placed databases. For rows T1 and T2, run f15's chip sign-off passed
+its panel output timing at every corner (setup +0.190 ns at slow with the
+flex and the duty-cycle error in the constraints), and the panel skew
+script passed on f15 and on the second build f15b. On the
 routed chip of run f3 the panel skew script reads 0.731 ns at the slow corner
 and 0.591 ns at the fast one, so R4's 0.8 ns is met (f2 had missed it at slow
 with 0.863 ns), and the 0.3 ns target is not. Sign-off's worst setup slack in

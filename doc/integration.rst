@@ -581,9 +581,15 @@ again at each corner.
 
 In the table, LEVEL is ``joplin_fsc`` or ``motion_est`` and CORNER is
 ``slow``, ``typ`` or ``fast``. The run is entered when the views are handed
-off. The views were last written by ``make handoff`` from the databases of
-run f13 (commit 9b9d9ad), the release run of release 1.0, before the
-manifest existed.
+off. The views of release 1.1 were written by ``make handoff RUN=f15
+RUN_COMMIT=fd15b64 HANDOFF_SIGNOFF=build/signoff_release`` at commit
+01067af, from the databases of run f15 (built at commit fd15b64); the
+manifest names the release runs' reports of both levels and the checksum
+of each GDS they read. Release 1.0's views came from run f13. Release
+1.1's GDS files were streamed by the GDS stage as it stood at commit
+fd15b64, which wrote dates into the stream; from commit d6026ec the stage
+writes none and gives the same bytes at any thread count, with the same
+shapes (record ``runs/g2_reproducible_gds.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -597,39 +603,39 @@ manifest existed.
      - ``LEVEL.gds``
      - ``flow/scripts/gds.py`` with ``fill.py``, and at the chip
        ``sealring.sh``
-     - run f13
+     - run f15
    * - ``LEVEL/LEVEL.lef``
      - ``LEVEL.abstract``, slow session
      - ``flow/scripts/abstract.tcl``
-     - run f13
+     - run f15
    * - ``LEVEL/LEVEL_CORNER.lib``
      - ``LEVEL.abstract``, one session a corner
      - ``flow/scripts/abstract.tcl``
-     - run f13
+     - run f15
    * - ``LEVEL/LEVEL.v``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl``
-     - run f13
+     - run f15
    * - ``LEVEL/LEVEL_CORNER.spef``
      - ``LEVEL.final``
      - ``flow/scripts/final.tcl`` with ``extract.tcl``
-     - run f13
+     - run f15
    * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
      - ``handoff``, one session a mode
      - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
-     - run f13
+     - run f15
    * - ``keepout/joplin_fsc_keepout.lef``, ``joplin_fsc_keepout.txt``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_abstract.tcl``
-     - run f13
+     - run f15
    * - ``keepout/joplin_fsc_keepout_clip.gds``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_clip.py``
-     - run f13
+     - run f15
    * - ``keepout/joplin_fsc_keepout.png``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_picture.py``
-     - run f13
+     - run f15
 
 The chip's GDS holds the partition merged, the pad ring, seal ring and fill.
 The partition's GDS holds its own fill up to TopMetal1 and leaves TopMetal2

@@ -141,6 +141,56 @@ state, if anything, so power and IR drop are estimates"). Its 48.10 mW and
 0.325% leave out the partition's 10.74 mW and are not comparable with
 f15's 58.95 mW and 0.425%.
 
+Release runs
+============
+
+After the first attempts above counted for nothing, the release runs ran
+again in f15's clone on its unchanged databases, each with its own
+``--out``, and with ``runs/signoff.csv`` holding f15's figures of both
+levels. The partition's (``signoff run signoff/motion_est.toml --release
+-j 4``) ran from 21:38 beside the chip's sign-off, and ended at 01:10
+(12,683 s)::
+
+   SIGNOFF PASS motion_est: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   record: 16 of 16 items passed (every figure within 2% of runs/signoff.csv)
+   mutants: 26 of 30 (86.7%) and 14 of 20 in control (70%)
+   coverage: lines 98.9%, branches 99.2%; bench 13 of 13; gatesim 20 of 20
+
+The chip's (``signoff run signoff/joplin_fsc.toml --release -j 6``) ran
+from 00:06, once the chip's sign-off had written its figures, with the
+partition's release run beside it until 01:10, and ended at 02:43
+(9,086 s)::
+
+   SIGNOFF PASS joplin_fsc: 31 passed; not applicable: frozen, rebuilt, faults
+   record: 17 of 17 items passed (every figure within 2% of runs/signoff.csv)
+   levels: the partition's run passed
+   slack 57 of 57 (setup +0.190 ns, hold +0.077 ns); drc, lvs, antenna pass
+   mutants: 27 of 30 (90%) and 17 of 20 in control (85%)
+   coverage: lines 99.7%, branches 98.9%; bench 17 of 17; gatesim 24 of 24
+
+Hand-off
+========
+
+In f15's clone, moved to commit 01067af (which changes only documents,
+records, the CI script and the hand-off manifest since fd15b64; the
+working tree clean), ``make handoff RUN=f15 RUN_COMMIT=fd15b64
+HANDOFF_SIGNOFF=build/signoff_release`` built the chip's Liberty views and
+both levels' mode SDC files from the final databases, copied the views,
+passed the keep-out checks and wrote the manifest. It rebuilt no flow
+stage. The manifest and the checksum list are committed as
+``runs/f15_handoff_manifest.txt`` and ``runs/f15_handoff_sha256.txt``
+(written by ``scripts/handoff_manifest.py`` and ``sha256sum`` in ``make
+handoff``)::
+
+   run: f15
+   commit: 01067af4511ec97b94668f6154433d275a77c6cd (working tree clean)
+   built by run f15 at commit fd15b641d54c5e97485c973089a7df5ca80a34a5; ...
+   motion_est: SIGNOFF PASS in the release run of signoff 1.6d
+   motion_est: GDS sha256 fe3b7f3b4e3f..., the GDS that this sign-off run read
+   joplin_fsc: SIGNOFF PASS in the release run of signoff 1.6d
+   joplin_fsc: GDS sha256 b28c62637922..., the GDS that this sign-off run read
+
+
 The project's own checks
 ========================
 
@@ -303,26 +353,27 @@ f15b at four threads: place 127, cts 152, grt 236, route 1,943, eco
 1,001 + 515 + 565, gds 145.
 
 Sign-off times of f15: the partition's run 7,517 s (16:57, mutants last);
-the chip's, until it was killed, antenna 2,009 s, placement 2,127 s, grid
-4,285 s.
+the chip's first run, until it was killed, antenna 2,009 s, placement
+2,127 s, grid 4,285 s; the chip's second run 8,852 s (mutants last), beside
+the partition's release run (12,683 s).
 
 Not run or left open
 ====================
 
-- The chip's sign-off of f15 with ``--record``: killed (above). To be run
-  again on f15's databases, alone on the machine, then the chip's release
-  run after it, not beside it; then the partition's release run, ``make
-  handoff RUN=f15`` and the declaration of release 1.1.
-- The chip's function checks (bench, coverage, mutants, gate-level
-  simulation) did not finish in f15. The partition's sign-off runs the
-  chip's bench with the partition below it: 13 of 13 bench items, lines
-  98.9% and branches 99.2%, mutants 26 of 30 and 14 of 20 (at the bars),
-  gate-level 20 of 20 items.
-- The chip's macros, routing, power and IR drop checks, DRC and LVS did
-  not run to the end in f15; its timing group passed when run alone. In
-  f14 the chip's DRC and LVS failed
-  only for want of a passed partition run; f15's partition run passed.
-- ``runs/signoff.csv`` holds f15's partition figures (written by its
-  passed ``--record`` run) and release 1.0's chip figures.
-- f15b's chip is byte for byte f14's from the clock stage on (above), so
-  the two builds at hand are a weak stand-in for another machine.
+- f15b is a weak stand-in for another machine: its chip is byte for byte
+  f14's from the clock stage on, and its placement differs from f15's in
+  one cell's orientation (above). The panel margin (+0.170 ns at slow by
+  the project's check, +0.190 ns by sign-off) has not been tried against a
+  truly different placement.
+- f15b's sign-off ran only the timing and layout groups; its function
+  checks, DRC and LVS were not run, and its power and IR figures leave out
+  the partition.
+- Six mutants survive the chip's mutation check (all among the known
+  survivors of record m2); the partition's met their bars at 26 of 30
+  and 14 of 20 in its release run, with the least margin of any check
+  (the control draw at its bar of 70%).
+- The cause of the later latest register on ``clk``, which doubled the
+  ECO step's clock trims and raised the clock power by 3.46 mW against
+  release 1.0, was not traced.
+- Scan capture with ``test_mode`` high is not constrained; only the shift
+  is signed off.

@@ -136,7 +136,7 @@ measured before routing.
      - --
      - `Stream-out, fill and seal ring <g1_stream_out.rst>`_
    * - g2
-     - after 01067af
+     - d6026ec
      - both
      - stream-out of f15's final DEFs with the changed GDS scripts, at two thread counts each
      - --
@@ -548,7 +548,7 @@ measured before routing.
    * - f15
      - fd15b64
      - both
-     - clean make signoff at eight threads: SIGNOFF PASS at both levels (the chip's sign-off run again on the same databases after its first run was killed for want of memory), own checks pass
+     - clean make signoff at eight threads: SIGNOFF PASS at both levels (the chip's sign-off run again on the same databases after its first run was killed for want of memory), own checks pass; release runs of both levels pass; hand-off manifest written (release 1.1)
      - partition +1.589; chip +0.190
      - 0
      - partition +0.055; chip +0.077

@@ -19,20 +19,21 @@ process monitor in the north-east corner, and the pad ring.
 
 ## Status
 
-Release 1.1 is not yet declared. Run f15, a clean
-`make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"` of commit fd15b64 in
-a fresh clone with an empty build folder, gave SIGNOFF PASS at both levels,
-and every own check passed on both levels' databases. The chip's sign-off
-passed when run again on f15's unchanged databases, after its first run had
-been ended by the kernel's out-of-memory killer (a second chip sign-off run
-had been started beside it). A second clean build of the same commit at
-`THREADS=4` (f15b) passed sign-off's timing and layout checks and the panel
-skew, clock report, flat timing and process-order antenna checks. The
-release runs of both levels on f15's databases are running; the release is
-declared when they pass and `make handoff` has written its manifest
-(record `runs/f15_release.rst`).
+**Release 1.1 is commit fd15b64**, built and signed off by run f15: a clean
+`make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"` in a fresh clone with
+an empty build folder. Both levels gave SIGNOFF PASS, every own check
+passed on both levels' databases, and the release runs
+(`signoff run --release`) of both levels passed on the same databases.
+`make handoff RUN=f15 RUN_COMMIT=fd15b64` wrote the hand-off views and the
+manifest that names the release runs' reports and the GDS they read. The
+chip's sign-off passed when run again on f15's unchanged databases, after
+its first run had been ended by the kernel's out-of-memory killer (a second
+chip sign-off run had been started beside it). A second clean build of the
+same commit at `THREADS=4` (f15b) passed sign-off's timing and layout
+checks and the panel skew, clock report, flat timing and process-order
+antenna checks. Record: `runs/f15_release.rst`.
 
-Release 1.1 is to replace release 1.0 (commit 9b9d9ad, run f13), whose clean
+Release 1.1 replaces release 1.0 (commit 9b9d9ad, run f13), whose clean
 rebuild on another machine failed chip sign-off on the panel outputs
 (record `runs/x1_rebuild_other_machine.rst`). Its changes: a panel clock
 branch that the clock stage builds as a designed tree, a panel budget that
@@ -40,6 +41,10 @@ charges OCV on the unshared clock paths, panel constraints that carry the
 flex's share and the `clk` duty-cycle error, the router's count of the
 SRAMs' own antenna wire, and the sequencer's frame acceptance rule, which
 fixes the shadow-vector fault (bench runs `shadow` and `handoff`).
+
+From commit d6026ec the GDS stage writes the same bytes at any thread
+count, with the same shapes as f15's (record `runs/g2_reproducible_gds.rst`);
+release 1.1's GDS files are f15's, streamed before that change.
 
 Open:
 
@@ -71,7 +76,7 @@ the second build of the same commit. Release 1.0's figures are in
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels: partition 29 passed, chip 30 passed (its sign-off run again on f15's databases); f15b chip timing and layout: 15 passed, none failed | f15, f15b |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels: partition 29 passed, chip 30 passed (its sign-off run again on f15's databases); release runs: partition 30 passed, chip 31 passed; f15b chip timing and layout: 15 passed, none failed | f15, f15b |
 | Core clock, chip, every mode and corner, 5% OCV | 11.428 ns | setup +0.190 ns slow, +0.203 typical, +0.236 fast in func and bist, at the panel outputs (f15b the same); worst register-to-register path +0.598 ns at slow | f15, f15b |
 | Core clock, partition, every mode and corner | 11.428 ns | +1.589 ns setup, +0.055 ns hold | f15 |
 | Hold, chip | 0 ns | +0.077 ns; f15b +0.072 ns | f15, f15b |
@@ -96,7 +101,8 @@ the second build of the same commit. Release 1.0's figures are in
 | Bonding to the 100-pin LQFP, keep-out, clock-gating share | met | bonding: longest wire 2.692 mm, widest 41.7 degrees, no crossing; keep-out check passes; flops behind a clock gate 75.1% chip, 81.2% partition | f15 |
 
 Records: `runs/f15_release.rst` (f15 and f15b, with a table against
-release 1.0 and its failed rebuild), `runs/f14_signoff.rst`,
+release 1.0 and its failed rebuild, the release runs and the hand-off
+manifest), `runs/f14_signoff.rst`,
 `runs/x1_rebuild_other_machine.rst`, `runs/t11_panel_branch.rst`,
 `runs/a1_macro_antennas.rst`; every run with its record is in
 `runs/index.rst`, and CI timings in `runs/ci_times.rst`.
