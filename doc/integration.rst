@@ -504,17 +504,18 @@ swaps the scan inputs of two flops in different chains and shows that the
 check fails. ``SCAN_STAGE`` selects the netlists (``5_place`` by default,
 ``final`` for sign-off).
 
-Capture, with ``test_mode`` high and ``scan_en`` low, is timed as a mode of
-its own at both levels (``capture`` in the SDCs, the sign-off configurations
-and the flat timing script): ``clk`` at 40 ns is the only clock, the pixel
-and SPI domains run on it through the clock muxes, and every crossing of the
-functional modes is a path within ``clk`` with setup and hold. The tester
-holds ``rst_n`` high, as in shift. The flow repairs hold in capture at the
-fast corner at both levels after the clock tree, and the chip's ECO aligns
-the test clock branches in capture and repairs hold in shift and capture on
-the routed database (specification, section "Test-mode clocking"). The hand-off
-carries one SDC for each mode, ``handoff_capture.sdc`` among them. No
-simulation covers capture and no test patterns are part of the hand-off:
+Both shift and capture are constrained and signed off at both levels.
+Capture, with ``test_mode`` high and ``scan_en`` low, is a mode of its own
+(``capture`` in the SDCs, the sign-off configurations and the flat timing
+script): ``clk`` at 40 ns is the only clock, the pixel and SPI domains run on
+it through the clock muxes, and every crossing of the functional modes is a
+path within ``clk`` with setup and hold. The tester holds ``rst_n`` high, as
+in shift. The flow repairs hold in capture at the fast corner at both levels
+after the clock tree, and the chip's ECO aligns the test clock branches in
+capture and repairs hold in shift and capture on the routed database
+(specification, section "Test-mode clocking"). The hand-off carries one SDC
+for each mode, ``LEVEL_capture.sdc`` among them (section "Hand-off views").
+No simulation covers capture and no test patterns are part of the hand-off:
 capture is judged by static timing only, and the patterns are the test
 team's.
 
@@ -567,8 +568,7 @@ sets ``test_mode``, releases ``rst_n``, which it holds high from then on,
 and sets ``scan_en``. ``clk`` runs at 25 MHz. Every input other than the
 clock is driven 2 to 16 ns after the rising edge of ``clk``, and every output
 is strobed no earlier than 16 ns before the next rising edge (8 ns for
-``pnl_clk``). Only the shift is timed and simulated. No capture mode is
-constrained, so capture with ``test_mode`` high is not covered by sign-off.
+``pnl_clk``).
 
 Hand-off views
 ==============
@@ -600,9 +600,10 @@ needs neither ``SIGNOFF_MODE`` nor the project's scripts. Its port budgets
 name the reference register chosen at the slow corner, which sign-off picks
 again at each corner.
 
-In the table, LEVEL is ``joplin_fsc`` or ``motion_est`` and CORNER is
-``slow``, ``typ`` or ``fast``. The run is entered when the views are handed
-off. The views of release 1.1 were written by ``make handoff RUN=f15
+In the table, LEVEL is ``joplin_fsc`` or ``motion_est``, CORNER is
+``slow``, ``typ`` or ``fast``, and the paths are under ``build/handoff/``.
+The run is entered when the views are handed off. The views of release 1.1,
+which hold no capture SDC, were written by ``make handoff RUN=f15
 RUN_COMMIT=fd15b64 HANDOFF_SIGNOFF=build/signoff_release`` at commit
 01067af, from the databases of run f15 (built at commit fd15b64); the
 manifest names the release runs' reports of both levels and the checksum
@@ -645,6 +646,10 @@ shapes (record ``runs/g2_reproducible_gds.rst``).
      - ``handoff``, one session a mode
      - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
      - run f15
+   * - ``LEVEL/LEVEL_capture.sdc``
+     - ``handoff``, one session
+     - ``flow/scripts/handoff_sdc.tcl`` on ``constraints/LEVEL.sdc``
+     - --
    * - ``keepout/joplin_fsc_keepout.lef``, ``joplin_fsc_keepout.txt``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_abstract.tcl``
@@ -656,6 +661,14 @@ shapes (record ``runs/g2_reproducible_gds.rst``).
    * - ``keepout/joplin_fsc_keepout.png``
      - ``keepout-abstract``
      - ``flow/scripts/keepout_picture.py``
+     - run f15
+   * - ``sha256.txt``
+     - ``handoff``
+     - ``sha256sum`` over every file above
+     - run f15
+   * - ``manifest.txt``
+     - ``handoff RUN=<run>``
+     - ``scripts/handoff_manifest.py``
      - run f15
 
 The chip's GDS holds the partition merged, the pad ring, seal ring and fill.
@@ -672,9 +685,10 @@ Run f15 (commit fd15b64, built for release 1.1) gave SIGNOFF PASS for
 ``motion_est`` and ``joplin_fsc`` from one ``make signoff`` in a fresh
 clone (the chip's sign-off run again on the same databases after its first
 run was killed for want of memory), and every own check passed on both
-levels' databases. Run f13 (commit 9b9d9ad) did the same for release 1.0. The items below are the project's own checks, design targets and
-known faults that stand open, each with its figure; they stand in the
-project's pending list.
+levels' databases. Run f13 (commit 9b9d9ad) did the same for release 1.0.
+The items below are the project's own checks, design targets and known
+faults, each with its figure. The items that stand open are listed in the
+README, section "Status", under "Open".
 
 Antennas in process order
 -------------------------

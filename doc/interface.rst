@@ -124,6 +124,7 @@ A frame in progress (from its first pixel to its last) also ends early at a
 asserts, when a BIST run starts, or when no pixel arrives for
 ``VID_TIMEOUT`` x 256 cycles. A frame that ends early is dropped: its buffer
 returns to empty, ``DROP_COUNT`` counts it, and it gives no vector update.
+Pixels from an early end to the next ``vid_vs`` rising edge are ignored.
 
 Luma
 ----
@@ -212,7 +213,10 @@ falls to 0 then. ``led_en`` is 0 while no plane is shown (during the wait
 and the load of plane 0). ``led_en`` is one-hot while a plane is shown.
 
 Clearing ``CTRL.DISP_EN`` lets the running display frame finish and starts
-no new one.
+no new one. The wait starts when a display frame ends and runs while
+``CTRL.DISP_EN`` is clear as well. A repeat that falls due while
+``CTRL.DISP_EN`` is clear starts when it is set again, unless a buffer is
+complete by then.
 
 Temporal offset and vector scaling
 -----------------------------------
@@ -245,7 +249,9 @@ word 0 of every row, and ``pnl_plane`` is high with word 0 of row 0. So the
 words from one ``pnl_row`` to the next belong to one row. The gaps between
 words are free. A plane's words leave within 2,048 cycles of its first word,
 and within 1,100 cycles when no two half-spans of one span need different rows
-of one band.
+of one band. The first word of plane j leaves 13 + off(j) - off(j-1) cycles
+after plane j-1 is shown, and the first word of plane 0 leaves 13 or 14 cycles
+after the display frame starts.
 
 ``pnl_clk`` has one edge in the middle of each transfer, and the panel may
 sample on both edges. The timing is in the pad list.
@@ -280,14 +286,17 @@ been processed since ``rst_n``, the video reset, a BIST run, or a frame that
 ended early. Until then the raw vectors are (0, 0).
 
 A BIST run's start stops the frame in progress and invalidates the previous
-projections. Both macro tests start with the run. The estimator takes no
-pixel while its own test runs (5,120 cycles), which ends well before the
-frame-store test (20,480 cycles). A
-frame whose first pixel arrives after the estimator's test, while the run is
-still active, is dropped by the frame store and, like any dropped frame, is
+projections. Cycles are counted here from the start write taking effect
+(see "SPI and registers"), cycle 0 being the first cycle with the write in
+effect. The run starts in cycle 1. The estimator takes no pixel that enters
+the core in cycles 0 to 5,145, while the start passes into the partition and
+its own test runs (5,120 cycles of March test and 25 to enter and leave it).
+Its test ends well before the frame-store test (20,480 cycles). A frame
+whose first pixel enters the core after cycle 5,145, while the run is still
+active, is dropped by the frame store and, like any dropped frame, is
 processed by the estimator, so its projections serve as the previous frame
-of the next one. A frame whose first pixel arrives during the estimator's
-test is not taken at all.
+of the next one. A frame whose first pixel enters the core in cycles 0 to
+5,145 is not taken at all.
 
 Median filter
 -------------
@@ -308,9 +317,10 @@ sampled on rising edges of ``spi_sclk``. A transfer starts at the falling
 edge of ``spi_cs_n``. Its first byte is ``{W, A[6:0]}``: W = 1 writes, W = 0
 reads register A.
 
-* Write: two data bytes follow, D[15:8] then D[7:0]. The write takes effect
-  after the rising edge that samples D[0], even when ``spi_cs_n`` rises right
-  after that edge. Further bits are ignored.
+* Write: two data bytes follow, D[15:8] then D[7:0]. A write takes effect in
+  the core within 4 ``clk`` cycles after the rising edge that samples D[0],
+  even when ``spi_cs_n`` rises right after that edge. Further bits are
+  ignored.
 * Read: one dummy byte follows the address, then the chip sends D[15:8] and
   D[7:0]. ``spi_miso`` changes after rising edges: bit k of the data
   (k = 15 down to 0) is launched by the rising edge that samples bit
@@ -347,7 +357,8 @@ high for at least 100 ns between transfers, and for at least 100 ns after
      - 0
      - 1:0 buffer 0 state, 3:2 buffer 1 state (0 empty, 1 filling,
        2 complete, 3 shown), 4 ``PREV_VALID``, 5 ``BIST_BUSY``,
-       6 ``BIST_DONE``, 7 ``BIST_FAIL`` (any macro)
+       6 ``BIST_DONE``, 7 ``BIST_FAIL`` (any macro). ``BIST_DONE`` is
+       cleared when a run starts.
    * - 0x03
      - ``DROP_COUNT``
      - R, write clears
@@ -363,7 +374,8 @@ high for at least 100 ns between transfers, and for at least 100 ns after
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - as ``IRQ_STATUS``, and ``irq`` is the OR of status and enable bits
+     - as ``IRQ_STATUS``. ``irq`` is high while any ``IRQ_STATUS`` bit is
+       set together with its ``IRQ_ENABLE`` bit.
    * - 0x06
      - ``UNIT_R``
      - RW
@@ -411,8 +423,8 @@ high for at least 100 ns between transfers, and for at least 100 ns after
      - frames that became complete, wrapping
 
 Unmapped addresses read 0. Writes to them and to read-only registers are
-ignored. A unit time or ``REPEAT_WAIT`` written while the display runs takes
-effect at the next plane or wait.
+ignored. Bits that the table does not list read 0, and writes to them are
+ignored.
 
 The defaults give a display frame of 1,322,888 cycles (15.12 ms) plus the
 load of plane 0, shorter than a 60 Hz input frame, and a wait of 3.0 ms that
@@ -443,11 +455,18 @@ Register details
 
 ``TICK_LEN`` is read once at the start of each display frame and serves all
 32 offsets of that frame. ``CTRL.MC_EN`` is read at the start of each plane's
-load. A unit time of 0 gives a plane that is shown for one cycle.
-``REPEAT_WAIT`` = 0 repeats the shown frame as soon as a display frame ends,
-and a repeat sets the ``DISPLAY`` interrupt bit like any display frame start.
-``VID_TIMEOUT`` = 0 turns the pixel timeout off. A ``vid_vs`` edge before the
-first pixel of a frame only restarts that frame and counts nothing.
+load. A unit time written while the display runs sets D(j) of each plane j
+shown after it takes effect, and T(j) sums the D(i) that the earlier planes
+had. A unit time of 0 gives D = 0, in T(j) too, and plane 31 is then shown
+for one cycle. ``REPEAT_WAIT`` written while the display runs takes effect
+at the next wait. ``REPEAT_WAIT`` = 0 repeats the shown frame as soon as a
+display frame ends, and a repeat sets the ``DISPLAY`` interrupt bit like any
+display frame start. ``VID_TIMEOUT`` = 0 turns the pixel timeout off.
+``CTRL.MED_EN`` and ``VID_TIMEOUT`` are written only while no frame is
+received or processed, which for an accepted frame lasts from its first
+pixel to its ``vec_done``. A write during a frame leaves that frame's vectors
+and timeout free. A ``vid_vs`` edge before the first pixel of a frame only
+restarts that frame and counts nothing.
 ``pnl_data`` holds its last word while ``pnl_valid`` is low. A BIST run counts
 one drop for an accepted frame whose words were not all written, and empties
 without a drop a frame whose words were written but whose vectors were not.
@@ -537,8 +556,11 @@ Resets
      - 100 ns
 
 No port accepts a transfer while the logic behind it is in reset. Pixels are
-ignored during the video reset and for 4 ``vid_pclk`` cycles after it, and an
-SPI transfer is ignored until ``spi_cs_n`` has been high after ``rst_n``.
+ignored while ``rst_n`` is low and during the video reset. A ``vid_vs`` edge
+sampled in the first 4 ``vid_pclk`` cycles after either reset ends may or
+may not start a frame, and a ``vid_vs`` that is high from the end of the
+reset until 4 ``vid_pclk`` cycles later counts as a rising edge. An SPI
+transfer is ignored until ``spi_cs_n`` has been high after ``rst_n``.
 
 Test mode
 =========

@@ -357,42 +357,25 @@ Panel budget
 ------------
 
 Data and ``pnl_clk`` leave through equal pads, so the 4.2 ns pad delay
-cancels apart from its variation. The setup budget at the slow corner is
-split as follows. The internal share is derived in the specification,
-section "Panel clock".
+cancels apart from its variation. The panel budget, with its rows for both
+corners, is derived in the specification, section "Panel clock", and is the
+one that the chip's constraints carry. From the board it takes the panel's
+4.5 ns of setup and 1.0 ns of hold, the flex share of 0.1 ns and a ``clk``
+duty-cycle error of 1%. The output delays of the panel pins are therefore
+4.6 ns and -1.1 ns against both edges of ``pnl_clk``. The duty cycle enters
+the budget because ``pnl_clk`` is divided on the falling edge of ``clk``.
+Each 1% of duty error moves ``pnl_clk`` by 0.11 ns against the data, which
+the constraints add to the uncertainty of the paths that ``pnl_clk``
+captures, and which is why the core clock needs 50 +/- 1% and a sharp edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Item
-     - ns
-   * - Half transfer, data change to ``pnl_clk`` edge
-     - 5.714
-   * - Panel setup
-     - -4.500
-   * - Setup uncertainty
-     - -0.350
-   * - 5% OCV on the two 4.2 ns pad paths
-     - -0.420
-   * - Left for data-to-clock skew inside the chip and on the flex
-     - 0.444
-   * - Design target for the skew at the pads
-     - -0.300
-   * - Flex share
-     - -0.100
-   * - Margin
-     - 0.044
-
-Hold slack at the panel is 5.714 - 1.0 - 0.05 - 0.42 - 0.3, about 3.9 ns,
-so hold places no limit on the flex. The package takes little of the flex
-share. In the assumed lead frame the wire and inner lead of every panel pin
-differ in length from those of ``pnl_clk`` by at most 1.5 mm, about 0.01 ns.
-
-The ``clk`` duty cycle enters the same budget, because ``pnl_clk`` is
-divided on the falling edge. Each 1% of duty error moves ``pnl_clk`` by
-0.11 ns against the data, which is why the core clock needs 50 +/- 1% and a
-sharp edge.
+Hold slack at the panel at the slow corner is
+5.714 - 1.0 - 0.1 - 0.05 - 0.11 - 0.56 - 0.54, about 3.35 ns (half transfer,
+panel hold, flex share, hold uncertainty, duty-cycle error, OCV on the
+unshared paths and the earliest skew of the design target), so hold places
+no limit on the flex.
+The package takes little of the flex share. In the assumed lead frame the
+wire and inner lead of every panel pin differ in length from those of
+``pnl_clk`` by at most 1.5 mm, about 0.01 ns.
 
 Pad delays
 ----------
