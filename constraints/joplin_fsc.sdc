@@ -73,8 +73,14 @@ set test_value [expr {$scan_test ? 1 : 0}]
 set shift_value [expr {$mode eq "shift" ? 1 : 0}]
 set_case_analysis $test_value [get_ports test_mode]
 set_case_analysis $test_value [pad_core_pin test_mode p2c]
-set_case_analysis $shift_value [get_ports scan_en]
-set_case_analysis $shift_value [pad_core_pin scan_en p2c]
+# scan_en is high through shift and low in the functional modes. In capture
+# it is left free and timed as data, since the tester lowers it after the
+# last shift edge and raises it after the capture edge, and every scan flop
+# and chain end gate must see each change after its own edge's hold.
+if {$mode ne "capture"} {
+  set_case_analysis $shift_value [get_ports scan_en]
+  set_case_analysis $shift_value [pad_core_pin scan_en p2c]
+}
 if {$scan_test} {
   # The tester holds rst_n high through shift and capture: with test_mode
   # high it reaches every asynchronous clear directly, past the
@@ -112,8 +118,8 @@ set_max_fanout 8 [current_design]
 if {$scan_test} {
   # scan shift and capture
   # The tester drives every input 2 to 16 ns after clk and strobes every
-  # output 16 ns before the next edge. In capture, scan_en and scan_in* stay
-  # driven with the same timing, though scan_en is held low.
+  # output 16 ns before the next edge. scan_en keeps the same timing at the
+  # changes into and out of capture.
   set outside [list -clock clk]
   set tester_inputs [get_ports {vid_pclk vid_vs vid_hs vid_de vid_rgb* spi_sclk spi_cs_n spi_mosi scan_en scan_in*}]
   set tester_outputs [get_ports {pnl_data* pnl_valid pnl_row pnl_plane pnl_show led_en* spi_miso irq scan_out*}]

@@ -42,8 +42,9 @@ if {$mode eq "shift"} {
   # chains shift with the reset released, as the chip's tester holds rst_n high
   set_case_analysis 1 [get_ports rst_n]
 } elseif {$mode eq "capture"} {
+  # scan_en is left free in capture and timed from the port, as at the top,
+  # where the tester changes it after the last shift edge and the capture edge
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
   # the chip's tester holds rst_n high through capture as through shift
   set_case_analysis 1 [get_ports rst_n]
 } else {
@@ -74,3 +75,14 @@ set_input_delay {*}$outside -max $top_share $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max $top_share $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# scan test ports
+# scan_en comes from the tester's pad rather than a top register, and in
+# capture it runs through each chain's end gate to scan_out, which feeds the
+# next chain element at the top. That path crosses the partition between two
+# top shares, so scan_en keeps the tester's 16 ns with the top's pad and tree
+# (45%), and scan_out the top's hop to the next chain element (30%).
+if {$scan_test} {
+  set_input_delay {*}$outside -max [expr {0.45 * $period}] [get_ports scan_en]
+  set_output_delay {*}$outside -max [expr {0.3 * $period}] [get_ports scan_out*]
+}

@@ -9,13 +9,17 @@ by name. An arc passes when its values agree within the tolerance. An arc
 that differs, or that only one view has, passes only on a port that the
 mode's constraints hold by set_case_analysis (MODE_SDC, the block's
 constraints as written for that view), since the top holds the same pin in
-that mode and times no path through it; such arcs are listed. Anything else
-fails, as does a file that cannot be read or a view without arcs.
+that mode and times no path through it; such arcs are listed. A setup, hold,
+recovery or removal arc whose functional values are nowhere below the mode's
+passes too, and is listed, since the top then checks that pin against a
+stricter bound than the mode needs. Anything else fails, as does a file that
+cannot be read or a view without arcs.
 """
 import re
 import sys
 
 TOLERANCE_NS = 0.001
+CONSTRAINT_KINDS = ("setup", "hold", "recovery", "removal")
 
 
 def tokens(text):
@@ -153,6 +157,7 @@ def main():
         return 1
     failures = []
     listed = []
+    strict = []
     if not func_arcs or not mode_arcs:
         failures.append(f"no arcs: {len(func_arcs)} in {func_path}, {len(mode_arcs)} in {mode_path}")
     if func_pins != mode_pins:
@@ -177,7 +182,12 @@ def main():
             (listed if on_held else failures).append(f"{label}: table shapes differ")
             continue
         difference = max((abs(a - b) for a, b in zip(func_values, mode_values)), default=0.0)
-        if difference > TOLERANCE_NS:
+        stricter = kind.startswith(CONSTRAINT_KINDS) and all(
+            a >= b - TOLERANCE_NS for a, b in zip(func_values, mode_values))
+        if difference > TOLERANCE_NS and stricter and not on_held:
+            strict.append(f"{label}: functional view stricter by up to {difference:.5f} ns "
+                          f"(functional {func_values[:3]}, mode {mode_values[:3]})")
+        elif difference > TOLERANCE_NS:
             (listed if on_held else failures).append(
                 f"{label}: differs by {difference:.5f} ns (functional {func_values[:3]}, mode {mode_values[:3]})")
         elif not on_held:
@@ -187,6 +197,8 @@ def main():
     print(f"largest difference on other arcs: {worst:.5f} ns (tolerance {TOLERANCE_NS} ns)")
     for line in listed:
         print(f"held pin, not timed at the top in this mode: {line}")
+    for line in strict:
+        print(f"stricter at the top than in this mode: {line}")
     for line in failures:
         print(f"FAIL {line}")
     if failures:

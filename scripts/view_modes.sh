@@ -3,7 +3,8 @@
 # the functional mode, in every mode. This writes the partition's view again
 # in each test mode from the same routed database and compares it with the
 # view that the chip reads (scripts/view_modes.py), then shows that the
-# comparison fails on a view with one arc raised by 5 ps.
+# comparison fails on a view with one arc raised by 5 ps, and on one whose
+# scan_en constraint is 1 ns stricter than the functional view's.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -55,6 +56,16 @@ if [ -s "$lib" ]; then
   else
     grep "^FAIL" "$out/selftest.txt"
     echo "self-test: the comparison failed the perturbed view, as it must"
+  fi
+  # a constraint arc 1 ns stricter in the mode than in the functional view
+  strict_pin=${STRICT_PIN:-scan_en}
+  python3 tests/cases/view_modes_perturb.py "$lib" "$out/stricter.lib" "$strict_pin" 1.0 || failed=1
+  if python3 scripts/view_modes.py "$build/${block}_$corner.lib" "$out/stricter.lib" "${lib%.lib}_applied.sdc" > "$out/selftest_strict.txt" 2>&1; then
+    echo "FAIL self-test: the comparison passed a mode view whose $strict_pin arc is 1 ns above the functional view's"
+    failed=1
+  else
+    grep "^FAIL" "$out/selftest_strict.txt"
+    echo "self-test: the comparison failed the mode view with a stricter $strict_pin arc, as it must"
   fi
 else
   echo "FAIL self-test: no view to perturb"

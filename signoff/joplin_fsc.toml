@@ -93,15 +93,21 @@ name = "pnl_clk"
 modes = ["shift", "capture"]
 output_ns = [0.0, 8.0]
 
-# The SPI shift logic has no release synchronizer (its clock runs only during
-# transfers): rst_n clears it directly and its release is timed as recovery
-# against the first spi_sclk edge. This entry comes before the chip reset's.
+# The SPI logic has no release synchronizer, because spi_sclk runs only
+# during transfers. These entries come before the chip reset's.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "u_core.u_spi_regs.spi_ready"]
-to = ["u_core.u_spi_regs.bit_count*", "u_core.u_spi_regs.shift_in*", "u_core.u_spi_regs.cmd_write*", "u_core.u_spi_regs.cmd_addr*", "u_core.u_spi_regs.shift_out*", "u_core.u_spi_regs.spi_miso*", "u_core.u_spi_regs.request*", "u_core.u_spi_regs.held_*", "u_core.u_spi_regs.u_ack_sync.stage*"]
+to = ["u_core.u_spi_regs.bit_count*", "u_core.u_spi_regs.shift_in*", "u_core.u_spi_regs.cmd_write*", "u_core.u_spi_regs.cmd_addr*", "u_core.u_spi_regs.shift_out*", "u_core.u_spi_regs.spi_miso*"]
 modes = ["func", "bist"]
-reason = "SPI shift logic cleared asynchronously while rst_n is low or spi_cs_n is high and released by the falling edge of spi_cs_n, timed as recovery against the first spi_sclk edge; spi_ready changes only while that clear is held (interface specification, reset scopes)"
+reason = "SPI shift logic, cleared asynchronously while rst_n is low or spi_cs_n is high and released by the falling edge of spi_cs_n, which is timed as recovery against the first spi_sclk edge; spi_ready changes only while that clear is held (interface specification, Resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_regs.request*", "u_core.u_spi_regs.held_*", "u_core.u_spi_regs.u_ack_sync.stage*"]
+modes = ["func", "bist"]
+reason = "SPI request, held access and acknowledge synchronizer, cleared by rst_n alone and released when rst_n rises at any time against spi_sclk, since the constraints bound only the reset's delay and time no recovery against spi_sclk; their data inputs equal their reset values through the release, because bit_count stays cleared until the core sets spi_ready, so neither request can fire and the held registers keep their values, and ack is held clear by the core's synchronized reset for two clk cycles after rst_n rises and stays 0 until a request arrives"
 
 [[crossing]]
 scheme = "synchroniser"

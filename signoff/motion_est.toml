@@ -55,9 +55,29 @@ reason = "scan chains are stitched by the flow after placement; the RTL ties sca
 # port budgets at the partition boundary: inputs and outputs are registered
 # on both sides, and each side gets 60% of the period outside
 [[timing.port]]
-name = "*"
+name = ["rst_n", "pix_*", "frame_accept", "cfg_*", "bist_start", "scan_in*"]
 input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["vec_*", "prev_valid", "bist_done", "bist_fail*"]
 output_pct = [0.0, 60.0]
+
+# In scan test scan_en comes from the tester's pad and runs through the chain
+# end gates to scan_out, so the two share one top path between them.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift", "capture"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

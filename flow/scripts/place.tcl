@@ -178,6 +178,56 @@ set start [clock seconds]
 repair_design {*}$repair_design_options
 read_constraints [constraints_file]
 connect_supplies
+
+# chain end gates on a branch of their own
+# In capture scan_en runs from its pad through each chain's end gate to
+# scan_out, with the tester's 16 ns at both pads, and repair left the end
+# gates at the leaves of the scan_en tree, ten buffers deep (run f18: -1.931
+# ns at the slow corner). So they take scan_en from one buffer among them, on
+# the net that the pad or the port's own buffer drives.
+proc scan_end_branch {} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_chain*_end [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  if {![llength $gates]} {
+    return
+  }
+  set roots {}
+  foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    set output [[$iterm getInst] getFirstOutput]
+    if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend roots [$output getNet]
+    }
+  }
+  if {[llength $roots] != 1} {
+    utl::error FLW 90 "scan_en: [llength $roots] cells at the port, one expected"
+  }
+  set x 0
+  set y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_en_end_buffer]
+  $buffer setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $roots 0]
+  set net [odb::dbNet_create $block scan_en_end]
+  [$buffer findITerm X] connect $net
+  foreach gate $gates {
+    set pin [$gate findITerm B]
+    $pin disconnect
+    $pin connect $net
+  }
+  puts "scan_en: [llength $gates] chain end gates on scan_en_end_buffer, from [[lindex $roots 0] getName]"
+}
+scan_end_branch
+connect_supplies
 puts "repair_design [expr {[clock seconds] - $start}] s"
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -603,8 +603,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set edge ""
       set place $sink_place($chain)
     }
+    # The end gate sits at the scan_out pad or port, where place.tcl gives it
+    # scan_en on a branch of its own, and a hop buffer takes the long wire
+    # off the last flop's output.
     if {$kind eq "sink"} {
-      set net [end_gate $chain $net [expr {$previous ne "" ? [inst_center $previous] : $place}]]
+      if {$previous ne "" && [distance [inst_center $previous] $place] > $hop_limit} {
+        set net [hop_buffer $chain $buffers $net [inst_center $previous]]
+        incr buffers
+      }
+      set net [end_gate $chain $net $place]
       break
     }
     if {$previous ne "" && $previous_edge eq "rise" && $edge eq "rise" && ($kind eq "partition" || $clock ne $previous_clock)} {
