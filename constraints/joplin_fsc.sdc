@@ -178,6 +178,8 @@ if {$scan_test} {
   # clock crossings
   # Each bound is one core period, which keeps the bits of a synchronized
   # group within one sample and the words they qualify settled before use.
+  # The same bounds take the scan chains' hops between the domains, whose
+  # scan data every flop ignores while scan_en is low.
 
   # pixel FIFO write pointer in Gray code, and the words it qualifies
   set_max_delay -ignore_clock_latency 11.428 -from [get_clocks vid_pclk] -to [get_clocks clk]
@@ -191,7 +193,9 @@ if {$scan_test} {
   set_max_delay -ignore_clock_latency 11.428 -from [get_clocks spi_sclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 
-  # spi acknowledge toggle through a synchronizer, with read data held
+  # spi acknowledge toggle through a synchronizer, with read data held, and
+  # spi_ready into the clear of the shift logic, which it changes only while
+  # spi_cs_n holds that clear
   set_max_delay -ignore_clock_latency 11.428 -from [get_clocks clk] -to [get_clocks spi_sclk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 
@@ -202,8 +206,12 @@ if {$scan_test} {
   set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
 
   # chip reset
-  # rst_n is asynchronous and released through synchronizers, so it gets one
-  # core period to every reset pin and no hold check.
+  # rst_n is asynchronous. It is released into the core and pixel domains
+  # through their reset synchronizers, the SPI shift logic waits for
+  # spi_cs_n, and the SPI request, held access and acknowledge synchronizer
+  # keep their reset values through the release, since no request can fire
+  # before spi_ready and ack stays clear. So it gets one core period to every
+  # reset pin and no hold check.
   set_max_delay -ignore_clock_latency 11.428 -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }
