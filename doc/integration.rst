@@ -44,11 +44,15 @@ Each Liberty view is written in a session with only its own corner loaded,
 from an SDC without a driving cell on the clock port. The views are written
 in func, and the top reads them in every mode. ``make view-modes`` writes
 them again in shift and in capture from the same database and compares
-every arc: all agree within 1 ps except those of ``rst_n`` (no checks with
-it held high) and the setup of ``scan_en`` (lower with ``test_mode`` high,
-where the clock gates' test enable no longer depends on it), both pins that
-the top holds by case analysis in those modes, so that it times no path
-through them there. The check fails on a view with one arc raised by 5 ps. With several corners
+every arc: all agree within 1 ps except those of ``rst_n``, which the top
+holds high in those modes and so times no path through (no checks with it
+held high), and the setup of ``scan_en``, which the functional view gives
+0.8 ns higher than the capture view, since with ``test_mode`` low the clock
+gates' test enable depends on it. A constraint arc passes where the
+functional view is nowhere looser than the mode's, since the top then checks
+that pin against a stricter bound than the mode needs. The check fails on a
+view with one arc raised by 5 ps, and on one whose ``scan_en`` constraint
+is 1 ns stricter than the functional view's. With several corners
 loaded, the fast view takes the slow clock-to-output and hides hold misses at
 the top, and a driving cell adds its delay to every arc. The top's slack
 leaves out the paths inside the partition, so the top's sign-off is followed
@@ -72,8 +76,14 @@ partition's SDC therefore sets 6.857 ns of maximum input and output delay in
 func and bist and 24 ns in shift and capture, with 0 ns minimum, counted from
 the clock pin of the partition register nearest the mean clock arrival. In
 shift and capture ``rst_n`` is held high and leaves the budgeted inputs, and
-``scan_en`` and ``scan_in[3:0]`` join them. The mode files of the hand-off name the
-reference register.
+``scan_en`` and ``scan_in[3:0]`` join them. The exception is the path from
+``scan_en`` through each chain's end gate to ``scan_out``, which in capture
+runs from the tester's pad to the next chain element at the top with no
+register in the partition. It shares one core period between two top shares,
+so in shift and capture ``scan_en`` has 18 ns of maximum input delay (45%,
+the tester's 16 ns with the top's pad and tree) and ``scan_out`` 12 ns of
+maximum output delay (30%, the top's hop). The mode files of the hand-off
+name the reference register.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +124,8 @@ reference register.
      - From and to the top's BIST control, ``BIST_FAIL[9:8]``
    * - ``test_mode``, ``scan_en``
      - in
-     - From their pads
+     - From their pads; ``scan_en`` also through the chain end gates to
+       ``scan_out``
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - The partition's segment of each of the four chains
@@ -433,7 +444,11 @@ starts at the ``scan_in[k]`` pad, which drives the partition's ``scan_in[k]``
 pin as in the RTL, passes the partition's segment k to its ``scan_out[k]``
 pin, then the top's flops, and ends at the ``scan_out[k]`` pad through an AND
 gate with ``scan_en``. ``scan_en`` drives the scan enable of every flop at
-both levels, and ``scan_out`` is low whenever ``scan_en`` is low.
+both levels, and ``scan_out`` is low whenever ``scan_en`` is low. The end
+gates stand at their pads (in the partition, at its ports) and take
+``scan_en`` from one buffer of their own on the net next to the pad or port,
+since the path from the ``scan_en`` pad through them to the ``scan_out``
+pads has only the 8 ns between the tester's input delay and its strobe.
 
 The chains are stitched right after global placement, by location, so they
 follow whatever floorplan the run has. The partition is stitched first. Its
@@ -505,12 +520,14 @@ check fails. ``SCAN_STAGE`` selects the netlists (``5_place`` by default,
 ``final`` for sign-off).
 
 Both shift and capture are constrained and signed off at both levels.
-Capture, with ``test_mode`` high and ``scan_en`` low, is a mode of its own
-(``capture`` in the SDCs, the sign-off configurations and the flat timing
-script): ``clk`` at 40 ns is the only clock, the pixel and SPI domains run on
-it through the clock muxes, and every crossing of the functional modes is a
-path within ``clk`` with setup and hold. The tester holds ``rst_n`` high, as
-in shift. The flow repairs hold in capture at the fast corner at both levels
+Capture, with ``test_mode`` high, is a mode of its own (``capture`` in the
+SDCs, the sign-off configurations and the flat timing script): ``clk`` at
+40 ns is the only clock, the pixel and SPI domains run on it through the
+clock muxes, and every crossing of the functional modes is a path within
+``clk`` with setup and hold. ``scan_en`` is not held there but timed from its
+pad with the tester's 2 to 16 ns, so that its changes at the ends of each
+shift are checked at every scan flop, chain end gate and ``scan_out`` pad.
+The tester holds ``rst_n`` high, as in shift. The flow repairs hold in capture at the fast corner at both levels
 after the clock tree, and the chip's ECO aligns the test clock branches in
 capture and repairs hold in shift and capture on the routed database
 (specification, section "Test-mode clocking"). The hand-off carries one SDC

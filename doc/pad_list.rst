@@ -337,12 +337,14 @@ in the ``func`` and ``bist`` modes, and the scan timing in ``shift`` and
      - ``scan_en``, ``scan_in[3:0]``
      - Low in functional use. In shift and capture the tester changes them
        2 ns to 16 ns after the rising edge of ``clk``; ``scan_en`` is high
-       in shift and low in capture.
+       in shift and low in capture, and its changes between the two keep
+       the same timing.
    * - Scan output
      - ``scan_out[3:0]``
      - In shift the tester strobes them no earlier than 16 ns before the
        next rising edge of ``clk``. In capture they are low, since each
-       chain's end is gated by ``scan_en``.
+       chain's end is gated by ``scan_en``, and they show the last flop of
+       each chain by that strobe in the cycle in which ``scan_en`` rises.
    * - Analog
      - ``mon[1:0]``
      - Reserved for the process monitor, not connected in the core.

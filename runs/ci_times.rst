@@ -61,6 +61,12 @@ measured on this machine kind, each from a clean clone with an empty HOME.
      - 3,720 s
      - the CI run that accepted the stop with release 1.1 declared; no step
        times were passed back
+   * - 6e0c644
+     - as landed
+     - passed
+     - 3,424 s
+     - the CI run that accepted the stop with run f17 and the bench's
+       smaller build (record b1); no step times were passed back
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.
@@ -73,4 +79,5 @@ than before (the workload run 4.7 s against 1.6 s). Record b1 traces that
 to sign-off's model of the gate cell, which the project leaves as it is,
 and finds most of the bench check's time in its C++ build, which the
 bench's ``grey`` table loop had swollen (94 MB of C++ in one function,
-18.8 MB once the loop is no longer unrolled). CI has not been timed since.
+18.8 MB once the loop is no longer unrolled). CI has not been timed step by
+step since.
