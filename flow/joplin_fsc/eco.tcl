@@ -42,6 +42,14 @@ set eco_port_early 0.3
 set eco_port_aim 0.15
 set eco_port_skip {pnl_* scan_out*}
 
+# A late output-port register, beside its pad at the die's edge, hangs on a
+# buffer that the clock stage puts beside far registers. Run f19 read the
+# three led_en registers 0.511 ns after the mean at sign-off (0.615 ns in this
+# session) against its 0.5 ns. That buffer takes its clock one tree stage
+# higher, from its parent's input net, which a trial on f19's chip read
+# 0.15 ns earlier.
+set eco_port_late 0.45
+
 # Branch balancing on clk
 # The routed tree puts the gated banks (the vector tables, the corner-turn
 # columns, the register file) and the frame-store channel trees ahead of the
@@ -588,7 +596,7 @@ proc eco_size_setup {} {
 
 proc eco_block_edits {} {
   global eco_port_early eco_port_aim eco_port_skip panel_stage_delay db_block eco_clock_sink_slew
-  global panel_delay_cell
+  global panel_delay_cell eco_port_late
   set db_block [ord::get_db_block]
   eco_size_setup
   # the panel branch is matched to pnl_clk and stays as it is
@@ -624,6 +632,7 @@ proc eco_block_edits {} {
   }
   set mean [expr {$sum / $count}]
   set trims {}
+  set late_ports {}
   foreach port [all_outputs] {
     set name [get_name $port]
     set skipped 0
@@ -647,12 +656,55 @@ proc eco_block_edits {} {
     if {$early > $eco_port_early} {
       set stages [expr {int(ceil(($early - $eco_port_aim) / $panel_stage_delay))}]
       lappend trims [list $name [$register findITerm CLK] $stages $early]
+    } elseif {-$early > $eco_port_late} {
+      lappend late_ports [list $name [$register findITerm CLK] [expr {-$early}]]
     }
   }
   foreach trim $trims {
     lassign $trim name iterm stages early
     chain_ahead_of port_[string map {[ _ ] _} $name] $iterm $stages
     puts [format "eco: %s register %.3f ns before the mean of %.3f ns, %d clock buffers ahead of it" $name $early $mean $stages]
+  }
+  eco_pull_late_ports $late_ports $mean
+}
+
+proc eco_clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# each late port register's clock buffer moves one stage up the tree
+proc eco_pull_late_ports {late_ports mean} {
+  set moved {}
+  foreach entry $late_ports {
+    lassign $entry name iterm late
+    set buffer [eco_clock_driver [$iterm getNet]]
+    if {$buffer eq "" || [$buffer findITerm A] eq "NULL" || [dict exists $moved [$buffer getName]]} {
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set parent [eco_clock_driver $input]
+    if {$parent eq "" || [$parent findITerm A] eq "NULL" || [[$parent findITerm A] getNet] eq "NULL" ||
+        ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+      puts [format "eco: %s register %.3f ns after the mean, no tree stage above %s" $name $late [$buffer getName]]
+      continue
+    }
+    set upper [[$parent findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    # no cell moves, so the ECO's reroute would keep both nets' old wires
+    foreach net [list $input $upper] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    dict set moved [$buffer getName] 1
+    puts [format "eco: %s register %.3f ns after the mean of %.3f ns, %s from %s to %s" \
+      $name $late $mean [$buffer getName] [$input getName] [$upper getName]]
   }
 }
 
