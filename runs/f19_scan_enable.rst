@@ -199,3 +199,45 @@ Run f20 is f19's build folder in a clone at commit 3dae1f8: ``make
 joplin_fsc.gds`` ran the chip's ECO again from f19's routed database (the
 partition and every stage before the ECO unchanged), then the chip's
 sign-off and ``make -k checks SCAN_STAGE=final``.
+
+The ECO moved ``clkbuf_far_11`` to ``_13`` from
+``clknet_5_10_0_clk_core_regs`` to ``clknet_4_5_0_clk_core_regs`` in its
+first round (the led_en registers 0.637 to 0.639 ns after the mean of
+2.799 ns in its session, 0.436 to 0.439 ns once routed again against that
+session's 0.45 ns), and nothing else changed in the stages after it. The
+chip's sign-off gave SIGNOFF PASS, 30 passed, in 80 minutes at ``-j 12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip, f20
+     - slow
+     - typical
+     - fast
+   * - Setup, func and bist
+     - +0.169 ns
+     - +0.193 ns
+     - +0.233 ns
+   * - Setup, capture
+     - +1.620 ns
+     - +2.834 ns
+     - +3.195 ns
+   * - Hold, capture
+     - +0.195 ns
+     - +0.130 ns
+     - +0.080 ns
+
+Hold over every mode +0.080 ns, 53.92 mW (clock 10.60 mW, pads 24.38 mW,
+macros 11.13 mW), IR drop 0.35%, lines 99.7% and branches 98.9%, mutants 27
+of 30 and 17 of 20, cell area 761,025 um2. The figures from ``scan_en`` are
+f19's to the picosecond. Every own check passed again on f20's chip
+(``make -k checks SCAN_STAGE=final``, flat timing with the partition of
+f19), with the clock report at 0.736 ns of spread at slow and the test
+branches at +0.309 ns (pixel) and +0.082 ns (SPI) against their partners.
+The panel skew check passed with a spread of 0.571 ns at slow, above its
+design target of 0.54 ns, which it notes and does not judge. Clock power
+fell from 16.76 mW (f17) to 10.60 mW; the cause was not traced.
+
+Not run: the release runs of either level, ``make handoff``, and a clean
+build of commit 3dae1f8. Its stages before the chip's ECO have the same
+inputs as at da44e8d, so ``make`` restarts at the ECO, as f20 did.

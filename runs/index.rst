@@ -622,8 +622,53 @@ measured before routing.
      - --
      - --
      - `Bench speed and the clock gate's latch <b1_bench_speed.rst>`_
+   * - f18
+     - 6e0c644
+     - both
+     - clean build to the final databases, no GDS or sign-off; read with the constraints of 2f06689: ``scan_en`` to ``scan_out`` -1.931 ns in capture at slow
+     - +0.188 (panel outputs, flow's report)
+     - 0
+     - +0.184 (flow's report, slow)
+     - --
+     - --
+     - 785,717
+     - `Scan enable timed in capture <f19_scan_enable.rst>`_
+   * - f19
+     - da44e8d
+     - motion_est
+     - clean build, GDS, sign-off: SIGNOFF PASS (29 passed), own checks pass
+     - +1.466
+     - 0
+     - +0.049
+     - --
+     - pass
+     - 455,681
+     - `Scan enable timed in capture <f19_scan_enable.rst>`_
+   * - f19
+     - da44e8d
+     - joplin_fsc
+     - clean build, GDS, sign-off: clocks failed (``led_en`` port skew 0.511 ns against 0.5 ns), run ended before mutants, DRC and LVS; own checks pass
+     - +0.156 (panel outputs, flow's report)
+     - 0
+     - +0.157 (flow's report, slow)
+     - --
+     - not run
+     - 761,001
+     - `Scan enable timed in capture <f19_scan_enable.rst>`_
+   * - f20
+     - 3dae1f8 (f19's build, chip ECO again from its routed database)
+     - joplin_fsc
+     - chip ECO, GDS, sign-off: SIGNOFF PASS (30 passed), own checks pass
+     - +0.169 (panel outputs)
+     - 0
+     - +0.080
+     - --
+     - pass
+     - 761,025
+     - `Scan enable timed in capture <f19_scan_enable.rst>`_
 
-``signoff.csv`` holds the main figures of run f17 (chip) and f16
-(partition); before them it held run f15's for both levels, as
+``signoff.csv`` holds the main figures of run f20 (chip) and f19
+(partition). Before them it held f17's and f16's, and before those run
+f15's for both levels, as
 ``signoff run --record`` wrote them in its sign-off runs; release 1.0's
 release runs compared against f13's.

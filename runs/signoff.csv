@@ -1,30 +1,30 @@
 name,figure,value
 joplin_fsc,bench_plane_load_cycles,1438
 joplin_fsc,bench_row_latency_cycles,0
-joplin_fsc,cell_area_um2,779778
+joplin_fsc,cell_area_um2,761025
 joplin_fsc,core_area_um2,1.20937e+07
 joplin_fsc,die_area_um2,1.75393e+07
-joplin_fsc,excepted_endpoints,1304
+joplin_fsc,excepted_endpoints,1296
 joplin_fsc,exceptions,20
-joplin_fsc,hold_slack_ns,0.076682
+joplin_fsc,hold_slack_ns,0.080414
 joplin_fsc,max_delays_ns,62.856
 joplin_fsc,period_ns,11.428
-joplin_fsc,power_mw,60.0635
-joplin_fsc,setup_slack_ns,0.190492
+joplin_fsc,power_mw,53.9182
+joplin_fsc,setup_slack_ns,0.169213
 joplin_fsc,synth_cells,16549
-joplin_fsc,timed_endpoints,63082
-joplin_fsc,wire_length_um,2.98267e+06
+joplin_fsc,timed_endpoints,69821
+joplin_fsc,wire_length_um,2.96187e+06
 motion_est,bench_plane_load_cycles,1438
 motion_est,bench_row_latency_cycles,0
-motion_est,cell_area_um2,456089
+motion_est,cell_area_um2,455681
 motion_est,core_area_um2,1.48016e+06
 motion_est,die_area_um2,1.53267e+06
 motion_est,excepted_endpoints,0
-motion_est,exceptions,9
-motion_est,hold_slack_ns,0.054505
+motion_est,exceptions,8
+motion_est,hold_slack_ns,0.049471
 motion_est,period_ns,11.428
-motion_est,power_mw,10.7381
-motion_est,setup_slack_ns,1.58075
+motion_est,power_mw,10.7464
+motion_est,setup_slack_ns,1.46563
 motion_est,synth_cells,11072
-motion_est,timed_endpoints,40410
-motion_est,wire_length_um,931487
+motion_est,timed_endpoints,45195
+motion_est,wire_length_um,932268

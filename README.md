@@ -10,9 +10,9 @@ vector of its own block, scaled to the plane's time within the frame. The
 chip runs on one 87.5 MHz core clock on IHP SG13G2, with 95 pads for a
 100-pin LQFP.
 
-![Routed chip, run f17](runs/joplin_fsc_final.png)
+![Routed chip, run f20](runs/joplin_fsc_final.png)
 
-The routed chip of run f17, drawn by `flow/scripts/picture.py` from its
+The routed chip of run f20, drawn by `flow/scripts/picture.py` from its
 final DEF: the eight frame macros in the west half with
 their two channels, the partition in the south-east, the keep-out for the
 process monitor in the north-east corner, and the pad ring.
@@ -43,21 +43,29 @@ SRAMs' own antenna wire, and the sequencer's frame acceptance rule, which
 fixes the shadow-vector fault (bench runs `shadow` and `handoff`).
 
 Release 1.2, which adds the scan capture cycle to sign-off, is not yet
-declared. Capture (`test_mode` high, `scan_en` low, `clk` at 40 ns as the
-only clock) is a mode of both SDCs, both sign-off configurations, the flow's
-hold repair, the chip's ECO and the flat timing script, and the clock report
-reads the chip in capture. Read on release 1.1's databases, capture had no
-hold miss (record `runs/c1_capture_on_f15.rst`). Run f16, a clean
-`make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"` of commit 4c7e002,
-passed the partition's sign-off and missed functional setup at the chip by
-1.138 ns; run f17 ran the chip's ECO again on f16's routed database with
-driver sizing (commit d62b45e), and the chip's sign-off then gave SIGNOFF
-PASS, 30 passed, with capture among its four modes. Every own check passed
-on both levels, the clock-gating check once the specification's section
-that it reads was made whole again (record `runs/f16_capture_build.rst`).
-The bench's build was shrunk after f17 (commit bf5202e, record
-`runs/b1_bench_speed.rst`). The clean `make signoff` of the capture
-changes, the release runs and the hand-off are still to run.
+declared. Capture (`test_mode` high, `clk` at 40 ns as the only clock) is a
+mode of both SDCs, both sign-off configurations, the flow's hold repair, the
+chip's ECO and the flat timing script, and the clock report reads the chip
+in capture. In capture `scan_en` is not held but timed from its pad with the
+tester's 2 to 16 ns, so that its changes at the ends of each shift are
+checked at every scan flop, chain end gate and `scan_out` pad; the chain end
+gates stand at their pads and take `scan_en` from a buffer of their own.
+Run f19, a clean build of commit da44e8d at `THREADS=8`, gave SIGNOFF PASS
+for the partition (29 passed, all four modes) and every own check passed on
+both levels; the chip's sign-off failed port skew at slow by 11 ps (the
+`led_en` registers 0.511 ns after the mean against 0.5 ns). Run f20 ran the
+chip's ECO again on f19's routed chip with commit 3dae1f8, which moves a
+late port register's clock buffer one tree stage up, and the chip's
+sign-off then gave SIGNOFF PASS, 30 passed, in all four modes (record `runs/f19_scan_enable.rst`). Read
+with the new constraints on run f18, a clean build of the commit before, the
+chip's path from the `scan_en` pad through the end gates to the `scan_out`
+pads missed setup by 1.931 ns at the slow corner; f19 meets it by +1.619 ns.
+f19 was run stage by stage (the partition's sign-off beside the chip's
+build, the chip's sign-off after it and the own checks beside that) rather
+than by `make signoff`, and f20 is not a clean build; the release runs and
+the hand-off are still to run. Earlier runs of the capture changes: c1
+(capture read on release 1.1's databases), f16 and f17 (records
+`runs/c1_capture_on_f15.rst`, `runs/f16_capture_build.rst`).
 
 A clean rebuild of release 1.1 (commit 61165d0) on another machine of the
 same kind gave SIGNOFF PASS at both levels, every own check passing and the
@@ -81,13 +89,14 @@ Open:
   (12.18 to 15.65 mW). The ECO step's clock trims, which bring early
   branches of `clk` within 0.7 ns of the latest register, grew from 456 to
   901 buffers, since the latest register arrives 0.197 ns later than in
-  f13; why it does was not traced. f17 reads 60.06 mW (clock 16.76 mW).
-- Release 1.2 is not declared: the clean `make signoff` of the capture
-  changes at one commit, both release runs and `make handoff` are still to
-  run. Run f17 is f16's build with the chip's ECO run again, not a clean
-  build.
-- In capture the pixel test branch lies 0.321 ns behind the `clk`
-  registers it exchanges data with at the slow corner (f17), within the
+  f13; why it does was not traced. f17 read 60.06 mW (clock 16.76 mW) and f20
+  53.92 mW (clock 10.60 mW); neither change was traced.
+- Release 1.2 is not declared: the chip's sign-off of f20 rests on f19's
+  clean build with the chip's ECO run again, not on a clean build of one
+  commit, and the release runs (`signoff run --release`) and
+  `make handoff` are still to run.
+- In capture the pixel test branch lies 0.309 ns behind the `clk`
+  registers it exchanges data with at the slow corner (f19), within the
   clock report's 0.8 ns. The ECO delays only early test branches; a late
   one is left to hold repair.
 - No simulation covers capture, and no test patterns are part of the
@@ -115,12 +124,13 @@ the second build of the same commit. Release 1.0's figures are in
 | Panel registers' clock spread | 0.10 ns between ports | 0.036 ns slow, 0.012 ns fast | f15, f15b |
 | Register spread on `clk` (clock report) | 0.8 ns | chip 0.723 ns slow, 0.338 ns fast (f15b 0.740, 0.372); partition 0.359 and 0.176 ns | f15, f15b |
 | Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f15, f15b |
-| Scan capture, chip, every corner (40 ns, `test_mode` high, `scan_en` low) | met | setup +2.839 ns slow; hold +0.206 ns slow, +0.131 typical, +0.077 fast | f17 |
-| Scan capture, partition, every corner | met | setup +14.219 ns slow; hold +0.253 ns slow, +0.135 typical, +0.055 fast | f16 |
-| Flat timing of both levels, four modes including capture, slow and fast | met | met in all eight sessions; capture hold +0.164 ns slow, +0.055 ns fast | f17 |
-| Test clock branches against their capture partners (clock report in capture) | 0.8 ns | pixel +0.321 ns, SPI +0.098 ns slow; +0.184, +0.014 ns fast | f17 |
-| Partition views serve every mode (make view-modes) | arcs within 1 ps | pass at three corners in shift and capture | f17 |
-| Chip sign-off with capture among the modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed; setup +0.190 ns, hold +0.077 ns; 60.06 mW (clock 16.76 mW); IR 0.45%; mutants 27 of 30 and 17 of 20 | f17 |
+| Scan capture, chip, every corner (40 ns, `test_mode` high, `scan_en` timed) | met | setup +1.620 ns slow, +2.834 typical, +3.195 fast; hold +0.195 ns slow, +0.130 typical, +0.080 fast | f20 |
+| Scan capture, partition, every corner | met | setup +8.718 ns slow; hold +0.239 ns slow, +0.128 typical, +0.049 fast | f19 |
+| `scan_en` from its pad in capture, tester 2 to 16 ns, every corner | met | chip setup +1.619 ns slow (f18: -1.931 ns), hold +0.844 ns slow, +1.394 ns fast (f19 and f20 alike); partition setup +8.712 ns slow, hold +0.220 ns fast (f19) | f18, f19, f20 |
+| Flat timing of both levels, four modes including capture, slow and fast | met | met in all eight sessions; capture setup +1.619 ns slow (`scan_en` to `scan_out[0]`), hold +0.143 ns slow, +0.051 ns fast | f20 |
+| Test clock branches against their capture partners (clock report in capture) | 0.8 ns | pixel +0.309 ns, SPI +0.082 ns slow; +0.158, +0.047 ns fast | f20 |
+| Partition views serve every mode (make view-modes) | arcs within 1 ps, or stricter in the functional view | pass at three corners in shift and capture; `scan_en` setup 0.78 to 0.80 ns stricter in the functional view | f19 |
+| Chip sign-off with capture among the modes and `scan_en` timed | SIGNOFF PASS | SIGNOFF PASS, 30 passed; setup +0.169 ns slow, +0.193 typical, +0.233 fast (func); hold +0.080 ns; 53.92 mW (clock 10.60 mW, pads 24.38 mW); IR 0.35%; lines 99.7%, branches 98.9%; mutants 27 of 30 and 17 of 20 | f20 |
 | Core utilization | 52% | 52.1% chip, 51.1% partition | f15 |
 | Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f15 |
 | DRC, LVS | clean | pass at both levels | f15 |
