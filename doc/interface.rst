@@ -250,8 +250,9 @@ words from one ``pnl_row`` to the next belong to one row. The gaps between
 words are free. A plane's words leave within 2,048 cycles of its first word,
 and within 1,100 cycles when no two half-spans of one span need different rows
 of one band. The first word of plane j leaves 13 + off(j) - off(j-1) cycles
-after plane j-1 is shown, and the first word of plane 0 leaves 13 or 14 cycles
-after the display frame starts.
+after plane j-1 is shown, or one cycle later when the plane's first span
+(word 0 of row 0) needs two rows of one band, and the first word of plane 0
+leaves 13 or 14 cycles after the display frame starts.
 
 ``pnl_clk`` has one edge in the middle of each transfer, and the panel may
 sample on both edges. The timing is in the pad list.
