@@ -67,6 +67,12 @@ measured on this machine kind, each from a clean clone with an empty HOME.
      - 3,424 s
      - the CI run that accepted the stop with run f17 and the bench's
        smaller build (record b1); no step times were passed back
+   * - 87ae442
+     - as landed
+     - passed
+     - 2,582 s
+     - the CI run that accepted the stop with runs f19 and f20; no step
+       times were passed back
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.

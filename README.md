@@ -101,7 +101,7 @@ Open:
   one is left to hold repair.
 - No simulation covers capture, and no test patterns are part of the
   hand-off: capture is judged by static timing alone.
-- CI time against the aim of 20 minutes: 3,720 s at the last landing
+- CI time against the aim of 20 minutes: 2,582 s at the last landing
   (`runs/ci_times.rst`). CI has not been timed step by step on a quiet
   machine; the bench's build, which the bench, coverage and mutation
   checks each repeat, is the largest known share (record b1).
