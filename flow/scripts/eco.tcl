@@ -101,18 +101,18 @@ proc eco_route {before} {
 
   # new wires can break antenna rules again, as three did in run f2
   for {set round 0} {$round < 3} {incr round} {
-    utl::teeStringBegin
-    check_antennas -report_file $out/reports/antenna_eco.rpt
-    set log [utl::teeStringEnd]
-    if {![regexp {Found (\d+) net violations} $log -> nets]} {
-      utl::error FLW 71 "check_antennas printed no count"
-    }
-    if {$nets == 0} {
+    if {[repair_antenna_margin] == 0} {
       break
     }
-    repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
     detailed_route -output_drc $out/reports/eco_drt_violations.rpt -verbose 1
   }
+  utl::teeStringBegin
+  check_antennas -report_file $out/reports/antenna_eco.rpt
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $log -> nets]} {
+    utl::error FLW 71 "check_antennas printed no count"
+  }
+  puts "eco: $nets antenna violations after repair"
   filler_placement $filler_cells
   connect_supplies
   check_placement -verbose

@@ -72,6 +72,19 @@ proc constraints_file {} {
   return $out/scratch.sdc
 }
 
+# The router's cumulative antenna ratio leaves out the gate pin's Metal1,
+# which the kit's deck counts, so a net that the router put at 199.6 was
+# 200.3 in the deck (partition of run f21). Every net within 10% of a limit
+# therefore gets a diode, not only the nets over it, and the caller routes
+# again while this adds any.
+proc repair_antenna_margin {} {
+  set block [ord::get_db_block]
+  set before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $::antenna_diode]]
+  repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
+  set after [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $::antenna_diode]]
+  return [expr {$after - $before}]
+}
+
 proc report_area {file} {
   set stream [open $file w]
   set cells 0

@@ -30,8 +30,8 @@ detailed_route -output_drc $out/reports/drt_violations.rpt \
 puts "detailed_route [expr {[clock seconds] - $start}] s"
 write_db $out/8_0_drt.odb
 
-# antennas left after routing get diodes and another route of the nets they
-# touch, for at most three rounds
+# nets near an antenna limit after routing get diodes and another route of
+# the nets they touch, for at most three rounds
 proc count_antenna_nets {} {
   utl::teeStringBegin
   check_antennas -report_file $::out/reports/antenna_route.rpt
@@ -41,19 +41,21 @@ proc count_antenna_nets {} {
   }
   return $nets
 }
-set round 0
-while {[count_antenna_nets] > 0 && $round < 3} {
-  incr round
+for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+  set diodes [repair_antenna_margin]
   filler_placement $filler_cells
   connect_supplies
+  if {$diodes == 0} {
+    break
+  }
   check_placement -verbose
   set start [clock seconds]
   detailed_route -output_drc $out/reports/drt_violations.rpt \
     -droute_end_iter $drt_end_iterations -verbose 1
-  puts "detailed_route after antenna repair round $round [expr {[clock seconds] - $start}] s"
+  puts "detailed_route after antenna repair round $round ($diodes diodes) [expr {[clock seconds] - $start}] s"
 }
+puts "antenna violations after routing: [count_antenna_nets]"
 
 write_db $out/8_route.odb
 
