@@ -517,7 +517,12 @@ chain must deliver all its bits. Registers without a reset start from random
 values, because the simulation has two states. ``make scan-shift-selftest``
 swaps the scan inputs of two flops in different chains and shows that the
 check fails. ``SCAN_STAGE`` selects the netlists (``5_place`` by default,
-``final`` for sign-off).
+``final`` for sign-off). The scan capture simulation (``make scan-capture``)
+loads three pseudo-random patterns into the final netlists, gives one
+capture edge with ``scan_en`` low and the other inputs held, and compares
+every unloaded bit with one cycle of the netlists after synthesis in Icarus,
+in which the SRAM outputs are unknown, so that the registers capturing them
+are left out of the comparison.
 
 Both shift and capture are constrained and signed off at both levels.
 Capture, with ``test_mode`` high, is a mode of its own (``capture`` in the
@@ -532,9 +537,8 @@ after the clock tree, and the chip's ECO aligns the test clock branches in
 capture and repairs hold in shift and capture on the routed database
 (specification, section "Test-mode clocking"). The hand-off carries one SDC
 for each mode, ``LEVEL_capture.sdc`` among them (section "Hand-off views").
-No simulation covers capture and no test patterns are part of the hand-off:
-capture is judged by static timing only, and the patterns are the test
-team's.
+The timing of capture is judged by static timing only, and no test patterns
+are part of the hand-off, because the patterns are the test team's.
 
 The chain lengths below are those of run f15 (``reports/scan_chains.txt`` of
 the chip) with the shift lengths of its scan shift simulation. With the

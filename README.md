@@ -177,8 +177,10 @@ to GDS in `build/`, runs `signoff run` on the partition and the chip, and
 then the project's own checks on the final databases: panel data-to-clock
 skew (`make panel-skew-final`), the clock report, flat timing of both levels
 in every mode at the slow and fast corners, utilization, the four-state
-check, the scan shift simulation, antennas in process order on each GDS
-(`make antenna-strict`), bonding, the keep-out abstract and the
+check, the scan shift simulation, the scan capture simulation, which
+compares one capture cycle of the final netlists bit for bit with the
+netlists after synthesis (`make scan-capture`), antennas in process order on
+each GDS (`make antenna-strict`), bonding, the keep-out abstract and the
 clock-gating share. Each own check has a self-test target that shows it
 failing on a broken input. Only `signoff` decides sign-off; the own checks
 cover what it does not judge. `make handoff` writes the views of both
@@ -199,5 +201,5 @@ outside the checkout.
 | `flow/` | Tcl flow: `flow/scripts/` one script per stage, `flow/<block>/` setup, floorplan, grid, clock and ECO files |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `scripts/` | the project's own checks and the CI steps |
-| `tests/` | self-test cases of the own checks, the scan shift simulation, and the cell models and hand-off probe of `make bench-misses` and `make bench-probe` |
+| `tests/` | self-test cases of the own checks, the scan shift and capture simulations, and the cell models and hand-off probe of `make bench-misses` and `make bench-probe` |
 | `runs/` | run table, run records and pictures |
