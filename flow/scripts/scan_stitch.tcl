@@ -463,7 +463,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 set tie_removed 0
-foreach net [lsort -unique $old_sink_nets] {
+# by name, since the order of the deletions decides the ids of later objects,
+# which the router's order follows
+foreach name [lsort -unique [lmap net $old_sink_nets {$net getName}]] {
+  set net [[ord::get_db_block] findNet $name]
   if {[llength [$net getBTerms]]} {
     continue
   }
