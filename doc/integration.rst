@@ -715,7 +715,7 @@ Antennas in process order
 -------------------------
 
 The project's antenna check counts a diode only once the layers built so
-far join it. It passed at both levels in runs f12 to f15 and in f15b. In f11 it found
+far join it. It passed at both levels in every run from f12 to f20 that ran it, and in f15b. In f11 it found
 one gate at the chip, inside frame macro 3 behind its ``A_BIST_ADDR[5]``
 pin, at a ratio of 209.4 against 200 on Metal2. Of that, 68 is the macro's
 own Metal2 between the pin and the gate, which the SRAM's LEF states on the
@@ -727,6 +727,18 @@ repair at global route, routing and the ECO stage hold the sum to 200. On
 f11's routed chip the router then reads 213.9 at that pin, and its repair
 joins a diode on Metal2 there. The kit's antenna deck, which sign-off runs,
 passes in every run.
+
+In run f21 (commit faddf27) the check found one gate inside the partition,
+at ``fanout7356/A`` on a net of the placer's fanout buffers, at 200.33
+against 200: 0.72 of Metal1 and 199.61 of Metal2, with the net's driver
+joined only above Metal2. The router's check read 199.61 as the cumulative
+ratio, since it leaves out the Metal1 of the pin, and passed the net, as
+did the kit's deck, which counts the driver's diffusion. From commit
+e09d9ec every net within 10% of a limit in the router's view gets a diode
+after detailed routing and after each ECO route (``repair_antennas
+-ratio_margin 10``), and the touched nets are routed again while a round
+adds any. In run f22 that added 23 diodes at the partition and 14 at the
+chip, over the route and ECO stages, and the check passed at both levels.
 
 Panel data-to-clock skew
 ------------------------

@@ -666,8 +666,54 @@ measured before routing.
      - pass
      - 761,025
      - `Scan enable timed in capture <f19_scan_enable.rst>`_
+   * - f21
+     - faddf27
+     - motion_est
+     - clean build, GDS, release run: SIGNOFF PASS (30 passed); own antenna check in process order fails (one net at 200.33 against 200)
+     - +1.469
+     - 0
+     - +0.051
+     - --
+     - pass
+     - 455,719
+     - `Release 1.2 candidates <f22_release_candidate.rst>`_
+   * - f21
+     - faddf27
+     - joplin_fsc
+     - clean build, GDS, own checks (antenna fails on the partition's net); release run stopped after 27 minutes
+     - --
+     - --
+     - --
+     - --
+     - not run
+     - --
+     - `Release 1.2 candidates <f22_release_candidate.rst>`_
+   * - f22
+     - e09d9ec
+     - motion_est
+     - clean build, GDS, release run: SIGNOFF PASS (30 passed, record 16 of 16)
+     - +1.458
+     - 0
+     - +0.050
+     - --
+     - pass
+     - 455,654
+     - `Release 1.2 candidates <f22_release_candidate.rst>`_
+   * - f22
+     - e09d9ec
+     - joplin_fsc
+     - clean build, GDS, release run: 30 passed, failed record (excepted endpoints 1,328 against f20's 1,296); every own check passes
+     - +0.178 (panel outputs)
+     - 0
+     - +0.071
+     - --
+     - pass
+     - 763,340
+     - `Release 1.2 candidates <f22_release_candidate.rst>`_
 
-``signoff.csv`` holds the main figures of run f20 (chip) and f19
+``signoff.csv`` holds the timing figures of run f22's chip (from its
+``--only timing --record`` run), f20's other chip figures, and f19's
+partition figures. Before that it held f20's (chip) and f19's
 (partition). Before them it held f17's and f16's, and before those run
 f15's for both levels, as
 ``signoff run --record`` wrote them in its sign-off runs; release 1.0's

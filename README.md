@@ -10,9 +10,9 @@ vector of its own block, scaled to the plane's time within the frame. The
 chip runs on one 87.5 MHz core clock on IHP SG13G2, with 95 pads for a
 100-pin LQFP.
 
-![Routed chip, run f20](runs/joplin_fsc_final.png)
+![Routed chip, run f22](runs/joplin_fsc_final.png)
 
-The routed chip of run f20, drawn by `flow/scripts/picture.py` from its
+The routed chip of run f22, drawn by `flow/scripts/picture.py` from its
 final DEF: the eight frame macros in the west half with
 their two channels, the partition in the south-east, the keep-out for the
 process monitor in the north-east corner, and the pad ring.
@@ -21,86 +21,67 @@ process monitor in the north-east corner, and the pad ring.
 
 **Release 1.1 is commit fd15b64**, built and signed off by run f15: a clean
 `make signoff THREADS=8 SIGNOFF_ARGS="-j 6 --record"` in a fresh clone with
-an empty build folder. Both levels gave SIGNOFF PASS, every own check
-passed on both levels' databases, and the release runs
-(`signoff run --release`) of both levels passed on the same databases.
-`make handoff RUN=f15 RUN_COMMIT=fd15b64` wrote the hand-off views and the
-manifest that names the release runs' reports and the GDS they read. The
-chip's sign-off passed when run again on f15's unchanged databases, after
-its first run had been ended by the kernel's out-of-memory killer (a second
-chip sign-off run had been started beside it). A second clean build of the
-same commit at `THREADS=4` (f15b) passed sign-off's timing and layout
-checks and the panel skew, clock report, flat timing and process-order
-antenna checks. Record: `runs/f15_release.rst`.
+an empty build folder, SIGNOFF PASS at both levels, every own check passing,
+the release runs (`signoff run --release`) of both levels passing on the
+same databases, and `make handoff RUN=f15 RUN_COMMIT=fd15b64` writing the
+hand-off views and their manifest. Record: `runs/f15_release.rst`. A clean
+rebuild of commit 61165d0 on another machine of the same kind also passed
+(record `runs/x2_release_1_1_rebuilt.rst`, written from that run's reported
+verdicts and figures). Release 1.0 was commit 9b9d9ad (run f13).
 
-Release 1.1 replaces release 1.0 (commit 9b9d9ad, run f13), whose clean
-rebuild on another machine failed chip sign-off on the panel outputs
-(record `runs/x1_rebuild_other_machine.rst`). Its changes: a panel clock
-branch that the clock stage builds as a designed tree, a panel budget that
-charges OCV on the unshared clock paths, panel constraints that carry the
-flex's share and the `clk` duty-cycle error, the router's count of the
-SRAMs' own antenna wire, and the sequencer's frame acceptance rule, which
-fixes the shadow-vector fault (bench runs `shadow` and `handoff`).
+Release 1.2 is not yet declared. It adds the scan capture cycle to
+sign-off: capture (`test_mode` high, `clk` at 40 ns as the only clock) is a
+mode of both SDCs and sign-off configurations, of the flow's hold repair,
+of the chip's ECO and of the flat timing script, `scan_en` is timed from
+its pad with the tester's 2 to 16 ns, and the chain end gates stand at
+their pads. Its candidate is commit e09d9ec, which also gives a diode to
+every net within 10% of an antenna limit after routing. Run f22, one clean
+`make signoff THREADS=8 SIGNOFF_ARGS="-j 7 --release"` of that commit, ran
+each level's sign-off as its release run. The partition gave SIGNOFF PASS
+(30 passed) and the chip failed only the record check (30 passed): the
+count of endpoints under timing exceptions was 1,328 against the 1,296
+recorded from f20, because the chip's netlist and scan chains changed. The
+chip's timing figures of f22 were then recorded (`--only timing
+--record`), but the chip's release run was not run again, so the release
+and its hand-off manifest wait for that run on f22's databases. Every own
+check passed on f22, and so did the scan capture simulation. The run
+before it, f21 (commit faddf27), failed the own antenna check in process
+order on one partition net at 200.33 against 200, which the router read
+as 199.61 and left without a diode. Record: `runs/f22_release_candidate.rst`
+(f21 and f22). Earlier runs of the capture changes: c1, f16 to f20
+(records `runs/c1_capture_on_f15.rst`, `runs/f16_capture_build.rst`,
+`runs/f19_scan_enable.rst`).
 
-Release 1.2, which adds the scan capture cycle to sign-off, is not yet
-declared. Capture (`test_mode` high, `clk` at 40 ns as the only clock) is a
-mode of both SDCs, both sign-off configurations, the flow's hold repair, the
-chip's ECO and the flat timing script, and the clock report reads the chip
-in capture. In capture `scan_en` is not held but timed from its pad with the
-tester's 2 to 16 ns, so that its changes at the ends of each shift are
-checked at every scan flop, chain end gate and `scan_out` pad; the chain end
-gates stand at their pads and take `scan_en` from a buffer of their own.
-Run f19, a clean build of commit da44e8d at `THREADS=8`, gave SIGNOFF PASS
-for the partition (29 passed, all four modes) and every own check passed on
-both levels; the chip's sign-off failed port skew at slow by 11 ps (the
-`led_en` registers 0.511 ns after the mean against 0.5 ns). Run f20 ran the
-chip's ECO again on f19's routed chip with commit 3dae1f8, which moves a
-late port register's clock buffer one tree stage up, and the chip's
-sign-off then gave SIGNOFF PASS, 30 passed, in all four modes (record `runs/f19_scan_enable.rst`). Read
-with the new constraints on run f18, a clean build of the commit before, the
-chip's path from the `scan_en` pad through the end gates to the `scan_out`
-pads missed setup by 1.931 ns at the slow corner; f19 meets it by +1.619 ns.
-f19 was run stage by stage (the partition's sign-off beside the chip's
-build, the chip's sign-off after it and the own checks beside that) rather
-than by `make signoff`, and f20 is not a clean build; the release runs and
-the hand-off are still to run. Earlier runs of the capture changes: c1
-(capture read on release 1.1's databases), f16 and f17 (records
-`runs/c1_capture_on_f15.rst`, `runs/f16_capture_build.rst`).
-
-A clean rebuild of release 1.1 (commit 61165d0) on another machine of the
-same kind gave SIGNOFF PASS at both levels, every own check passing and the
-same panel skews as f15 within a picosecond (record
-`runs/x2_release_1_1_rebuilt.rst`, written from the run's reported verdicts
-and figures; its build is not on this machine). That answers the doubt
-that f15b, whose placement differed from f15's in one cell, was a weak
-stand-in for another machine.
-
-From commit d6026ec the GDS stage writes the same bytes at any thread
-count, with the same shapes as f15's (record `runs/g2_reproducible_gds.rst`);
-release 1.1's GDS files are f15's, streamed before that change.
+Commit 7d021bd, after the candidate, makes the scan stitcher delete its
+unused tie cells in a fixed order. Before it, two clean builds of the same
+partition inputs at `THREADS=8` (f19 and f21) gave the same placement but
+different object ids, and routed differently from detailed routing on. Two
+runs of the partition's placement stage now give identical databases.
+7d021bd is not part of the release candidate, and no layout run has been
+made of it.
 
 Open:
 
-- Six mutants survive the chip's mutation check of f15 and f17 (27 of 30
-  and 17 of 20, over the bars of 85% and 70%), all among the seven known
-  survivors of release 1.0's RTL (record `runs/m2_chip_survivors.rst`),
-  which also survive every bench run on the new RTL.
-- Chip power rose from 55.49 mW (f13) to 58.95 mW, all of it clock power
-  (12.18 to 15.65 mW). The ECO step's clock trims, which bring early
-  branches of `clk` within 0.7 ns of the latest register, grew from 456 to
-  901 buffers, since the latest register arrives 0.197 ns later than in
-  f13; why it does was not traced. f17 read 60.06 mW (clock 16.76 mW) and f20
-  53.92 mW (clock 10.60 mW); neither change was traced.
-- Release 1.2 is not declared: the chip's sign-off of f20 rests on f19's
-  clean build with the chip's ECO run again, not on a clean build of one
-  commit, and the release runs (`signoff run --release`) and
-  `make handoff` are still to run.
-- In capture the pixel test branch lies 0.309 ns behind the `clk`
-  registers it exchanges data with at the slow corner (f19), within the
-  clock report's 0.8 ns. The ECO delays only early test branches; a late
-  one is left to hold repair.
-- No simulation covers capture, and no test patterns are part of the
-  hand-off: capture is judged by static timing alone.
+- The chip's release run on f22's databases, with the renewed record,
+  and then `make handoff RUN=f22 RUN_COMMIT=e09d9ec` and the declaration
+  of release 1.2.
+- Six mutants survive the chip's mutation check (27 of 30 and 17 of 20 in
+  f15, f17, f20 and f22, over the bars of 85% and 70%), all among the seven
+  known survivors of release 1.0's RTL, which were traced to equivalent
+  behaviour at the pins (record `runs/m2_chip_survivors.rst`); no formal
+  proof of their equivalence has been run.
+- Chip power was 58.95 mW in f15 (clock 15.65 mW) and is 53.89 mW in f22
+  (clock 10.54 mW). The ECO step's clock trims, which delay early branches
+  of `clk` to within 0.7 ns of the latest register, were 901 buffers in
+  f15. In f20 they delayed one branch, and in f22 none, since the latest
+  register arrives at 3.374 ns (3.700 ns in f15) and fewer branches lie
+  early; the trims' own power was not measured apart.
+- In capture the pixel test branch lies 0.176 ns behind the `clk`
+  registers it exchanges data with at the slow corner (f22), within the
+  clock report's 0.8 ns. The ECO delays only early test branches.
+- The scan capture simulation has no delays, observes only `scan_out`, and
+  leaves out the 640 registers that capture SRAM outputs; no test patterns
+  are part of the hand-off.
 - CI time against the aim of 20 minutes: 2,582 s at the last landing
   (`runs/ci_times.rst`). CI has not been timed step by step on a quiet
   machine; the bench's build, which the bench, coverage and mutation
@@ -108,8 +89,9 @@ Open:
 
 ## Targets and results
 
-Figures of run f15 (commit fd15b64) unless another run is named; f15b is
-the second build of the same commit. Release 1.0's figures are in
+Figures of run f15 (commit fd15b64, release 1.1) unless another run is
+named; f15b is the second build of the same commit, and f22 the clean build
+of release 1.2's candidate. Release 1.0's figures are in
 `runs/f13_release.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -124,29 +106,32 @@ the second build of the same commit. Release 1.0's figures are in
 | Panel registers' clock spread | 0.10 ns between ports | 0.036 ns slow, 0.012 ns fast | f15, f15b |
 | Register spread on `clk` (clock report) | 0.8 ns | chip 0.723 ns slow, 0.338 ns fast (f15b 0.740, 0.372); partition 0.359 and 0.176 ns | f15, f15b |
 | Flat timing of both levels, every mode, slow and fast | met | met in all six sessions | f15, f15b |
-| Scan capture, chip, every corner (40 ns, `test_mode` high, `scan_en` timed) | met | setup +1.620 ns slow, +2.834 typical, +3.195 fast; hold +0.195 ns slow, +0.130 typical, +0.080 fast | f20 |
-| Scan capture, partition, every corner | met | setup +8.718 ns slow; hold +0.239 ns slow, +0.128 typical, +0.049 fast | f19 |
-| `scan_en` from its pad in capture, tester 2 to 16 ns, every corner | met | chip setup +1.619 ns slow (f18: -1.931 ns), hold +0.844 ns slow, +1.394 ns fast (f19 and f20 alike); partition setup +8.712 ns slow, hold +0.220 ns fast (f19) | f18, f19, f20 |
-| Flat timing of both levels, four modes including capture, slow and fast | met | met in all eight sessions; capture setup +1.619 ns slow (`scan_en` to `scan_out[0]`), hold +0.143 ns slow, +0.051 ns fast | f20 |
-| Test clock branches against their capture partners (clock report in capture) | 0.8 ns | pixel +0.309 ns, SPI +0.082 ns slow; +0.158, +0.047 ns fast | f20 |
+| Scan capture, chip, every corner (40 ns, `test_mode` high, `scan_en` timed) | met | setup +1.512 ns slow, +2.991 typical, +3.275 fast; hold +0.253 ns slow, +0.142 typical, +0.071 fast (f20: setup +1.620 ns slow) | f22 |
+| Scan capture, partition, every corner | met | setup +8.717 ns slow; hold +0.241 ns slow, +0.129 typical, +0.050 fast | f22 |
+| `scan_en` from its pad in capture, tester 2 to 16 ns, every corner | met | chip setup +1.510 ns slow, +3.248 fast (f18: -1.931 ns slow), hold +1.218 ns slow, +1.556 ns fast (f22); partition setup +8.712 ns slow, hold +0.220 ns fast (f19) | f18, f19, f22 |
+| Flat timing of both levels, four modes including capture, slow and fast | met | met in all eight sessions (f20, f21, f22); f20's capture setup +1.619 ns slow (`scan_en` to `scan_out[0]`), hold +0.143 ns slow, +0.051 ns fast | f20, f22 |
+| Test clock branches against their capture partners (clock report in capture) | 0.8 ns | pixel +0.176 ns, SPI +0.129 ns slow; +0.105, +0.062 ns fast | f22 |
 | Partition views serve every mode (make view-modes) | arcs within 1 ps, or stricter in the functional view | pass at three corners in shift and capture; `scan_en` setup 0.78 to 0.80 ns stricter in the functional view | f19 |
-| Chip sign-off with capture among the modes and `scan_en` timed | SIGNOFF PASS | SIGNOFF PASS, 30 passed; setup +0.169 ns slow, +0.193 typical, +0.233 fast (func); hold +0.080 ns; 53.92 mW (clock 10.60 mW, pads 24.38 mW); IR 0.35%; lines 99.7%, branches 98.9%; mutants 27 of 30 and 17 of 20 | f20 |
+| Chip sign-off with capture among the modes and `scan_en` timed | SIGNOFF PASS | f20: SIGNOFF PASS, 30 passed. f22 (release run): 30 passed, failed record (excepted endpoints 1,328, recorded 1,296); setup +0.178 ns slow, +0.192 typical, +0.230 fast (func); hold +0.071 ns; 53.89 mW (clock 10.54 mW, pads 24.38 mW); IR 0.365%; lines 99.7%, branches 98.9%; mutants 27 of 30 and 17 of 20 | f20, f22 |
 | Core utilization | 52% | 52.1% chip, 51.1% partition | f15 |
 | Die and core | fixed at RTL freeze | die 4,188 um square, core 3,477.6 um; partition 1,129.44 x 1,357.02 um | f15 |
 | DRC, LVS | clean | pass at both levels | f15 |
-| Antennas (sign-off) and in process order (own check) | clean | sign-off antenna check passes at both levels; process order: no marker at either level | f15, f15b |
+| Antennas (sign-off) and in process order (own check) | clean | sign-off antenna check passes at both levels; process order: no marker at either level in f15, f15b, f19, f20 and f22; f21 one gate at 200.33 against 200 inside the partition | f15, f21, f22 |
 | Workload power | reported | chip 58.95 mW with the partition's 10.74 mW, of it clock 15.65 mW and pads 24.38 mW | f15 |
 | Static IR drop | 2.0% top, 1.0% partition | 0.43% top, 0.042% partition | f15 |
 | Plane load | 2,048 cycles | 1,438 cycles (`bench_plane_load_cycles`) | f15 |
 | Row strobe to first data word | 8 cycles | 0 cycles (`bench_row_latency_cycles`) | f15 |
 | Cells after synthesis (plan 26,493) | 1.5 times the plan | 26,469 logic cells: 15,646 chip and 10,823 partition (f14; f15's chip netlist after synthesis is the same file) | f14 |
 | Scan: four chains balanced within 10% | met | shift lengths 2,887, 2,964, 2,814 and 2,881 bits (5.1%); shift simulation passes | f15 |
+| Scan capture simulation of the final netlists against the netlists after synthesis (own check) | pass | 3 patterns, 32,718 positions compared, 1,920 masked (the registers behind SRAM outputs), none mismatched | f21, f22 |
 | No control output unknown after reset | pass | pass | f15 |
 | Bench, coverage, mutants, gate-level simulation | pass, 90%, 85% and 70%, pass | chip: bench 17 of 17 items (twelve runs), lines 99.7% and branches 98.9%, mutants 27 of 30 and 17 of 20, gate-level 24 of 24 items; partition: 13 of 13, 98.9% and 99.2%, 26 of 30 and 14 of 20, 20 of 20 | f15 |
 | Bonding to the 100-pin LQFP, keep-out, clock-gating share | met | bonding: longest wire 2.692 mm, widest 41.7 degrees, no crossing; keep-out check passes; flops behind a clock gate 75.1% chip, 81.2% partition | f15 |
 
-Capture and the run of the capture changes: `runs/c1_capture_on_f15.rst`,
-`runs/f16_capture_build.rst` (f16 and f17). Records: `runs/f15_release.rst` (f15 and f15b, with a table against
+Release 1.2's candidate: `runs/f22_release_candidate.rst` (f21 and f22).
+Capture and the runs of the capture changes: `runs/c1_capture_on_f15.rst`,
+`runs/f16_capture_build.rst` (f16 and f17), `runs/f19_scan_enable.rst`
+(f18 to f20). Records: `runs/f15_release.rst` (f15 and f15b, with a table against
 release 1.0 and its failed rebuild, the release runs and the hand-off
 manifest), `runs/f14_signoff.rst`,
 `runs/x1_rebuild_other_machine.rst`, `runs/t11_panel_branch.rst`,
