@@ -73,6 +73,16 @@ measured on this machine kind, each from a clean clone with an empty HOME.
      - 2,582 s
      - the CI run that accepted the stop with runs f19 and f20; no step
        times were passed back
+   * - 80c9c33
+     - quiet, ``.ci/run`` by hand in a fresh clone with an empty build
+       folder and an empty ``HOME``
+     - 15 of 15 passed
+     - 2,518 s
+     - flow 235 s and the checks after it 161 s, all inside the chip's
+       bench and coverage (939 s, beside the flow); chip mutants 1,578 s
+       on 15 cores after them (27 of 30 and 17 of 20). The bench and
+       coverage check and the mutants, one after the other, are the
+       whole of the time
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.
@@ -85,5 +95,5 @@ than before (the workload run 4.7 s against 1.6 s). Record b1 traces that
 to sign-off's model of the gate cell, which the project leaves as it is,
 and finds most of the bench check's time in its C++ build, which the
 bench's ``grey`` table loop had swollen (94 MB of C++ in one function,
-18.8 MB once the loop is no longer unrolled). CI has not been timed step by
-step since.
+18.8 MB once the loop is no longer unrolled). The run of 80c9c33 by hand,
+on a quiet machine, gives the step times in the table.

@@ -82,10 +82,10 @@ Open:
 - The scan capture simulation has no delays, observes only `scan_out`, and
   leaves out the 640 registers that capture SRAM outputs; no test patterns
   are part of the hand-off.
-- CI time against the aim of 20 minutes: 2,582 s at the last landing
-  (`runs/ci_times.rst`). CI has not been timed step by step on a quiet
-  machine; the bench's build, which the bench, coverage and mutation
-  checks each repeat, is the largest known share (record b1).
+- CI time against the aim of 20 minutes: 2,582 s at the last landing,
+  and 2,518 s for commit 80c9c33 run by hand on a quiet machine
+  (`runs/ci_times.rst`), of which the chip's bench and coverage check took
+  939 s beside the flow (235 s) and its mutants 1,578 s after it.
 
 ## Targets and results
 
