@@ -29,6 +29,11 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_sides {north west}
 set supply_pin_layer TopMetal1
+# The partition's layout fills these layers up to 1 um from its edge
+# (flow/gds.mk), beyond its rows, so its abstract obstructs them over the
+# whole outline. The cover that write_abstract_lef draws ends at the
+# database's shapes, 10.08 um short of the east edge.
+set abstract_cover_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # routing layers
 set min_signal_layer Metal2

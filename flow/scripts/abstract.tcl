@@ -52,6 +52,19 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
 } else {
   write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
   if {$corner eq "slow"} {
+    # obstructions over the whole outline on the layers that the block's
+    # layout fills, added to this session's database only
+    if {[info exists abstract_cover_layers]} {
+      set block [ord::get_db_block]
+      set die [$block getDieArea]
+      foreach name $abstract_cover_layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer eq "NULL"} {
+          utl::error FLW 80 "abstract cover layer $name is not in the technology"
+        }
+        odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+      }
+    }
     write_abstract_lef -bloat_occupied_layers $out/$top.lef
   }
 }
