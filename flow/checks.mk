@@ -47,6 +47,43 @@ antenna-strict: build/motion_est/final.gds build/joplin_fsc/final.gds
 	  sed "s/^/$$block: /" build/$$block/logs/antenna_strict.log; \
 	done; exit $$status
 
+# every rule of the kit's two DRC decks, the main deck's recommended rules and
+# the extra (maximal) rules included, on each level's streamed layout;
+# sign-off's drc check leaves the extra rules out of a release run over
+# 10,000 cells (scripts/kit_drc.sh)
+.PHONY: kit-drc kit-drc-selftest $(foreach b,$(BLOCKS),kit-drc-$(b))
+define kit_drc_rule
+kit-drc-$(1): build/$(1)/final.gds
+	@mkdir -p build/$(1)/logs
+	@status=0; KIT_DRC_KIT_GDS="$$(sort $$(foreach b,$$(BLOCKS),$$($$(b)_gds_files)))" KIT_DRC_BLOCK_GDS="$$($(1)_gds_blocks)" \
+	  bash scripts/kit_drc.sh build/$(1)/final.gds $(1) build/$(1)/kit_drc \
+	  > build/$(1)/logs/kit_drc.log 2>&1 || status=1; \
+	sed "s/^/$(1): /" build/$(1)/logs/kit_drc.log; exit $$$$status
+endef
+$(foreach b,$(BLOCKS),$(eval $(call kit_drc_rule,$(b))))
+kit-drc: $(foreach b,$(BLOCKS),kit-drc-$(b))
+
+# a fill square 0.30 um from a Metal3 wire must fail M3Fil.c (main deck), two
+# fill squares 0.30 um apart across the clips' line M3Fil.b once (extra
+# rules), and a Metal3 square too small in two instances of an own cell M3.d
+# once; the same square in a stand-in kit cell is listed and not counted
+kit-drc-selftest:
+	@mkdir -p build/kit_drc_selftest
+	$(PYTHON_EXE) tests/cases/kit_drc_fill_space.py build/kit_drc_selftest/fill_space.gds build/kit_drc_selftest/kit.gds
+	@if KIT_DRC_KIT_GDS=build/kit_drc_selftest/kit.gds \
+	    bash scripts/kit_drc.sh build/kit_drc_selftest/fill_space.gds kit_drc_bad build/kit_drc_selftest/run \
+	    > build/kit_drc_selftest/check.log 2>&1; then \
+	  cat build/kit_drc_selftest/check.log; echo "the kit DRC check passed fill squares 0.30 um from Metal3 and from each other"; exit 1; \
+	else \
+	  grep "rule/\|KIT DRC\|not counted" build/kit_drc_selftest/check.log; \
+	  grep -q "^rule/M3Fil.c: 1 marker(s).*(main deck)" build/kit_drc_selftest/check.log && \
+	  grep -q "^rule/M3Fil.b: 1 marker(s).*(extra rules)" build/kit_drc_selftest/check.log && \
+	  grep -q "^rule/M3.d: 1 marker(s).* in kit_drc_bad_VIA_1 (extra rules)" build/kit_drc_selftest/check.log && \
+	  grep -q "not counted: M3.d in kit_cell_small (1)" build/kit_drc_selftest/check.log && \
+	  grep -q "^KIT DRC FAIL: 3 marker(s)" build/kit_drc_selftest/check.log && \
+	  echo "the kit DRC check failed the two fill spaces and the own cell's area, each once, and listed the kit cell's, as it must"; \
+	fi
+
 # a gate on 100 um of Metal1 with no diode must fail
 antenna-strict-selftest:
 	@mkdir -p build/antenna_selftest
