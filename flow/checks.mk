@@ -56,6 +56,7 @@ define kit_drc_rule
 kit-drc-$(1): build/$(1)/final.gds
 	@mkdir -p build/$(1)/logs
 	@status=0; KIT_DRC_KIT_GDS="$$(sort $$(foreach b,$$(BLOCKS),$$($$(b)_gds_files)))" KIT_DRC_BLOCK_GDS="$$($(1)_gds_blocks)" \
+	  KIT_DRC_PAD_GDS="$$(filter %/sg13g2_io.gds %/bondpad_70x70.gds,$$($(1)_gds_files))" \
 	  bash scripts/kit_drc.sh build/$(1)/final.gds $(1) build/$(1)/kit_drc \
 	  > build/$(1)/logs/kit_drc.log 2>&1 || status=1; \
 	sed "s/^/$(1): /" build/$(1)/logs/kit_drc.log; exit $$$$status
@@ -82,6 +83,34 @@ kit-drc-selftest:
 	  grep -q "not counted: M3.d in kit_cell_small (1)" build/kit_drc_selftest/check.log && \
 	  grep -q "^KIT DRC FAIL: 3 marker(s)" build/kit_drc_selftest/check.log && \
 	  echo "the kit DRC check failed the two fill spaces and the own cell's area, each once, and listed the kit cell's, as it must"; \
+	fi
+
+# the kit's wide-line space rules (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) on each
+# level's GDS, which the kit's deck reports no marker of in the installed
+# KLayout (scripts/wide_space.py)
+.PHONY: wide-space wide-space-selftest
+wide-space: build/motion_est/final.gds build/joplin_fsc/final.gds
+	@status=0; for block in $(BLOCKS); do \
+	  KIT_DRC_KIT_GDS="$(sort $(foreach b,$(BLOCKS),$($(b)_gds_files)))" \
+	    $(PYTHON_EXE) scripts/wide_space.py build/$$block/final.gds $$block $(GDS_DRC) \
+	    > build/$$block/logs/wide_space.log 2>&1 || status=1; \
+	  sed "s/^/$$block: /" build/$$block/logs/wide_space.log; \
+	done; exit $$status
+
+# 10 um TopMetal2 lines 3 um apart over 100 um must fail TM2.bR, and 0.5 um
+# Metal2 lines 0.22 um apart over 5 um M2.e, each once
+wide-space-selftest:
+	@mkdir -p build/wide_space_selftest
+	$(PYTHON_EXE) tests/cases/wide_lines.py build/wide_space_selftest/wide_lines.gds
+	@if $(PYTHON_EXE) scripts/wide_space.py build/wide_space_selftest/wide_lines.gds wide_bad $(GDS_DRC) \
+	    > build/wide_space_selftest/check.log 2>&1; then \
+	  cat build/wide_space_selftest/check.log; echo "the wide-line space check passed lines too close"; exit 1; \
+	else \
+	  grep "rule/\|counted\|WIDE" build/wide_space_selftest/check.log; \
+	  grep -q "^rule/TM2.bR: 3.000 um at (50.00, 11.50)" build/wide_space_selftest/check.log && \
+	  grep -q "^rule/M2.e: 0.220 um at (2.50, 400.61)" build/wide_space_selftest/check.log && \
+	  grep -q "^WIDE SPACE FAIL: 2 marker(s)" build/wide_space_selftest/check.log && \
+	  echo "the wide-line space check failed the two pairs that break the rules, as it must"; \
 	fi
 
 # a gate on 100 um of Metal1 with no diode must fail

@@ -11,7 +11,7 @@ signoff-chip: joplin_fsc.gds
 	signoff run signoff/joplin_fsc.toml $(SIGNOFF_ARGS) --out build/signoff/joplin_fsc
 
 # the project's own checks on the final databases
-checks: panel-skew-final clock-report-final clock-report-capture-selftest flat-timing view-modes utilization four-state scan-shift scan-capture antenna-strict kit-drc kit-drc-selftest bonding keepout-check clock-gating
+checks: panel-skew-final clock-report-final clock-report-capture-selftest flat-timing view-modes utilization four-state scan-shift scan-capture antenna-strict kit-drc kit-drc-selftest wide-space wide-space-selftest bonding keepout-check clock-gating
 
 # Every part runs, and the target fails if any part failed. The chip is
 # built while the partition is judged, and the own checks run beside the
