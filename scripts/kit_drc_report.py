@@ -23,6 +23,13 @@ report in the top cell. Such a marker is the kit's when every shape of its
 layer that it touches is drawn in a kit cell, and the layout's own
 otherwise.
 
+The kit's recommended rule Pad.fR asks 7 um of metal where it leaves a pad
+opening. The kit's bond pad, placed against the kit's I/O cell as the I/O
+library intends, has less, and sign-off notes those markers and does not
+count them. A Pad.fR marker that lies wholly inside the outlines of the
+bond pads and I/O cells (the cells of the GDS files in KIT_DRC_PAD_GDS) is
+listed as such and not counted; any other counts.
+
 Every counted rule is printed with its count and first marker's place in
 um, and the check passes only with both parts complete and no counted
 marker.
@@ -91,8 +98,19 @@ def main_deck(out, kit):
         if not rule or not cell:
             fail(f"an item in {databases[0]} names no rule or cell")
         values = item.find("values")
-        markers.append((rule, cell, first_place(values if values is not None else [])))
+        markers.append((rule, cell, first_place(values if values is not None else []),
+                        extent(values if values is not None else [])))
     return len(tables), markers
+
+
+# the bounding box of an item's first value with coordinates
+def extent(values):
+    for value in values:
+        numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", value.text or "")]
+        if len(numbers) >= 2 and len(numbers) % 2 == 0:
+            xs, ys = numbers[0::2], numbers[1::2]
+            return min(xs), min(ys), max(xs), max(ys)
+    return None
 
 
 def extra_rules(out):
@@ -104,7 +122,7 @@ def extra_rules(out):
         fields = line.split("\t")
         if len(fields) != 5:
             fail(f"{path} line {number} does not parse: {line!r}")
-        markers.append((fields[0], fields[1], f"({float(fields[2]):.3f}, {float(fields[3]):.3f})"))
+        markers.append((fields[0], fields[1], f"({float(fields[2]):.3f}, {float(fields[3]):.3f})", None))
     return markers
 
 
@@ -120,9 +138,9 @@ def cell_names(variable):
     return names
 
 
-def classify(markers, top, kit, blocks):
-    counted, kit_found, block_found, seen = [], {}, {}, set()
-    for rule, cell, place in markers:
+def classify(markers, top, kit, blocks, pad_outlines):
+    counted, kit_found, block_found, pad_found, seen = [], {}, {}, {}, set()
+    for rule, cell, place, box_um in markers:
         if cell != top:
             # a cell's marker once, however many clips held the cell
             if (rule, cell, place) in seen:
@@ -132,9 +150,34 @@ def classify(markers, top, kit, blocks):
             kit_found[(cell, rule)] = kit_found.get((cell, rule), 0) + 1
         elif cell != top and cell in blocks:
             block_found[(cell, rule)] = block_found.get((cell, rule), 0) + 1
+        elif cell == top and rule.startswith("Pad.fR") and box_um and pad_outlines(box_um):
+            pad_found[(cell, rule)] = pad_found.get((cell, rule), 0) + 1
         else:
             counted.append((rule, cell, place))
-    return counted, kit_found, block_found
+    return counted, kit_found, block_found, pad_found
+
+
+# whether a box in um lies wholly inside the outlines of the pad cells'
+# instances in the top cell
+def pad_checker(layout_path, top, pad_cells):
+    state = {}
+
+    def inside(box_um):
+        if not pad_cells:
+            return False
+        import klayout.db as db
+        if "region" not in state:
+            layout = db.Layout()
+            layout.read(layout_path)
+            region = db.Region()
+            for instance in layout.cell(top).each_inst():
+                if layout.cell(instance.cell_index).name in pad_cells:
+                    region.insert(instance.bbox())
+            region.merge()
+            state["region"], state["dbu"] = region, layout.dbu
+        box = db.DBox(*box_um).to_itype(state["dbu"])
+        return (db.Region(box) - state["region"]).is_empty()
+    return inside
 
 
 ONE_LAYER = re.compile(r"^(\w+?)_(Offgrid|Angle\d*)$")
@@ -169,7 +212,7 @@ def one_layer_cells(markers, layout_path, top, kit, kit_dir):
     if top_cell is None:
         fail(f"{layout_path} has no cell {top}")
     result = list(markers)
-    for index, (rule, cell, place) in wanted:
+    for index, (rule, cell, place, box_um) in wanted:
         name = ONE_LAYER.match(rule).group(1)
         if name not in numbers:
             fail(f"rule {rule} names a layer {name} that layers_def.drc does not define")
@@ -183,7 +226,7 @@ def one_layer_cells(markers, layout_path, top, kit, kit_dir):
                 cells.add(layout.cell(shapes.cell_index()).name)
                 shapes.next()
         if cells and cells <= kit:
-            result[index] = (rule, sorted(cells)[0], place)
+            result[index] = (rule, sorted(cells)[0], place, box_um)
     return result
 
 
@@ -200,11 +243,12 @@ def main():
         fail(f"the extra rules' clips ended with exit {tiles_exit}")
     kit = cell_names("KIT_DRC_KIT_GDS")
     blocks = cell_names("KIT_DRC_BLOCK_GDS") - kit
+    pad_outlines = pad_checker(layout, top, cell_names("KIT_DRC_PAD_GDS") & kit)
     tables, main_markers = main_deck(out, kit_dir)
     main_markers = one_layer_cells(main_markers, layout, top, kit, kit_dir)
     total = 0
     for deck, markers in (("main deck", main_markers), ("extra rules", extra_rules(out))):
-        counted, kit_found, block_found = classify(markers, top, kit, blocks)
+        counted, kit_found, block_found, pad_found = classify(markers, top, kit, blocks, pad_outlines)
         rules = {}
         for rule, cell, place in counted:
             rules.setdefault(rule, []).append((cell, place))
@@ -216,6 +260,9 @@ def main():
         if kit_found:
             print(f"{deck}: {sum(kit_found.values())} marker(s) inside the kit's own cell layouts, "
                   f"the same in every placement, not counted: {summary(kit_found)}")
+        if pad_found:
+            print(f"{deck}: {sum(pad_found.values())} marker(s) of Pad.fR inside the kit's bond pads and "
+                  f"I/O cells, where the kit's bond pad meets its I/O cell, not counted: {summary(pad_found)}")
         if block_found:
             print(f"{deck}: {sum(block_found.values())} marker(s) inside hardened blocks' cells, "
                   f"counted by the blocks' own runs: {summary(block_found)}")
