@@ -25,9 +25,11 @@ kit's macros and pads (kit cells over 10 um tall, as in the fill script)
 are left out, all but a band of 2 um inside their outlines, since only the
 kit draws there. A pair whose edges lie only on shapes of the kit's cells
 (the GDS files in KIT_DRC_KIT_GDS) is listed as the kit's and not counted.
-Any counted pair fails the check.
+Any counted pair fails the check. Each layer's rules run in a process of
+their own, THREADS processes at once.
 """
 import json
+import multiprocessing
 import os
 import sys
 from pathlib import Path
@@ -68,42 +70,32 @@ def kit_cells():
     return names
 
 
-def main():
-    if len(sys.argv) != 4:
-        fail("usage: wide_space.py LAYOUT.gds TOPCELL KIT_DRC_DIR")
-    layout_path, top_name, kit = sys.argv[1], sys.argv[2], Path(sys.argv[3])
-    rules, source = rule_file(kit)
-    kit_names = kit_cells()
+def check_layer(task):
+    layout_path, top_name, number, layer_rules, kit_names = task
     layout = db.Layout()
     layout.read(layout_path)
     top = layout.cell(top_name)
-    if top is None:
-        fail(f"{layout_path} has no cell {top_name}")
     um = lambda value: round(value / layout.dbu)
+    lines, total = [], 0
     # the area read: the layout less the kit macros' and pads' interiors
     area = db.Region(top.bbox())
     for instance in top.each_inst():
         cell = layout.cell(instance.cell_index)
         if cell.name in kit_names and cell.bbox().height() >= um(MACRO_HEIGHT):
             area -= db.Region(instance.bbox().enlarged(-um(MACRO_BAND), -um(MACRO_BAND)))
-    print(f"rule values from {source.name}; kit macro and pad interiors left out: "
-          f"{(db.Region(top.bbox()) - area).area() * layout.dbu ** 2 / 1e6:.3f} mm2")
-    total = 0
-    for rule, number, key in RULES:
-        try:
-            space, width, run = float(rules[key]), float(rules[key + "_w"]), float(rules[key + "_cr"])
-        except KeyError:
-            fail(f"{source} has no values for {key}")
-        index = layout.find_layer(number, 0)
-        if index is None:
-            print(f"{rule}: the layout draws no layer {number}/0")
-            continue
-        metal = db.Region(db.RecursiveShapeIterator(layout, top, index, area, True))
-        if rule == "TM2.bR":
-            ind = layout.find_layer(IND, 0)
-            if ind is not None:
-                metal -= db.Region(top.begin_shapes_rec(ind))
-        metal.merge()
+    if number == layer_rules[0][1] and number == 8:
+        lines.append(f"kit macro and pad interiors left out: "
+                     f"{(db.Region(top.bbox()) - area).area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+    index = layout.find_layer(number, 0)
+    if index is None:
+        return [f"{rule}: the layout draws no layer {number}/0" for rule, *_ in layer_rules], 0
+    metal = db.Region(db.RecursiveShapeIterator(layout, top, index, area, True))
+    if number == 134:
+        ind = layout.find_layer(IND, 0)
+        if ind is not None:
+            metal -= db.Region(top.begin_shapes_rec(ind))
+    metal.merge()
+    for rule, _, space, width, run in layer_rules:
         wide = metal.sized(-um(width / 2)).sized(um(width / 2))
         along = wide.sized(1)
         pairs = metal.space_check(um(space), False, db.Metrics.Euclidian, None, um(run) + 1, None)
@@ -126,11 +118,43 @@ def main():
                 continue
             counted.append((pair.bbox().to_dtype(layout.dbu), pair.distance() * layout.dbu, sorted(cells)))
         for box, distance, cells in counted[:20]:
-            print(f"rule/{rule}: {distance:.3f} um at ({box.center().x:.2f}, {box.center().y:.2f}), "
-                  f"box {box}, on {', '.join(cells[:4])}")
-        print(f"{rule}: {space} um beside lines of {width} um and more over runs over {run} um: "
-              f"{metal.count()} merged shapes, {len(counted)} marker(s) counted, {listed} on the kit's cells listed")
+            lines.append(f"rule/{rule}: {distance:.3f} um at ({box.center().x:.2f}, {box.center().y:.2f}), "
+                         f"box {box}, on {', '.join(cells[:4])}")
+        lines.append(f"{rule}: {space} um beside lines of {width} um and more over runs over {run} um: "
+                     f"{metal.count()} merged shapes, {len(counted)} marker(s) counted, "
+                     f"{listed} on the kit's cells listed")
         total += len(counted)
+    return lines, total
+
+
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: wide_space.py LAYOUT.gds TOPCELL KIT_DRC_DIR")
+    layout_path, top_name, kit = sys.argv[1], sys.argv[2], Path(sys.argv[3])
+    rules, source = rule_file(kit)
+    kit_names = kit_cells()
+    layout = db.Layout()
+    layout.read(layout_path)
+    if layout.cell(top_name) is None:
+        fail(f"{layout_path} has no cell {top_name}")
+    del layout
+    # the rules of one layer in one process, THREADS processes at once
+    groups = {}
+    for rule, number, key in RULES:
+        try:
+            values = float(rules[key]), float(rules[key + "_w"]), float(rules[key + "_cr"])
+        except KeyError:
+            fail(f"{source} has no values for {key}")
+        groups.setdefault(number, []).append((rule, number) + values)
+    tasks = [(layout_path, top_name, number, layer_rules, kit_names) for number, layer_rules in groups.items()]
+    print(f"rule values from {source.name}")
+    with multiprocessing.get_context("fork").Pool(max(1, min(len(tasks), int(os.environ.get("THREADS", "4"))))) as pool:
+        results = pool.map(check_layer, tasks, chunksize=1)
+    total = 0
+    for lines, count in results:
+        for line in lines:
+            print(line)
+        total += count
     if total:
         fail(f"{total} marker(s) of the wide-line space rules")
     print("WIDE SPACE PASS")
