@@ -24,8 +24,10 @@ implementation and timing the top uses the partition's views.
      - Use at the top
    * - LEF
      - Floorplan, placement and routing. The abstract has the signal pins on
-       the west edge, obstructions on Metal1 to Metal5 over the whole
-       outline, and the supply pins on TopMetal1.
+       the west edge, obstructions on Metal1 to TopMetal1 over
+       the whole outline, since the partition's GDS has its own fill on
+       those layers up to 1 um from its edge, and the supply pins on
+       TopMetal1.
    * - Liberty
      - Top synthesis, the flow's timing and the top's sign-off timing, one
        view for each of the slow, typical and fast corners
@@ -431,7 +433,10 @@ measured 0.43% at the top (58.95 mW of workload power, the partition's
 and 0.042%.
 
 The grid's TopMetal1 and TopMetal2 straps are 4.0 um wide at a pitch of
-75.6 um for each net, and the core ring is 10 um wide on both layers. Every
+75.6 um for each net, and the core ring is 10 um wide on both layers, with
+5 um between its VDD and VSS lines, since the kit's rule TM2.bR asks 5 um
+beside TopMetal2 lines over 5 um wide that run side by side for over 50 um
+(the ring's south and north sides). Every
 core supply pad joins the ring. A block that is added to the grid later is
 joined from these straps through its own vias, as the partition is.
 
