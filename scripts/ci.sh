@@ -72,6 +72,8 @@ step scan_shift_selftest make scan-shift-selftest
 step bonding make bonding
 step bonding_selftest make bonding-selftest
 step handoff_manifest_selftest make handoff-manifest-selftest
+step kit_drc_selftest make kit-drc-selftest THREADS=2
+step wide_space_selftest make wide-space-selftest
 collect signoff_chip $chip_job
 collect signoff_partition $partition_job
 
