@@ -16,15 +16,15 @@ joplin_fsc,timed_endpoints,69877
 joplin_fsc,wire_length_um,2.96187e+06
 motion_est,bench_plane_load_cycles,1438
 motion_est,bench_row_latency_cycles,0
-motion_est,cell_area_um2,455681
+motion_est,cell_area_um2,455670
 motion_est,core_area_um2,1.48016e+06
 motion_est,die_area_um2,1.53267e+06
 motion_est,excepted_endpoints,0
 motion_est,exceptions,8
-motion_est,hold_slack_ns,0.049471
+motion_est,hold_slack_ns,0.047215
 motion_est,period_ns,11.428
-motion_est,power_mw,10.7464
-motion_est,setup_slack_ns,1.46563
+motion_est,power_mw,10.7452
+motion_est,setup_slack_ns,1.46924
 motion_est,synth_cells,11072
 motion_est,timed_endpoints,45195
-motion_est,wire_length_um,932268
+motion_est,wire_length_um,932123
