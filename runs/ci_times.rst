@@ -83,6 +83,12 @@ measured on this machine kind, each from a clean clone with an empty HOME.
        on 15 cores after them (27 of 30 and 17 of 20). The bench and
        coverage check and the mutants, one after the other, are the
        whole of the time
+   * - 7d67a2f
+     - as landed
+     - passed
+     - 2,365 s
+     - the CI run that accepted the stop with the time of 80c9c33 by
+       hand; no step times were passed back
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.
