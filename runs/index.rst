@@ -710,10 +710,44 @@ measured before routing.
      - pass
      - 763,340
      - `Release 1.2 candidates <f22_release_candidate.rst>`_
+   * - f23
+     - 7d67a2f
+     - joplin_fsc
+     - clean build, GDS; the kit's main deck (34 of 37 tables): 2 M3Fil.c inside the partition's east edge; own wide-line check: 2 TM2.bR at the core ring
+     - --
+     - --
+     - --
+     - --
+     - 4 markers
+     - --
+     - `The kit's DRC decks on the layout <f25_kit_decks.rst>`_
+   * - f25
+     - 7a5b8ce
+     - motion_est
+     - clean build, GDS, sign-off --record: SIGNOFF PASS (29 passed); kit's decks in full and wide-line rules: no marker
+     - +1.469
+     - 0
+     - +0.047
+     - --
+     - pass
+     - 455,670
+     - `The kit's DRC decks on the layout <f25_kit_decks.rst>`_
+   * - f25
+     - 7a5b8ce
+     - joplin_fsc
+     - clean build, GDS, sign-off --record: SIGNOFF PASS (30 passed); no M3Fil.c or TM2.bR marker; kit's extra rules: 69 Pad.d1R at the bond pads; every other own check passes
+     - +0.151 (panel outputs)
+     - 0
+     - +0.081
+     - --
+     - sign-off pass; kit deck 69 Pad.d1R
+     - 760,948
+     - `The kit's DRC decks on the layout <f25_kit_decks.rst>`_
 
-``signoff.csv`` holds the timing figures of run f22's chip (from its
-``--only timing --record`` run), f20's other chip figures, and f19's
-partition figures. Before that it held f20's (chip) and f19's
+``signoff.csv`` holds run f25's figures of both levels, from its
+``--record`` sign-off runs. Before that it held the timing figures of run
+f22's chip (from its ``--only timing --record`` run), f20's other chip
+figures, and f19's partition figures. Before that it held f20's (chip) and f19's
 (partition). Before them it held f17's and f16's, and before those run
 f15's for both levels, as
 ``signoff run --record`` wrote them in its sign-off runs; release 1.0's

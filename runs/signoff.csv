@@ -1,19 +1,19 @@
 name,figure,value
 joplin_fsc,bench_plane_load_cycles,1438
 joplin_fsc,bench_row_latency_cycles,0
-joplin_fsc,cell_area_um2,761025
+joplin_fsc,cell_area_um2,760948
 joplin_fsc,core_area_um2,1.20937e+07
 joplin_fsc,die_area_um2,1.75393e+07
-joplin_fsc,excepted_endpoints,1328
+joplin_fsc,excepted_endpoints,1296
 joplin_fsc,exceptions,20
-joplin_fsc,hold_slack_ns,0.071399
+joplin_fsc,hold_slack_ns,0.081094
 joplin_fsc,max_delays_ns,62.856
 joplin_fsc,period_ns,11.428
-joplin_fsc,power_mw,53.9182
-joplin_fsc,setup_slack_ns,0.177946
+joplin_fsc,power_mw,53.9252
+joplin_fsc,setup_slack_ns,0.1505
 joplin_fsc,synth_cells,16549
-joplin_fsc,timed_endpoints,69877
-joplin_fsc,wire_length_um,2.96187e+06
+joplin_fsc,timed_endpoints,69821
+joplin_fsc,wire_length_um,2.96168e+06
 motion_est,bench_plane_load_cycles,1438
 motion_est,bench_row_latency_cycles,0
 motion_est,cell_area_um2,455670
