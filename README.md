@@ -138,9 +138,12 @@ f25's layout has them, and what stands in for the checks:
   the I/O cell draws 6 um inside its edge. Every layout since release 1.0
   places the pads so; the extra rules had not been run on the whole chip
   before f25. Not mended: moving the bond pads 3.06 um or more outward
-  would need a metal bridge from each to its I/O cell's pad pin, and would
-  leave about 32.7 um from the opening to the edge seal, where Pad.dR
-  recommends 25 um.
+  would leave about 32.7 um from the opening to the edge seal, where
+  Pad.dR recommends 25 um, but would need a metal bridge from each bond
+  pad to its I/O cell's pad pin (a 70 by 3 um strip on Metal2 to
+  TopMetal2 at the cell's edge), and sign-off leaves uncounted only the
+  Pad.fR markers where a bond pad meets its I/O cell; that change has not
+  been tried.
 - The kit's deck writes its wide-line space rules (M1.e, M1.f, M2.e to
   M5.e, M2.f to M5.f, TM2.bR) as a separation between a layer and its own
   wide part, and the installed KLayout (0.30.8) reports no marker for
