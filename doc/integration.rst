@@ -716,6 +716,26 @@ The items below are the project's own checks, design targets and known
 faults, each with its figure. The items that stand open are listed in the
 README, section "Status", under "Open".
 
+The kit's rules beyond sign-off's drc check
+-------------------------------------------
+
+Sign-off's drc check runs the kit's main deck with the kit's cells as black
+boxes, and leaves the kit's extra rules out of a chip of this size. The own
+checks ``make kit-drc`` (both of the kit's decks in full, the extra rules on
+overlapping clips) and ``make wide-space`` (the kit's wide-line space rules,
+which the kit's deck reports no marker of in the installed KLayout) add
+them. In run f25 (commit 7a5b8ce) both pass on the partition; on the chip
+``wide-space`` passes and ``kit-drc`` finds 69 markers of the kit's
+recommended rule Pad.d1R, 11.2 um from a pad opening to Activ. Each lies
+between a bond pad's opening and the Activ that the kit's I/O cell beside it
+draws 6 um inside its edge, 8.14 um away, since the floorplan places the
+kit's bond pad against the I/O cell's outer edge. The layouts of release 1.1
+and of commits before de9b0f5 also draw the core ring's TopMetal2 lines
+3 um apart, breaking TM2.bR, and in commit 7d67a2f's layout the top routed
+over the partition's fill inside its east edge, breaking M3Fil.c; neither
+is in f25. The names of these items at hand-off are in the README, section
+"Known issues".
+
 Antennas in process order
 -------------------------
 
