@@ -89,6 +89,15 @@ measured on this machine kind, each from a clean clone with an empty HOME.
      - 2,365 s
      - the CI run that accepted the stop with the time of 80c9c33 by
        hand; no step times were passed back
+   * - 06f66ce
+     - ``.ci/run`` by hand in a fresh clone with an empty build folder and
+       an empty ``HOME``, on an otherwise idle machine
+     - 17 of 17 passed
+     - 2,395 s
+     - flow 221 s; the chip's bench and coverage 845 s beside the flow and
+       the checks after it (the kit DRC self-test 67 s, the wide-line
+       self-test 1 s); chip mutants 1,550 s after them (27 of 30 and 17 of
+       20)
 
 The chip's mutants run after the flow because their equivalence proofs are
 limited in time: a proof that runs out counts its mutant as a survivor.

@@ -108,10 +108,11 @@ Open:
 - The scan capture simulation has no delays, observes only `scan_out`, and
   leaves out the 640 registers that capture SRAM outputs; no test patterns
   are part of the hand-off.
-- CI time against the aim of 20 minutes: 2,582 s at the last landing,
-  and 2,518 s for commit 80c9c33 run by hand on a quiet machine
-  (`runs/ci_times.rst`), of which the chip's bench and coverage check took
-  939 s beside the flow (235 s) and its mutants 1,578 s after it.
+- CI time against the aim of 20 minutes: 2,365 s at the last landing
+  (7d67a2f), and 2,395 s for commit 06f66ce run by hand on an idle
+  machine (`runs/ci_times.rst`), of which the chip's bench and coverage
+  check took 845 s beside the flow (221 s) and its mutants 1,550 s after
+  it.
 
 ## Known issues
 
