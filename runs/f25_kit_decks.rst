@@ -22,7 +22,7 @@ GDS before it was stopped (the tables angle, offgrid and sealring did not
 finish). It gave:
 
 - ``M3Fil.c``: 2 markers in the top cell, first edge at (3,420.834,
-  1,660.36) um, the place named in the finding;
+  1,660.36) um, within 1 um of (3,421.55, 1,660.54) um;
 - ``Pad.fR_M2`` to ``Pad.fR_TM2``: 1,114 markers where the kit's bond pads
   meet the kit's I/O cells (615 on Metal2, 95 on each of Metal3 to
   TopMetal1, 119 on TopMetal2), which sign-off notes and does not count;
@@ -45,8 +45,8 @@ TopMetal2 only its 2 um space, so nothing in the flow knew TM2.bR. The
 core ring's grid script drew the ring's lines 3 um apart
 (``add_pdn_ring -spacings 3.0``), and TopMetal2 draws its south and north
 sides. The new own check ``make wide-space`` (``scripts/wide_space.py``)
-states those rules as the rule table does; on f23's chip it found the two
-markers of the finding, 3.000 um at (2,094.00, 338.82) and (2,094.00,
+states those rules as the rule table does; on f23's chip it found two
+markers, 3.000 um at (2,094.00, 338.82) and (2,094.00,
 3,849.42) um.
 
 **M3Fil.c.** The partition spans x = 2,294.4 to 3,423.84 um in the chip;
